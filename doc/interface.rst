@@ -1,0 +1,363 @@
+==========================================================
+Bangor-HIST Lidar Histogrammer: Interface Specification
+==========================================================
+
+1. Conventions
+==============
+
+Every port is synchronous to the clock named in its table. A transfer on a
+valid/ready link happens at a rising clock edge at which both are high. A
+cycle is named by the rising edge that samples it: "in cycle ``t``" means
+that the value is sampled at edge ``t``. Counters are unsigned and saturate
+at their all-ones value unless a table says otherwise. Reserved bits read
+as 0 and are ignored on write.
+
+2. Top Ports
+============
+
+The ports of ``hist_top`` are listed below by interface.
+
+==================== ===== ===== ========== ==========================================
+Port                 Dir   Width Clock      Function
+==================== ===== ===== ========== ==========================================
+``core_clk``         in    1     \-         core clock, 115 MHz
+``core_rst_n``       in    1     async      core reset, active low
+``ring_clk``         in    1     \-         ring clock, 20 MHz
+``ring_rst_n``       in    1     async      ring reset, active low
+``pix_valid``        in    16    core_clk   hit offered, one bit per channel
+``pix_bin``          in    144   core_clk   hit bin, channel ``c`` in bits ``9c+8:9c``
+``pix_ready``        out   16    core_clk   hit accepted, one bit per channel
+``shot_strobe``      in    1     core_clk   one cycle per laser shot
+``frame_strobe``     in    1     core_clk   one cycle per frame boundary
+``hist_tvalid``      out   1     core_clk   stream beat valid
+``hist_tready``      in    1     core_clk   stream beat accepted
+``hist_tdata``       out   64    core_clk   bits ``16k+15:16k`` from partition ``k``
+``hist_tuser``       out   11    core_clk   ``{pixel[1:0], bin[8:0]}``
+``hist_tlast``       out   1     core_clk   bin 511 of pixel 3
+``exp_valid``        out   1     core_clk   exposure update valid, one cycle
+``exp_pixel``        out   4     core_clk   channel of the update
+``exp_shots``        out   16    core_clk   next shot count
+``exp_atten``        out   4     core_clk   next attenuation code
+``ring_in_valid``    in    1     ring_clk   ring byte valid
+``ring_in_start``    in    1     ring_clk   first byte of a packet
+``ring_in_data``     in    8     ring_clk   ring byte
+``ring_out_valid``   out   1     ring_clk   ring byte valid
+``ring_out_start``   out   1     ring_clk   first byte of a packet
+``ring_out_data``    out   8     ring_clk   ring byte
+``scan_en``          in    1     \-         scan shift enable, 0 in function
+``test_mode``        in    1     \-         test mode, 0 in function
+``scan_in``          in    9     \-         scan chain inputs
+``scan_out``         out   9     \-         scan chain outputs, 0 before stitching
+==================== ===== ===== ========== ==========================================
+
+3. Partition Ports
+==================
+
+``hist_part`` has the ports below. ``core_rst_n`` and ``ring_rst_n`` are the
+top's synchronized resets. ``node_id`` is tied by the top to the partition's
+index (0 to 3) and is static.
+
+==================== ===== ===== ========== ==========================================
+Port                 Dir   Width Clock      Function
+==================== ===== ===== ========== ==========================================
+``core_clk``         in    1     \-         core clock
+``core_rst_n``       in    1     core_clk   core reset, synchronized, active low
+``ring_clk``         in    1     \-         ring clock
+``ring_rst_n``       in    1     ring_clk   ring reset, synchronized, active low
+``node_id``          in    2     static     partition index
+``pix_valid``        in    4     core_clk   hit offered, pixel ``j`` in bit ``j``
+``pix_bin``          in    36    core_clk   pixel ``j`` in bits ``9j+8:9j``
+``pix_ready``        out   4     core_clk   hit accepted
+``shot_strobe``      in    1     core_clk   registered copy from the top
+``frame_strobe``     in    1     core_clk   registered copy from the top
+``cfg_apply``        in    1     core_clk   copy holding to committed configuration
+``rd_valid``         out   1     core_clk   readout bin valid
+``rd_ready``         in    1     core_clk   readout bin accepted
+``rd_data``          out   16    core_clk   corrected rate
+``rd_pixel``         out   2     core_clk   pixel of the bin
+``rd_bin``           out   9     core_clk   bin number
+``bg_valid``         out   1     core_clk   background report, one cycle
+``bg_pixel``         out   2     core_clk   pixel of the report
+``bg_rate``          out   16    core_clk   background sum
+``fp_valid``         in    1     core_clk   frame parameter update, one cycle
+``fp_pixel``         in    2     core_clk   pixel of the update
+``fp_shots``         in    16    core_clk   shot count
+``fp_spads``         in    7     core_clk   enabled SPAD count
+``ring_in_valid``    in    1     ring_clk   ring byte valid
+``ring_in_start``    in    1     ring_clk   first byte of a packet
+``ring_in_data``     in    8     ring_clk   ring byte
+``ring_out_valid``   out   1     ring_clk   ring byte valid
+``ring_out_start``   out   1     ring_clk   first byte of a packet
+``ring_out_data``    out   8     ring_clk   ring byte
+``scan_en``          in    1     \-         scan shift enable
+``test_mode``        in    1     \-         test mode
+``scan_in``          in    9     \-         scan chain inputs, 8 on ``core_clk``
+``scan_out``         out   9     \-         scan chain outputs
+==================== ===== ===== ========== ==========================================
+
+4. Pixel Ports
+==============
+
+A hit on channel ``c`` is transferred when ``pix_valid[c]`` and
+``pix_ready[c]`` are both high. ``pix_ready`` is high in every cycle except
+while the core is in reset, so the block takes one hit per channel per
+cycle. What becomes of an accepted hit depends on the phase and the shot
+window (Specification, section 2): it is either counted into its bin or
+discarded and counted in ``HITS_DISCARDED``.
+
+``pix_ready`` falls asynchronously when ``core_rst_n`` falls. It rises in
+the cycle after the partitions leave reset, and a hit in that first cycle
+is accepted (and discarded, since the partition is in CLEAR).
+
+Hits to the same bin of one channel may arrive in any cycles, back to back
+included. Each accepted hit in the shot window adds exactly one to its bin,
+up to 65,535.
+
+5. Strobes
+==========
+
+``shot_strobe`` and ``frame_strobe`` are single-cycle pulses. The
+Specification, sections 2.2 to 2.4, gives their effect in each phase. Both
+are registered once in the top and reach all four partitions in the same
+cycle.
+
+6. Histogram Stream
+===================
+
+The stream follows AXI4-Stream. A beat is transferred when ``hist_tvalid``
+and ``hist_tready`` are both high. Once ``hist_tvalid`` is high, it stays
+high and the beat's content stays unchanged until the transfer.
+
+The beats of a frame come in the order pixel 0 to 3, bins 0 to 511 within
+a pixel. Lane ``k`` of ``hist_tdata`` holds the rate of partition ``k``, so
+channel ``4k + j`` for the pixel ``j`` in ``hist_tuser[10:9]``. The rate is
+the corrected value of the Specification, section 4.2. ``hist_tlast`` is
+high on the beat of pixel 3, bin 511.
+
+A low ``hist_tready`` may be held for any number of cycles. The stream then
+waits and no data is lost or reordered. Correction goes on while the stream
+waits. If the wait lasts past the next frame's first shot strobe, the
+next frame is skipped (Specification, section 2.1).
+
+7. Exposure Updates
+===================
+
+``exp_valid`` is high for one cycle for each update, with ``exp_pixel``,
+``exp_shots`` and ``exp_atten`` valid in that cycle. The port has no
+ready. Updates come after the background reports of a frame, at most one per
+cycle, and in increasing channel order among reports that arrive in the
+same cycle. After a core reset the 16 reset updates (channels 0 to 15,
+attenuation code 0) leave within 64 cycles of ``pix_ready`` rising.
+
+An update in cycle ``t`` applies at the front end from the first frame
+strobe in a cycle after ``t``. The partition's copy of the same update
+applies at the same strobe.
+
+The update for a report of pixel ``j`` leaves ``exp_*`` at most 12 cycles
+after the last corrected write of pixel ``j`` in the partitions. The
+bench's figure ``correct_cycles`` is therefore taken at the ports, from the
+frame strobe's cycle to the cycle of the frame's last exposure update. It
+bounds the internal figure from above.
+
+8. Register Ring
+================
+
+8.1 Packets
+-----------
+
+A packet is four bytes on consecutive ``ring_clk`` cycles, the first one
+flagged by ``ring_in_start``. A byte with ``ring_in_valid`` low is no byte,
+and a packet's four bytes must come in consecutive cycles. Packets may come
+back to back.
+
+==== ============================================================
+Byte Content
+==== ============================================================
+0    ``[7:6]`` command, ``[5]`` done, ``[4]`` core-in-reset,
+     ``[3]`` reserved, ``[2:0]`` node
+1    register address
+2    data ``[15:8]``
+3    data ``[7:0]``
+==== ============================================================
+
+The commands are listed below. Node 0 is the top, and nodes 1 to 4 are
+partitions 0 to 3. Nodes 5 to 7 name no node, so such a packet returns
+unchanged.
+
+======= =========== =========================================================
+Code    Command     Effect
+======= =========== =========================================================
+``00``  read        The addressed node replaces bytes 2 and 3 with the
+                    register's value and sets done.
+``01``  write       The addressed node writes bytes 2 and 3 into the
+                    register and sets done.
+``10``  commit      A broadcast. The top sets done if it accepts the
+                    commit, and each node then copies its staged
+                    registers. See section 8.4.
+``11``  no-op       Passes unchanged.
+======= =========== =========================================================
+
+A read or write of an address that the node does not have sets done, and a
+read returns 0. A write to a read-only register is ignored and sets done. A
+read or write that arrives with done already set is passed on unchanged.
+A node never changes the packet's start flag or length.
+
+8.2 Latency
+-----------
+
+The ring is one fixed pipeline. A byte sampled at ``ring_in`` at edge ``e``
+appears at ``ring_out`` after edge ``e + 10``, with the changes that the
+nodes make. There is no back-pressure: every packet that enters leaves.
+
+8.3 Ring Reset
+--------------
+
+While ``ring_rst_n`` is low, every node drops its bytes and
+``ring_out_valid`` is low. Staged registers and ring-domain status flags
+return to their reset values. Holding copies, committed configuration and
+commit requests are kept, and core traffic goes on.
+
+Let ``R`` be the first rising edge of ``ring_clk`` at which ``ring_rst_n``
+is sampled high. A start byte sampled at ``ring_in`` at edge ``R + 2`` or
+later begins a packet that every node accepts. Bytes sampled earlier are
+dropped, and a node leaving reset drops every byte until the next start
+byte. Dropped bytes do not appear at ``ring_out``.
+
+8.4 Commit
+----------
+
+A commit packet passes the top first. The top accepts it, and sets done in
+byte 0, only if no commit is pending and the core has been out of reset for
+at least 16 ring cycles. Otherwise it leaves done clear and sets the sticky
+flag ``REFUSED``. Each partition node copies its staged registers into its
+holding copy when a commit passes with done set. A partition node whose
+holding copy is in reset clears done instead. When the packet returns, the
+top copies its own staged registers and raises the commit request if done
+is still set and no core reset was seen since it accepted the commit.
+Otherwise the top sets the sticky flag ``CANCELLED``. The returning packet
+shows the outcome in its done bit.
+
+The core applies a raised request at the next frame strobe that it sends
+to the partitions. All nodes copy holding into committed registers in the
+cycle of that strobe at the partitions. ``PENDING`` stays set from the
+commit packet's return until the acknowledge reaches the ring domain.
+
+A write to a staged register while a commit is pending changes only the
+staged copy, and the pending commit applies the values it copied. A ring
+reset while a commit is pending leaves the holding copies and the request
+alone, so the commit still applies.
+
+8.5 Status Reads
+----------------
+
+Status registers are counters and flags of the core domain. A read returns
+a copy at most 16 ring cycles old. While the core is in reset, a read of a
+core status register returns 0 with the core-in-reset bit of byte 0 set.
+
+9. Registers
+============
+
+9.1 Top Node (node 0)
+---------------------
+
+The top's registers are listed below. "Staged" registers are written over
+the ring and take effect at the commit's apply.
+
+======= =============== ======== ========== ===============================================
+Address Name            Access   Reset      Function
+======= =============== ======== ========== ===============================================
+0x00    ``BG_HIGH``     staged   0x2000     upper threshold of the filtered background
+0x01    ``BG_LOW``      staged   0x0800     lower threshold of the filtered background
+0x02    ``RING_FLAGS``  read     0x0000     ``[0]`` PENDING, ``[1]`` REFUSED,
+                                            ``[2]`` CANCELLED (ring domain)
+0x03    ``FLAG_CLEAR``  write    \-         writing a 1 clears the matching sticky flag
+0x08    ``FRAMES_OUT``  status   0x0000     frames streamed (``hist_tlast`` beats), wraps
+0x09    ``EXP_COUNT``   status   0x0000     exposure updates sent, wraps
+0x0F    ``NODE_ID``     read     0x4800     ``0x48`` and node number 0
+0x20+c  ``SPADS[c]``    staged   64 - 4c    ``[6:0]`` enabled SPADs at code ``c``
+0x30+c  ``SHOTS[c]``    staged   1000       shot count at code ``c``
+======= =============== ======== ========== ===============================================
+
+9.2 Partition Node (node ``k + 1``)
+-----------------------------------
+
+Each partition has the registers below.
+
+======= =================== ======== ========== ==========================================
+Address Name                Access   Reset      Function
+======= =================== ======== ========== ==========================================
+0x00    ``BG_FIRST``        staged   0x01C0     ``[8:0]`` first bin of the background window
+0x01    ``BG_LAST``         staged   0x01FF     ``[8:0]`` last bin of the background window
+0x08    ``HITS_DISCARDED``  status   0x0000     accepted hits not counted, four pixels
+0x09    ``HITS_SATURATED``  status   0x0000     counted hits that found a full bin
+0x0A    ``STROBES_IGNORED`` status   0x0000     shot and frame strobes ignored
+0x0B    ``FRAMES_DONE``     status   0x0000     frames corrected, wraps
+0x0C    ``FRAMES_SKIPPED``  status   0x0000     frames skipped by the rule of section 2.1
+0x0D    ``PHASE``           status   0x0000     ``[2:0]`` phase code
+0x0F    ``NODE_ID``         read     0x48nn     ``0x48`` and node number ``k + 1``
+======= =================== ======== ========== ==========================================
+
+The phase codes are: 0 CLEAR, 1 SYNC, 2 ACCUM, 3 DRAIN, 4 CORRECT,
+5 READOUT (after CORRECT ends, until readout ends). Status counters are
+cleared by the core reset and saturate at 0xFFFF unless marked "wraps".
+A read of a staged register returns the staged value.
+
+10. Resets
+==========
+
+The effect of each reset asserted alone is given below.
+
+=============== ==========================================================
+Reset           Effect
+=============== ==========================================================
+``core_rst_n``  Core logic and pipes are emptied. ``pix_ready``,
+                ``hist_tvalid``, ``exp_valid`` and the partition outputs
+                ``rd_valid`` and ``bg_valid`` are low. SRAM contents are
+                lost, and the CLEAR phase follows the release. The
+                committed configuration, the holding copies, the commit
+                request and ``PENDING`` return to their reset values.
+                Status counters are cleared. The ring keeps running, and a
+                status read returns the core-in-reset answer.
+``ring_rst_n``  Ring nodes drop any packet in progress and
+                ``ring_out_valid`` is low. Staged registers and the flags
+                ``REFUSED`` and ``CANCELLED`` return to their reset values.
+                Holding copies, the committed configuration and the
+                commit request are kept, and core traffic goes on.
+=============== ==========================================================
+
+After ``core_rst_n`` rises, the core leaves reset within 4 core cycles,
+``pix_ready`` rises, the 512-cycle CLEAR phase runs, and the partition
+waits in SYNC for a frame strobe.
+
+11. Requests on One Resource
+============================
+
+The outcome of every case in which two requests meet on one address or
+resource is given below.
+
+======================================== ====================================================
+Case                                     Outcome
+======================================== ====================================================
+Hits to one bin in consecutive cycles    Each adds one. The pipe forwards results at
+or at distances 1 to 4                   distances 1 to 3, and distance 4 reads the SRAM.
+Engine and readout on one SRAM           Never together: readout of a pixel starts after its
+                                         last corrected write.
+Lane and engine or readout on one SRAM   Never together: lanes write only in ACCUM and DRAIN.
+Ring write during a pending commit       Changes the staged copy only; the commit applies
+                                         the values it copied.
+Commit during a pending commit           Refused, ``REFUSED`` set.
+Ring reset during a pending commit       The commit still applies.
+Core reset during a commit's passage     Cancelled at every node, ``CANCELLED`` set.
+Strobes outside ACCUM                    Ignored and counted, except a frame strobe in SYNC.
+Shot and frame strobe in one cycle       Shot counted in the closing frame (ACCUM), or
+                                         ignored (SYNC).
+Stream stalled at frame end              The stream waits. Correction of later pixels goes
+                                         on, and a frame whose first shot comes before the
+                                         readout ends is skipped.
+Frame strobe while readout stalls        Ignored and counted; the frame parameters still
+                                         switch (Specification, section 2.5).
+Exposure update and frame strobe at the  The update applies from the next frame strobe.
+same port cycle
+Two reports in one cycle                 Updates leave in increasing channel order, one
+                                         per cycle.
+======================================== ====================================================

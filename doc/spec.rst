@@ -1,0 +1,476 @@
+==========================================================
+Bangor-HIST Lidar Histogrammer: Specification
+==========================================================
+
+1. Design
+=========
+
+Bangor-HIST builds, corrects and streams the time-of-flight histograms of a
+16-channel SPAD lidar receiver. It is implemented in IHP SG13G2 and runs at
+115 MHz at the slow corner (1.08 V, 125 C).
+
+The block has two levels. The partition ``hist_part`` serves four pixels. It
+is hardened once and placed four times as ``u_part0`` to ``u_part3``, from
+west to east. The top ``hist_top`` holds the four partitions, the stream
+merge, the exposure controller, the strobe registers, the reset
+synchronizers and the top node of the configuration ring. Channel ``4k + j``
+is pixel ``j`` of partition ``k``.
+
+Each pixel owns one two-port SRAM (``RM_IHPSG13_2P_512x16_c2_bm_bist``) of
+512 bins with 16-bit counts. The block holds 16 of them.
+
+The ports, registers and transfer rules are given in the Interface
+Specification. This document gives the function, the arithmetic, the
+clocking and the floorplan.
+
+2. Frame Operation
+==================
+
+2.1 Phases
+----------
+
+Every partition runs the same phase sequence, driven by its frame sequencer
+``frame_seq``. All four partitions see the same strobes in the same cycle and
+leave reset in the same cycle, so they are always in the same phase.
+
+The phases are listed below.
+
+========== ================================================================
+Phase      Activity
+========== ================================================================
+CLEAR      512 cycles after a core reset. Every bin of the four SRAMs is
+           written with zero. Hits and strobes are discarded and counted.
+SYNC       Waits for a frame strobe. Hits and shot strobes are discarded
+           and counted. A frame strobe starts ACCUM in the next cycle.
+ACCUM      Hits are counted into the histograms. Shot strobes are counted.
+           A frame strobe closes the frame.
+DRAIN      Six cycles in which hits already accepted reach their SRAM.
+CORRECT    The correction engine walks the four histograms, one bin per
+           cycle, and writes each corrected rate in place.
+READOUT    Corrected bins are streamed and cleared. It overlaps CORRECT:
+           pixel ``j`` is read out once its last corrected bin is written.
+========== ================================================================
+
+After READOUT ends (the last bin of pixel 3 is cleared) the partition
+returns to ACCUM. If a shot strobe arrived at any time from the closing
+frame strobe until then, the next frame has lost shots, so the partition
+goes to SYNC instead and starts accumulating at the next frame strobe. The
+frame in between is neither corrected nor streamed, and the status counter
+``FRAMES_SKIPPED`` counts it.
+
+The timing generator must therefore leave at least 2,700 cycles between a
+frame strobe and the next shot strobe when ``hist_tready`` is held high.
+The derivation is in section 2.6.
+
+2.2 Shot Window
+---------------
+
+Each pixel has a shot count ``shots`` and an enabled SPAD count ``spads``,
+its frame parameters, which the exposure controller sets. In ACCUM the
+partition counts the shot strobes of the frame. Let ``S(t)`` be the number
+of shot strobes at the port in ACCUM cycles up to and including cycle
+``t``. A hit offered to pixel ``j`` at the port in cycle ``t`` enters the
+histogram only if ``1 <= S(t) <= shots_j``. The window therefore closes at
+the first shot strobe after the pixel's shot count is reached, and hits are
+discarded from that strobe on. Discarded hits are counted in
+``HITS_DISCARDED``.
+
+The shots that enter the denominator are ``min(S_frame, shots_j)``, where
+``S_frame`` is the number of shot strobes in the frame, including one in
+the cycle of the closing frame strobe.
+
+2.3 Hits at Phase Boundaries
+----------------------------
+
+``pix_ready`` is low only while the core is in reset, so a hit is never held
+over a phase boundary. A hit offered at the port in the cycle of the
+closing frame strobe, or earlier, belongs to that frame. Hits in any other
+phase are accepted by the handshake, discarded and counted in
+``HITS_DISCARDED``. Hits that enter the histogram are written to their SRAM
+four cycles after the port cycle, inside the six cycles of DRAIN.
+
+2.4 Strobes Outside Accumulation
+--------------------------------
+
+Strobes outside ACCUM are ignored and counted in ``STROBES_IGNORED``.
+A frame strobe in SYNC is not ignored: it starts ACCUM. A shot strobe
+in the cycle of a frame strobe in ACCUM is counted in the closing frame.
+A shot strobe in the cycle of a frame strobe in SYNC is ignored and
+counted.
+
+2.5 Frame Parameters
+--------------------
+
+Each pixel's frame parameters have a pending copy and an active copy. An
+update on the ``fp_*`` bus writes the pending copy. At every frame strobe,
+in any phase, the active copy takes the pending copy for all four pixels.
+The exposure port ``exp_*`` follows the same rule, so the front ends and
+the partitions change their parameters at the same strobe: an update that
+is on ``exp_*`` in cycle ``t`` applies from the first frame strobe at the
+port in a cycle after ``t``. The correction of a frame uses the active
+copy of that frame, held from its closing strobe until CORRECT ends.
+
+2.6 Frame Timing
+----------------
+
+The cycle counts below are counted from the frame strobe at the top's port.
+
+============================================= ==========
+Event                                         Cycle
+============================================= ==========
+frame strobe at ``frame_strobe``              0
+strobe reaches the partition's sequencer      2
+DRAIN ends                                    8
+first bin read for correction                 9
+last corrected write, one engine              at most 2,112
+last bin of pixel 3 cleared, no stall         at most 2,650
+============================================= ==========
+
+The correction takes 2,048 cycles, one per bin, and its pipeline adds at
+most 56 cycles. Readout of pixel 3 starts when its last corrected bin is
+written and takes 512 cycles plus its pipeline when ``hist_tready`` stays
+high. The 2,700-cycle gap that section 2.1 asks of the timing generator
+leaves 50 cycles of margin.
+
+3. Histogram Lane
+=================
+
+Each pixel has a lane ``hist_lane`` with a five-stage read-modify-write
+pipe.
+
+======= ===============================================================
+Stage   Action
+======= ===============================================================
+1       The port's hit is registered (``pix_valid``, ``pix_bin``).
+2       The shot window is applied and the read address is driven on
+        port A.
+3       SRAM read. The read data is registered at the SRAM's pins.
+4       The count is incremented with saturation at 65,535 into the
+        result register, taking forwarded data where needed.
+5       The result is written on port B.
+======= ===============================================================
+
+A read issued within three cycles of an earlier hit to the same bin returns
+stale data, and at distance three the read meets that hit's write on the
+other port, where the SRAM gives no defined result. Stage 4 therefore
+compares its bin with the bins of the hits that entered stage 4 one, two
+and three cycles earlier and takes the newest matching result. The history
+shifts every cycle with a valid bit, so empty cycles flush it and nothing is
+forwarded across a frame boundary. A hit that finds its bin at 65,535 leaves
+it there and is counted in ``HITS_SATURATED``.
+
+4. Correction
+=============
+
+4.1 Walk and Denominator
+------------------------
+
+The correction engine ``coates_engine`` walks the pixels in order 0 to 3 and
+each pixel's bins in order 0 to 511. For pixel ``j`` the running
+denominator starts at
+
+``D_0 = min(S_frame, shots_j) * spads_j``
+
+which fits 23 bits. After bin ``i`` is used, ``D_{i+1} = max(0, D_i - n_i)``,
+where ``n_i`` is the count read from bin ``i``. The engine writes the rate
+``r_i`` back into bin ``i``.
+
+4.2 Rate Arithmetic
+-------------------
+
+The rate is the Coates estimate ``-ln(1 - n/D)``, written as an unsigned
+16-bit fixed-point number with 15 fraction bits (UQ1.15, so 32,768 stands
+for 1.0). It is computed exactly as follows, with integers throughout.
+
+1. If ``n = 0``, then ``r = 0``.
+2. Else, if ``n >= D`` (which includes ``D = 0``), then ``r = 65535``.
+3. Else ``q = floor(n * 65536 / D)``, which lies in 0 to 65,535.
+4. ``x = 65536 - q`` (1 to 65,536). Let ``s`` be the shift that sets bit 16
+   of ``m = x << s`` (``s`` is 0 to 16).
+5. ``i = m[15:9]`` and ``f = m[8:0]``.
+6. ``L = T[i] + (((T[i+1] - T[i]) * f) >> 9)``, where the table is
+   ``T[k] = floor(ln(1 + k/128) * 2^18 + 0.5)`` for ``k`` = 0 to 128.
+   ``T[0] = 0`` and ``T[128] = 181704``.
+7. ``y = s * 181704 - L``, in units of 2^-18.
+8. ``r = min(65535, (y + 4) >> 3)``.
+
+The result saturates at 65,535 from a rate of 2.0 upward, that is from
+``p = n/D`` of about 0.865. Below that the error against the exact
+estimate is at most 2 LSB. The divider is a pipelined restoring divider and
+the logarithm a normalized table with linear interpolation, both
+pipelined for the core clock with no multicycle paths.
+
+4.3 Background Report
+---------------------
+
+While it walks pixel ``j``, the engine sums the rates of the bins from
+``BG_FIRST`` to ``BG_LAST`` inclusive of the partition's configuration. The
+sum saturates at 65,535. An empty window (``BG_FIRST > BG_LAST``) gives 0.
+After the pixel's last bin the engine reports the sum on ``bg_*`` once.
+The window in force is the one committed at the closing frame strobe,
+including a commit applied at that strobe.
+
+5. Readout and Stream
+=====================
+
+The readout unit reads the corrected bins of pixel 0 to 3, each in bin
+order, sends them on the partition stream ``rd_*``, and writes zero into
+each bin after it has been read. The top's merge joins the four partition
+streams into beats of the 64-bit stream ``hist_t*``. A beat carries bin
+``b`` of pixel ``j`` from all four partitions, so a frame is 2,048 beats.
+The merge raises ``hist_tvalid`` only when all four partitions have data,
+and a low ``hist_tready`` stalls all four.
+
+6. Exposure Control
+===================
+
+The exposure controller ``exposure_ctrl`` keeps for each channel ``c`` a
+filtered background ``F_c`` (16 bits, reset to 0) and an attenuation code
+``A_c`` (4 bits, reset to 0). On each background report ``R`` for channel
+``c`` it computes, in this order:
+
+1. ``F_c = F_c + floor((R - F_c) / 4)``, with the difference signed.
+2. If ``F_c > BG_HIGH`` and ``A_c < 15``, then ``A_c = A_c + 1``. Else if
+   ``F_c < BG_LOW`` and ``A_c > 0``, then ``A_c = A_c - 1``.
+3. It sends the channel's update: ``exp_*`` carries ``c``, ``SHOTS[A_c]``
+   and ``A_c``, and the partition's ``fp_*`` carries ``j``, ``SHOTS[A_c]``
+   and ``SPADS[A_c]``.
+
+An update is sent for every report, changed or not. The two thresholds
+form the hysteresis band. ``SHOTS`` and ``SPADS`` are tables of 16
+entries in the top's registers, indexed by the attenuation code.
+
+After every core reset the controller sends one update for each channel,
+in channel order 0 to 15, with ``A_c = 0`` and the committed tables'
+defaults. These sixteen updates leave ``exp_*`` before the partitions'
+CLEAR phase ends, so the first frame after a reset starts at a frame
+strobe after the last of them, and the front ends and partitions agree
+from that frame on.
+
+7. Configuration Ring
+=====================
+
+Configuration and status travel on a byte-wide ring on ``ring_clk``. A
+packet is four bytes. It enters at ``ring_in_*``, passes the top node,
+partitions 0 to 3, and the top's return stage, and leaves at
+``ring_out_*``. The packet format, the commands and the register map are in
+the Interface Specification.
+
+Configuration written over the ring is first staged in the ring domain. A
+commit is a broadcast packet. The top node alone decides whether to accept
+it. An accepted commit makes every node copy its staged registers into a
+holding copy as the packet passes. When the packet returns to the top
+without having been cancelled, the top raises one commit request. The top
+synchronizes it once into the core domain and drives ``cfg_apply`` with the
+next frame strobe that it sends to the partitions, so every node copies its
+holding registers into its committed registers in the same core cycle. The
+top then acknowledges the request back into the ring domain, which ends
+the pending state. The holding copies stay unchanged until then. The staged
+registers stay writable meanwhile, and a commit while one is pending is
+refused and flagged.
+
+The holding copies and the commit request are reset by the core reset,
+which enters the ring domain through a synchronizer of its own in each
+node. The ring reset does not touch them. A core reset that is asserted
+while an accepted commit packet is on the ring cancels the commit at every
+node: a node whose holding copy is in reset clears the packet's accept flag,
+and the top discards a returning commit if it saw a core reset since it
+accepted it. A commit is refused while the core is in reset, so a commit
+either changes every node or none.
+
+Status travels from the core domain to the ring domain by a request and
+acknowledge handshake that runs continuously, so a status read returns a
+value at most 16 ring cycles old.
+
+8. Clocks, Resets and Modes
+===========================
+
+8.1 Clocks
+----------
+
+The block has two clocks.
+
+============ ================ ====================== ===============================
+Clock        Port             Period                 Contents
+============ ================ ====================== ===============================
+``core_clk`` south-west       8.695 ns (115 MHz)     datapaths, SRAMs, sequencers,
+             corner                                  merge, exposure controller
+``ring_clk`` north edge, west 50 ns (20 MHz),        ring nodes, staged and holding
+                              asynchronous           registers, status copies
+============ ================ ====================== ===============================
+
+Every crossing between them goes through a two-stage synchronizer
+(``sync_bit``) or is qualified by one. The crossings are listed in the
+Integration Notes.
+
+8.2 Resets
+----------
+
+Both resets are active low. Each is asserted asynchronously, released
+through a two-stage reset synchronizer in its own domain at the top, and
+sent to the partitions as a timed signal, so all partitions leave reset in
+the same cycle. ``test_mode`` makes both synchronizers transparent.
+
+8.3 Modes
+---------
+
+Two modes are signed off. In ``func`` both ``scan_en`` and ``test_mode`` are
+held at 0. In ``shift`` both are 1 and both clocks run at 50 ns.
+
+8.4 Timing Budgets
+------------------
+
+The port budgets below are counted from the mean clock arrival at the port
+registers. The uncertainty is 0.26 ns for setup and 50 ps for hold, with
+5% on-chip variation early and late.
+
+=================================== ========= ============
+Ports                               Direction Budget
+=================================== ========= ============
+``pix_valid``, ``pix_bin``          in        3.5 ns
+``pix_ready``                       out       3.5 ns
+``shot_strobe``, ``frame_strobe``   in        4.6 ns
+``hist_tready``                     in        4.3 ns
+``hist_t*`` (others)                out       4.3 ns
+``exp_*``                           out       3.9 ns
+``ring_in_*``, ``ring_out_*``       in, out   20 ns
+=================================== ========= ============
+
+Inside the block the partition boundary is registered on both sides: every
+partition port has a register in the partition, and every path between a
+partition and the top strip has a register in the top next to that
+partition. The only exceptions are the static ``node_id`` inputs, tied in
+the top, and the test ports.
+
+9. Units
+========
+
+The partition holds the units below.
+
+================= ====== =====================================================
+Unit              Count  Function
+================= ====== =====================================================
+``hist_lane``     4      input register, read-modify-write pipe, forwarding,
+                         SRAM port multiplexers
+``hist_sram``     4      wrapper of the SRAM; port A reads, port B writes
+``frame_seq``     1      phases, drain count, shot counters, frame parameters
+``coates_engine`` 1      running denominator, divider, logarithm, write-back,
+                         background sum
+``readout``       1      read, clear behind, partition stream
+``ring_node``     1      ring slice, staged, holding and committed registers,
+                         status handshake
+``clock_gate``    some   wrapper of ``sg13g2_slgcp_1``, test enable on
+                         ``scan_en``
+``sync_bit``      some   two-stage synchronizer
+================= ====== =====================================================
+
+The top holds ``stream_merge``, ``exposure_ctrl``, a ``ring_node``,
+``strobe_regs``, one ``reset_sync`` per domain and the four partitions.
+
+The SRAM's clock-to-output delay at the slow corner is about 6.4 ns, which
+leaves under 2 ns of the period after the read data appears. Read data is
+therefore captured in a register at the SRAM pins and used only in the next
+cycle. ``A_DLY`` and ``B_DLY`` are tied to 1, the bit masks to all ones and
+the BIST inputs inactive.
+
+The number of correction engines is the parameter ``ENGINES`` of
+``hist_part``. It was set to 1 from the first synthesis (the run record of
+the trial netlist gives the counts).
+
+10. Floorplan
+=============
+
+10.1 Partition
+--------------
+
+The four SRAMs (402.61 um wide, 219.77 um tall, pins on one long edge,
+Metal1 to Metal4 blocked) stand in two rows of two near the south edge of
+the partition, flush with its west and east edges. The lower row is
+mirrored so that its pins face north, and the upper row faces south, so
+both rows face a common lane channel that holds the four lanes. A gap of
+about 75 um between the two SRAMs of each row carries the south ports into
+the lane channel and the engine's interface northward. The correction
+engine, readout, sequencer and ring node fill the logic region north of
+the SRAMs, with the ring node and the readout at the north edge.
+
+The partition's pins are placed as follows.
+
+========= =============================================================
+Edge      Pins
+========= =============================================================
+south     ``core_clk`` at the centre, ``core_rst_n``, ``pix_*``,
+          ``shot_strobe``, ``frame_strobe``, ``scan_in[7:0]``,
+          ``scan_out[7:0]``, ``scan_en``, ``test_mode``, ``node_id``,
+          all within the lower gap
+north     ring ports, ``ring_clk``, ``ring_rst_n``, ``scan_in[8]``,
+          ``scan_out[8]``, ``rd_*``, ``bg_*``, ``fp_*``, ``cfg_apply``
+========= =============================================================
+
+Signals route on Metal1 to Metal5. The power grid uses Metal5 and
+TopMetal1, and the TopMetal1 straps are the partition's supply pins.
+
+10.2 Block
+----------
+
+The four partitions stand in a row along the south edge with channels of
+at most 30 um between them. The top's logic lies in a strip along the north
+edge, and a south strip of about 40 um holds the port buffers, the strobe
+registers, scan stitching and the clock trunk. The outline is about 2.2
+wide by 1 tall. The first estimate, before synthesis, is a partition of
+about 880 um by 1,480 um and a die of about 3,630 um by 1,650 um. The
+outline is recomputed from the measured area at RTL freeze.
+
+11. Clock Tree
+==============
+
+``core_clk`` enters at the south-west corner. The top's trunk is a balanced
+binary tree in the south strip, from the corner to its centre, then to the
+midpoints of the partition pairs, then to each partition's ``core_clk`` pin
+at the centre of its south edge. One branch runs north through the channel
+between partitions 1 and 2 to the top strip. The partition trees start at
+their pins and reach the lane channel through the lower gap and the logic
+region through the upper gap. ``ring_clk`` enters on the north edge and
+feeds the top strip and the ring nodes at the partitions' north edges.
+
+The insertion delay from the block pin is at most 5.1 ns. Skew is at most
+0.6 ns within a partition and 0.8 ns across the block.
+
+12. Power Grid and IR Drop
+==========================
+
+Supply enters at five TopMetal2 taps per rail on the north edge, on one
+TopMetal2 bus per rail along that edge. Vertical TopMetal2 straps run from
+the buses to the south edge. The outer rail's straps pass under the inner
+rail's bus on short TopMetal1 jumpers in the top strip. The partitions have
+Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps,
+and each top TopMetal2 strap over a partition lies on a partition TopMetal1
+strap of the same net.
+
+The drop limit is 2% per rail at 1.25 times the power-virus power, counted
+from the taps, and 1.5% at any clock-tree cell. Static drop is linear in
+current, so the limits at the simulated virus power are 1.6% and 1.2%. The
+levels share them as follows.
+
+================================================ ============ ===========
+Share                                            At 1.25 x    At virus
+================================================ ============ ===========
+partition, from its pins, every instance         0.75%        0.6%
+top, from the taps to its own cells              1.0%         0.8%
+top, from the taps to every partition supply pin 0.75%        0.6%
+sum at any instance                              2.0%         1.6%
+sum at any clock-tree cell                       1.5%         1.2%
+================================================ ============ ===========
+
+The partition's clock-tree cells lie throughout it, so its whole share is
+held to the clock-tree figure.
+
+13. Test
+========
+
+Full scan covers every flip-flop. Each level has eight ``core_clk`` chains
+and one ``ring_clk`` chain (chain 8). At the top, chain ``i`` below 8 runs
+through the top's segment and then partitions 0 to 3, so the block has nine
+chains. No chain ends on a synchronizer's first stage, and a chain that
+leaves a partition ends in a lockup latch. Every clock gate has ``scan_en``
+on its test enable. The scan ports stand in the RTL with the outputs tied
+low and are stitched after the first global placement.
