@@ -227,8 +227,8 @@ byte. Dropped bytes do not appear at ``ring_out``.
 ----------
 
 A commit packet passes the top first. The top accepts it, and sets done in
-byte 0, only if no commit is pending and the core has been out of reset for
-at least 16 ring cycles. Otherwise it leaves done clear and sets the sticky
+byte 0, only if no commit is pending, no accepted commit is still on the
+ring, and the core has been out of reset for at least 16 ring cycles. Otherwise it leaves done clear and sets the sticky
 flag ``REFUSED``. Each partition node copies its staged registers into its
 holding copy when a commit passes with done set. A partition node whose
 holding copy is in reset clears done instead. When the packet returns, the

@@ -101,7 +101,9 @@ counted.
 2.5 Frame Parameters
 --------------------
 
-Each pixel's frame parameters have a pending copy and an active copy. An
+Each pixel's frame parameters have a pending copy and an active copy,
+both reset to the values of attenuation code 0 in the top's reset tables
+(1,000 shots and 64 SPADs). An
 update on the ``fp_*`` bus writes the pending copy. At every frame strobe,
 in any phase, the active copy takes the pending copy for all four pixels.
 The exposure port ``exp_*`` follows the same rule, so the front ends and
@@ -195,8 +197,9 @@ for 1.0). It is computed exactly as follows, with integers throughout.
 8. ``r = min(65535, (y + 4) >> 3)``.
 
 The result saturates at 65,535 from a rate of 2.0 upward, that is from
-``p = n/D`` of about 0.865. Below that the error against the exact
-estimate is at most 2 LSB. The divider is a pipelined restoring divider and
+``p = n/D`` of about 0.865. Because ``q`` is rounded down, the result is
+never above the exact estimate by more than 1 LSB. It lies at most 2 LSB
+below it for ``p`` up to 0.6 and at most 4 LSB below it up to saturation. The divider is a pipelined restoring divider and
 the logarithm a normalized table with linear interpolation, both
 pipelined for the core clock with no multicycle paths.
 

@@ -1,0 +1,71 @@
+==========================================================
+Bangor-HIST Lidar Histogrammer: Design Review
+==========================================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. A second review of the plan added the cases of
+section 2. Every finding below was fixed in the specification before the
+RTL was written, and no requirement was eased. The last column names the
+bench run (``+test=NAME``) or the flow run that covers the finding, and
+runs/ gives the run's result.
+
+The findings of the first review are listed below.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+R1   A ring reset released in mid-packet     serious   Start flag on the ring. A node leaving      ``ring_reset``
+     leaves the nodes two bytes out of step,           reset drops bytes until the next start
+     so writes land in wrong registers.                byte. First accepted edge stated (R + 2).
+R2   Hits accepted for all shots of the      serious   Per-pixel shot window: a hit counts only    ``window``
+     frame while the shot counter stops at             while 1 <= S <= shots.
+     the pixel's count, so rates are twice
+     too high.
+R3   Clock-tree IR shares of the two levels  serious   Partition held to 0.6% at every instance,   IR at both levels and the summed-drop
+     add to 1.63% at 1.25 times virus power,           top to 0.6% at every partition pin and      script (full sign-off run)
+     above the 1.5% target.                            0.8% at its own cells.
+R4   A frame's last result stays in the      moderate  The history shifts every cycle with a       ``forward``
+     forwarding history and is added to the            valid bit, so empty cycles flush it.
+     first hit of the next frame.
+R5   Hits held by back-pressure after the    moderate  ``pix_ready`` is low only in core reset.    ``workload``
+     frame strobe land in the next frame.              Hits outside ACCUM are discarded and
+                                                       counted.
+R6   The clearing pass after a core reset    moderate  CLEAR is a phase of its own, then SYNC.     ``core_reset``
+     counts as accumulation.                           Hits and strobes in it are discarded.
+R7   Commits synchronized per partition      moderate  One commit request at the top, one timed    ``commit``
+     land in different frames.                         ``cfg_apply`` at the next frame strobe.
+R8   A write or ring reset during a pending  moderate  Holding copy separate from the staged      ``commit``
+     commit tears the configuration.                   registers, reset by the core reset only.
+R9   Scan outputs tied low in RTL differ     moderate  None to the design. Scan ports compared     Equivalence of RTL and the stitched
+     from the stitched netlist.                        in functional mode, scan outputs left out.  netlist at both levels; scan shift
+                                                                                                   simulation
+R10  The two TopMetal2 buses short where     moderate  The outer rail's straps pass under the      Top grid, routing, LVS and IR with the
+     the outer rail's straps cross the inner           inner bus on TopMetal1 jumpers.             jumpers in place
+     bus.
+==== ======================================= ========= ========================================== ==========================================
+
+2. Cases of the Second Review
+=============================
+
+The cases of the second review are listed below with their outcome.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+S1   A pixel's shot window never closes, so  serious   The window closes at the first shot strobe  ``window``
+     hits after its last shot are counted.             after the count is reached.
+S2   Four copies of one hardened partition   serious   Static input ``node_id`` tied by the top;   ``ring``
+     cannot tell their ring node numbers.              node number is ``node_id + 1``.
+S3   A late return to accumulation counts    serious   A shot strobe outside ACCUM sends the       ``strobes``
+     shots in which the front end was idle.            partition to SYNC; the frame is skipped
+                                                       and counted.
+S4   After a core reset the front ends keep  serious   Sixteen reset updates on ``exp_*`` and      ``core_reset``
+     old settings while the partitions                 ``fp_*`` before CLEAR ends.
+     return to defaults.
+S5   A commit that meets a core reset        moderate  The top alone accepts commits, refuses      ``commit``
+     configures some partitions only.                  them in core reset, and a reset during the
+                                                       passage cancels at every node.
+==== ======================================= ========= ========================================== ==========================================

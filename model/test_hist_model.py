@@ -1,0 +1,585 @@
+# ============================================================================
+# test_hist_model.py: unit tests of the Bangor-HIST reference model
+# ============================================================================
+
+import json
+import math
+import random
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gen_vectors
+import hist_model as hm
+
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+
+def exact_rate(n, d):
+    return -math.log1p(-n / d) * 32768
+
+
+def settled_model():
+    """A model past CLEAR, waiting in SYNC with the reset updates applied."""
+    model = hm.HistTop()
+    model.run(hm.CLEAR_CYCLES + hm.CLEAR_GUARD + 1)
+    return model
+
+
+def set_params(model, channel, shots, spads):
+    model.parts[channel // hm.PIXELS].pending[channel % hm.PIXELS] = \
+        hm.FrameParams(shots, spads)
+
+
+def rate_of(beats, channel, bin_index):
+    pixel = channel % hm.PIXELS
+    return beats[pixel * hm.BINS + bin_index].lanes[channel // hm.PIXELS]
+
+
+def close_and_stream(model, tready=True):
+    model.cycle(frame=True)
+    return model.run(hm.READOUT_END + 1, tready=tready)
+
+
+def ring_read(model, node, address):
+    reply = model.ring_packet(hm.packet(hm.CMD_READ, node, address))
+    return reply[0], (reply[2] << 8) | reply[3]
+
+
+def ring_write(model, node, address, value):
+    return model.ring_packet(hm.packet(hm.CMD_WRITE, node, address, value))
+
+
+def ring_commit(model, hooks=None):
+    return model.ring_packet(hm.packet(hm.CMD_COMMIT), hooks)
+
+
+# ----------------------------------------------------------------------------
+# Logarithm table
+# ----------------------------------------------------------------------------
+
+class TestTable(unittest.TestCase):
+    def test_end_points(self):
+        self.assertEqual(len(hm.LOG_TABLE), 129)
+        self.assertEqual(hm.LOG_TABLE[0], 0)
+        self.assertEqual(hm.LOG_TABLE[128], 181704)
+
+    def test_against_float(self):
+        for k, value in enumerate(hm.LOG_TABLE):
+            expected = math.floor(math.log(1 + k / 128) * 2 ** 18 + 0.5)
+            self.assertEqual(value, expected, f"T[{k}]")
+
+    def test_increasing(self):
+        steps = [b - a for a, b in zip(hm.LOG_TABLE, hm.LOG_TABLE[1:])]
+        self.assertTrue(all(step > 0 for step in steps))
+
+
+# ----------------------------------------------------------------------------
+# Rate arithmetic
+# ----------------------------------------------------------------------------
+
+class TestRate(unittest.TestCase):
+    def test_hand_cases(self):
+        cases = json.loads((CASES / "coates_hand.json").read_text())["cases"]
+        self.assertGreaterEqual(sum(c["rule"] == "log" for c in cases), 5)
+        for case in cases:
+            with self.subTest(n=case["n"], D=case["D"]):
+                steps = hm.coates_steps(case["n"], case["D"])
+                for key, value in case.items():
+                    if key not in ("n", "D"):
+                        self.assertEqual(steps[key], value, key)
+                self.assertEqual(hm.coates_rate(case["n"], case["D"]),
+                                 case["r"])
+
+    def test_special_rules(self):
+        for d in (0, 1, 1000, (1 << 23) - 1):
+            self.assertEqual(hm.coates_rate(0, d), 0)
+        for n, d in ((1, 0), (0xFFFF, 0), (1, 1), (0xFFFF, 0xFFFF), (9, 3)):
+            self.assertEqual(hm.coates_rate(n, d), hm.RATE_MAX)
+
+    def test_every_shift(self):
+        shifts = set()
+        for n in range(1, 65536):
+            shifts.add(hm.coates_steps(n, 0x10000)["s"])
+        shifts.add(hm.coates_steps(1, 0x10001)["s"])
+        self.assertEqual(shifts, set(range(17)))
+
+    def test_fraction_is_even(self):
+        # m = x << s with s >= 1 whenever f can be non-zero, so f = 511
+        # is never reached.
+        fractions = {hm.coates_steps(n, 0x10000)["f"] for n in range(1, 65536)}
+        self.assertEqual(max(fractions), 510)
+        self.assertTrue(all(f % 2 == 0 for f in fractions))
+
+    def sample(self):
+        rng = random.Random(7)
+        pairs = [(n, d) for d in (47893, 77218, 0x10000, 103195)
+                 for n in range(1, min(d, 0x10000))]
+        for _ in range(40000):
+            d = rng.randint(2, (1 << 23) - 1)
+            pairs.append((rng.randint(1, min(d - 1, 0xFFFF)), d))
+        return pairs
+
+    def test_accuracy(self):
+        # The error stays within 2 LSB up to p = 0.6. Above that the floor in
+        # q costs up to 0.5 / (1 - p) LSB, and near saturation the error
+        # reaches about 3.9 LSB, always towards a lower rate.
+        worst_low = worst_high = 0.0
+        for n, d in self.sample():
+            rate = hm.coates_rate(n, d)
+            if rate == hm.RATE_MAX:
+                continue
+            error = abs(rate - exact_rate(n, d))
+            if n / d <= 0.6:
+                worst_low = max(worst_low, error)
+            else:
+                worst_high = max(worst_high, error)
+        self.assertLessEqual(worst_low, 2.0)
+        self.assertLessEqual(worst_high, 4.0)
+
+    def test_saturation_point(self):
+        for d in (1000, 0x10000, 75000):
+            for n in range(1, min(d, 0x10000)):
+                p = n / d
+                rate = hm.coates_rate(n, d)
+                if p < 0.8646:
+                    self.assertLess(rate, hm.RATE_MAX, (n, d))
+                if p > 0.8648:
+                    self.assertEqual(rate, hm.RATE_MAX, (n, d))
+
+    def test_monotonic_in_count(self):
+        for d in (2, 3, 1000, 0xFFFF, 0x10000, 0x10001, 100003, 8322945):
+            rates = [hm.coates_rate(n, d) for n in range(0, 0x10000)]
+            self.assertTrue(all(a <= b for a, b in zip(rates, rates[1:])), d)
+
+    def test_monotonic_in_denominator(self):
+        for n in (1, 2, 100, 30000, 0xFFFF):
+            denominators = range(1, 1 << 23, 97)
+            rates = [hm.coates_rate(n, d) for d in denominators]
+            self.assertTrue(all(a >= b for a, b in zip(rates, rates[1:])), n)
+
+
+# ----------------------------------------------------------------------------
+# Correction walk
+# ----------------------------------------------------------------------------
+
+class TestCorrection(unittest.TestCase):
+    def test_running_denominator(self):
+        counts = [10, 20, 0, 5] + [0] * (hm.BINS - 4)
+        rates, _ = hm.correct_pixel(counts, 100, 1, 0)
+        self.assertEqual(rates[:4], [hm.coates_rate(10, 100),
+                                     hm.coates_rate(20, 90), 0,
+                                     hm.coates_rate(5, 70)])
+
+    def test_denominator_floor(self):
+        counts = [10, 10, 3, 0] + [0] * (hm.BINS - 4)
+        rates, _ = hm.correct_pixel(counts, 15, 1, 0)
+        self.assertEqual(rates[:4], [hm.coates_rate(10, 15), hm.RATE_MAX,
+                                     hm.RATE_MAX, 0])
+
+    def test_background(self):
+        counts = [0] * hm.BINS
+        counts[448], counts[511], counts[447] = 3, 5, 7
+        rates, background = hm.correct_pixel(counts, 10000, 448, 511)
+        self.assertEqual(background, rates[448] + rates[511])
+        self.assertEqual(hm.correct_pixel(counts, 10000, 511, 511)[1],
+                         rates[511])
+        self.assertEqual(hm.correct_pixel(counts, 10000, 300, 200)[1], 0)
+
+    def test_background_saturates(self):
+        counts = [1] * hm.BINS
+        _, background = hm.correct_pixel(counts, 0, 0, 511)
+        self.assertEqual(background, hm.RATE_MAX)
+
+
+# ----------------------------------------------------------------------------
+# Lanes, frames and stream
+# ----------------------------------------------------------------------------
+
+class TestFrames(unittest.TestCase):
+    def test_shot_window(self):
+        model = settled_model()
+        set_params(model, 0, 100, 64)
+        set_params(model, 1, 1000, 64)
+        model.cycle(frame=True)
+        for _ in range(3):
+            model.cycle(hits={0: 5, 1: 5})
+        for _ in range(1000):
+            model.cycle(shot=True, hits={0: 5, 1: 5})
+            model.cycle(hits={0: 6})
+        beats = close_and_stream(model)
+
+        self.assertEqual(len(beats), 2048)
+        self.assertEqual(rate_of(beats, 0, 5), hm.coates_rate(100, 6400))
+        self.assertEqual(rate_of(beats, 0, 6), hm.coates_rate(100, 6300))
+        self.assertEqual(rate_of(beats, 1, 5), hm.coates_rate(1000, 64000))
+        discarded = model.parts[0].status[hm.HITS_DISCARDED]
+        self.assertEqual(discarded, 3 + 3 + 900 + 900)
+        self.assertEqual(model.uncertain, [])
+
+    def test_window_edges(self):
+        model = settled_model()
+        set_params(model, 0, 2, 1)
+        model.cycle(frame=True)
+        model.cycle(hits={0: 1})
+        model.cycle(shot=True, hits={0: 2})
+        model.cycle(shot=True, hits={0: 3})
+        model.cycle(hits={0: 4})
+        model.cycle(shot=True, hits={0: 5})
+        counts = model.parts[0].lanes[0].bins
+        self.assertEqual(counts[1:6], [0, 1, 1, 1, 0])
+
+    def test_closing_cycle(self):
+        model = settled_model()
+        set_params(model, 0, 5000, 10)
+        model.cycle(frame=True)
+        for _ in range(4):
+            model.cycle(shot=True)
+        model.cycle(shot=True, frame=True, hits={0: 9})
+        beats = model.run(hm.READOUT_END + 1)
+        self.assertEqual(rate_of(beats, 0, 9), hm.coates_rate(1, 50))
+        self.assertEqual(model.parts[0].status[hm.STROBES_IGNORED], 0)
+        self.assertEqual(model.parts[0].status[hm.FRAMES_SKIPPED], 0)
+
+    def test_saturation(self):
+        model = settled_model()
+        model.cycle(frame=True)
+        model.cycle(shot=True)
+        for _ in range(0xFFFF + 65):
+            model.cycle(hits={2: 7})
+        self.assertEqual(model.parts[0].lanes[2].bins[7], hm.COUNT_MAX)
+        self.assertEqual(model.parts[0].status[hm.HITS_SATURATED], 65)
+        self.assertEqual(model.parts[0].status[hm.HITS_DISCARDED], 0)
+
+    def test_same_bin_bursts(self):
+        model = settled_model()
+        model.cycle(frame=True)
+        model.cycle(shot=True)
+        gaps = [0, 0, 0, 1, 2, 3, 0, 4, 0, 1, 0, 2, 0, 3, 5, 0]
+        for gap in gaps:
+            model.run(gap)
+            model.cycle(hits={channel: 300 for channel in (0, 5, 10, 15)})
+        for channel in (0, 5, 10, 15):
+            lane = model.parts[channel // 4].lanes[channel % 4]
+            self.assertEqual(lane.bins[300], len(gaps))
+
+    def test_stream_format(self):
+        model = settled_model()
+        model.cycle(frame=True)
+        model.cycle(shot=True, hits={6: 100, 13: 511})
+        beats = close_and_stream(model)
+        self.assertEqual([b.tuser for b in beats], list(range(2048)))
+        self.assertEqual([b.tlast for b in beats].index(True), 2047)
+        nonzero = [(i, b.tdata) for i, b in enumerate(beats) if b.tdata]
+        rate = hm.coates_rate(1, 64)
+        self.assertEqual(nonzero, [(1 * 512 + 511, rate << 48),
+                                   (2 * 512 + 100, rate << 16)])
+        self.assertEqual(model.status[hm.FRAMES_OUT], 1)
+        self.assertEqual(model.parts[1].status[hm.FRAMES_DONE], 1)
+
+    def test_histogram_cleared(self):
+        model = settled_model()
+        model.cycle(frame=True)
+        model.cycle(shot=True, hits={0: 1})
+        close_and_stream(model)
+        model.cycle(shot=True)
+        beats = close_and_stream(model)
+        self.assertTrue(all(b.tdata == 0 for b in beats))
+
+    def test_phases(self):
+        model = hm.HistTop()
+        model.cycle(frame=True, shot=True, hits={0: 1})
+        self.assertEqual(model.phase, hm.CLEAR)
+        model.run(hm.CLEAR_CYCLES + hm.CLEAR_GUARD)
+        self.assertEqual(model.phase, hm.SYNC)
+        model.cycle(shot=True, frame=True, hits={0: 1})
+        self.assertEqual(model.phase, hm.ACCUM)
+        model.cycle(frame=True)
+        seen = [model.phase]
+        for _ in range(hm.READOUT_END + 1):
+            model.cycle()
+            if model.phase != seen[-1]:
+                seen.append(model.phase)
+        self.assertEqual(seen, [hm.DRAIN, hm.CORRECT, hm.READOUT, hm.ACCUM])
+        status = model.parts[3].status
+        self.assertEqual(status[hm.STROBES_IGNORED], 3)
+        self.assertEqual(status[hm.HITS_DISCARDED], 0)
+        self.assertEqual(model.parts[0].status[hm.HITS_DISCARDED], 2)
+        self.assertEqual(model.uncertain, [])
+
+    def test_clear_boundary_flagged(self):
+        model = hm.HistTop()
+        model.run(hm.CLEAR_CYCLES - 1)
+        self.assertEqual(model.phase, hm.CLEAR)
+        model.cycle(frame=True)
+        self.assertEqual(model.phase, hm.SYNC)
+        self.assertEqual(len(model.uncertain), 1)
+
+
+# ----------------------------------------------------------------------------
+# Skip rule
+# ----------------------------------------------------------------------------
+
+class TestSkipRule(unittest.TestCase):
+    def frame_then_shot(self, shot_delay, tready_low=0):
+        model = settled_model()
+        model.cycle(frame=True)
+        model.cycle(shot=True, hits={0: 1})
+        model.cycle(frame=True)
+        for cycle in range(1, shot_delay):
+            model.cycle(tready=cycle > tready_low)
+        model.cycle(shot=True, tready=shot_delay > tready_low)
+        model.run(tready_low + hm.READOUT_END)
+        model.cycle(hits={0: 2})
+        return model
+
+    def test_gap_kept(self):
+        model = self.frame_then_shot(2700)
+        self.assertEqual(model.phase, hm.ACCUM)
+        self.assertEqual(model.parts[0].lanes[0].bins[2], 1)
+        self.assertEqual(model.parts[0].status[hm.FRAMES_SKIPPED], 0)
+        self.assertEqual(model.uncertain, [])
+
+    def test_early_shot_skips(self):
+        model = self.frame_then_shot(100)
+        self.assertEqual(model.phase, hm.SYNC)
+        self.assertEqual(model.parts[0].lanes[0].bins[2], 0)
+        self.assertEqual(model.parts[2].status[hm.FRAMES_SKIPPED], 1)
+        self.assertEqual(model.parts[2].status[hm.STROBES_IGNORED], 1)
+        self.assertEqual(model.uncertain, [])
+        model.cycle(frame=True)
+        self.assertEqual(model.phase, hm.ACCUM)
+
+    def test_stall_skips(self):
+        model = self.frame_then_shot(2700, tready_low=3000)
+        self.assertEqual(model.status[hm.FRAMES_OUT], 1)
+        self.assertEqual(model.phase, hm.SYNC)
+        self.assertEqual(model.parts[0].status[hm.FRAMES_SKIPPED], 1)
+        self.assertEqual(model.uncertain, [])
+
+    def test_near_end_flagged(self):
+        model = self.frame_then_shot(2600)
+        self.assertEqual(len(model.uncertain), 1)
+
+
+# ----------------------------------------------------------------------------
+# Frame parameters and exposure control
+# ----------------------------------------------------------------------------
+
+class TestExposure(unittest.TestCase):
+    def test_law(self):
+        law = json.loads((CASES / "exposure_law.json").read_text())
+        config = hm.reset_values(hm.TOP_STAGED)
+        config[hm.BG_HIGH], config[hm.BG_LOW] = law["bg_high"], law["bg_low"]
+        for sequence in law["sequences"]:
+            control = hm.ExposureCtrl()
+            for number, step in enumerate(sequence["steps"]):
+                with self.subTest(sequence=sequence["name"], step=number):
+                    update = control.report(9, step["report"], config)
+                    self.assertEqual(control.filtered[9], step["filtered"])
+                    self.assertEqual((update.atten, update.shots,
+                                      update.spads),
+                                     (step["atten"], step["shots"],
+                                      step["spads"]))
+
+    def test_reset_updates(self):
+        model = hm.HistTop()
+        model.run(64)
+        updates = model.updates
+        self.assertEqual([u.channel for u in updates], list(range(16)))
+        self.assertTrue(all((u.shots, u.spads, u.atten) == (1000, 64, 0)
+                            for u in updates))
+        self.assertLess(max(u.cycle for u in updates), 64)
+        self.assertEqual(model.status[hm.EXP_COUNT], 16)
+
+    def test_update_at_strobe_waits(self):
+        model = hm.HistTop()
+        for _ in range(5):
+            model.cycle()
+        model.cycle(frame=True)
+        active = model.parts[1].active
+        self.assertEqual((active[0].shots, active[0].spads), (1000, 64))
+        self.assertEqual((active[1].shots, active[1].spads), (0, 0))
+        self.assertEqual(model.parts[1].pending[1].shots, 1000)
+
+    def test_report_order(self):
+        model = settled_model()
+        model.cycle(frame=True)
+        model.cycle(shot=True)
+        close_and_stream(model)
+        frame_updates = model.updates[16:]
+        order = [4 * k + j for j in range(4) for k in range(4)]
+        self.assertEqual([u.channel for u in frame_updates], order)
+        cycles = [u.cycle for u in frame_updates]
+        self.assertEqual(len(set(cycles)), 16)
+
+    def test_loop_through_frames(self):
+        # A bright background in channel 0 raises its code by one per frame,
+        # and the next frame strobe makes the new SPAD count active.
+        model = settled_model()
+        model.cycle(frame=True)
+        model.cycle(shot=True)
+        for _ in range(64):
+            model.cycle(hits={0: 500})
+        close_and_stream(model)
+        update = [u for u in model.updates[16:] if u.channel == 0][0]
+        self.assertEqual((update.atten, update.spads), (1, 60))
+        self.assertEqual(model.parts[0].active[0].spads, 64)
+        model.cycle(frame=True)
+        self.assertEqual(model.parts[0].active[0].spads, 60)
+
+
+# ----------------------------------------------------------------------------
+# Register ring
+# ----------------------------------------------------------------------------
+
+class TestRing(unittest.TestCase):
+    def test_node_id(self):
+        model = settled_model()
+        for node in range(5):
+            byte0, value = ring_read(model, node, hm.NODE_ID)
+            self.assertEqual(value, 0x4800 | node)
+            self.assertTrue(byte0 & hm.BYTE0_DONE)
+
+    def test_reset_values(self):
+        model = settled_model()
+        expected = {hm.BG_HIGH: 0x2000, hm.BG_LOW: 0x0800, hm.RING_FLAGS: 0,
+                    hm.FRAMES_OUT: 0, hm.EXP_COUNT: 16}
+        for code in range(16):
+            expected[hm.SPADS_BASE + code] = 64 - 4 * code
+            expected[hm.SHOTS_BASE + code] = 1000
+        for address, value in expected.items():
+            self.assertEqual(ring_read(model, 0, address)[1], value, address)
+        self.assertEqual(ring_read(model, 2, hm.BG_FIRST)[1], 0x1C0)
+        self.assertEqual(ring_read(model, 2, hm.BG_LAST)[1], 0x1FF)
+        self.assertEqual(ring_read(model, 2, hm.PHASE)[1], hm.SYNC)
+
+    def test_write_masks_and_misses(self):
+        model = settled_model()
+        ring_write(model, 0, hm.SPADS_BASE + 3, 0xFFFF)
+        ring_write(model, 4, hm.BG_FIRST, 0xFFFF)
+        self.assertEqual(ring_read(model, 0, hm.SPADS_BASE + 3)[1], 0x7F)
+        self.assertEqual(ring_read(model, 4, hm.BG_FIRST)[1], 0x1FF)
+
+        reply = ring_write(model, 1, hm.NODE_ID, 0x1234)
+        self.assertTrue(reply[0] & hm.BYTE0_DONE)
+        self.assertEqual(ring_read(model, 1, hm.NODE_ID)[1], 0x4801)
+        self.assertEqual(ring_read(model, 1, 0x77), (hm.BYTE0_DONE | 1, 0))
+
+    def test_pass_through(self):
+        model = settled_model()
+        done = [hm.BYTE0_DONE | 2, hm.BG_FIRST, 0xAB, 0xCD]
+        for packet in (done, hm.packet(hm.CMD_READ, 6, hm.NODE_ID, 0x55AA),
+                       hm.packet(hm.CMD_NOP, 0, 0x12, 0x3456)):
+            self.assertEqual(model.ring_packet(packet), packet)
+
+    def test_commit_applies_at_strobe(self):
+        model = settled_model()
+        ring_write(model, 0, hm.BG_HIGH, 0x1234)
+        ring_write(model, 3, hm.BG_LAST, 0x1F0)
+        self.assertTrue(ring_commit(model)[0] & hm.BYTE0_DONE)
+        self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1],
+                         hm.FLAG_PENDING)
+        ring_write(model, 0, hm.BG_HIGH, 0x4321)
+        self.assertEqual(model.committed[hm.BG_HIGH], 0x2000)
+
+        model.cycle(frame=True)
+        self.assertEqual(model.committed[hm.BG_HIGH], 0x1234)
+        self.assertEqual(model.parts[2].committed[hm.BG_LAST], 0x1F0)
+        self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], 0)
+
+    def test_commit_refused(self):
+        model = hm.HistTop()
+        model.ring_idle(15)
+        reply = ring_commit(model)
+        self.assertFalse(reply[0] & hm.BYTE0_DONE)
+        model.ring_idle(1)
+        self.assertTrue(ring_commit(model)[0] & hm.BYTE0_DONE)
+        self.assertFalse(ring_commit(model)[0] & hm.BYTE0_DONE)
+        flags = ring_read(model, 0, hm.RING_FLAGS)[1]
+        self.assertEqual(flags, hm.FLAG_PENDING | hm.FLAG_REFUSED)
+        ring_write(model, 0, hm.FLAG_CLEAR, 0x7)
+        self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1],
+                         hm.FLAG_PENDING)
+
+    def test_commit_with_core_reset(self):
+        for stage in range(6):
+            with self.subTest(stage=stage):
+                model = settled_model()
+                ring_write(model, 0, hm.BG_LOW, 0x0100)
+                ring_write(model, 1, hm.BG_FIRST, 0x010)
+                reply = ring_commit(model, {stage: model.core_reset})
+                flags = ring_read(model, 0, hm.RING_FLAGS)[1]
+                self.assertFalse(reply[0] & hm.BYTE0_DONE)
+                expected = hm.FLAG_REFUSED if stage == 0 else hm.FLAG_CANCELLED
+                self.assertEqual(flags, expected)
+                model.core_release()
+                model.run(hm.CLEAR_CYCLES + hm.CLEAR_GUARD + 1)
+                model.cycle(frame=True)
+                self.assertEqual(model.committed[hm.BG_LOW], 0x0800)
+                self.assertEqual(model.parts[0].committed[hm.BG_FIRST], 0x1C0)
+                self.assertEqual(ring_read(model, 1, hm.BG_FIRST)[1], 0x010)
+
+    def test_reset_pulse_during_commit(self):
+        model = settled_model()
+        ring_write(model, 0, hm.BG_LOW, 0x0100)
+        hooks = {2: model.core_reset, 4: model.core_release}
+        reply = ring_commit(model, hooks)
+        self.assertFalse(reply[0] & hm.BYTE0_DONE)
+        self.assertFalse(model.request)
+        self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1],
+                         hm.FLAG_CANCELLED)
+
+    def test_status_in_reset(self):
+        model = settled_model()
+        model.core_reset()
+        byte0, value = ring_read(model, 3, hm.HITS_DISCARDED)
+        self.assertEqual((byte0 & hm.BYTE0_IN_RESET, value),
+                         (hm.BYTE0_IN_RESET, 0))
+        byte0, value = ring_read(model, 0, hm.BG_HIGH)
+        self.assertEqual((byte0 & hm.BYTE0_IN_RESET, value), (0, 0x2000))
+        self.assertFalse(model.cycle(hits={0: 1}).pix_ready)
+
+    def test_ring_reset_keeps_commit(self):
+        model = settled_model()
+        ring_write(model, 0, hm.SHOTS_BASE, 77)
+        ring_commit(model)
+        model.ring_reset()
+        self.assertEqual(ring_read(model, 0, hm.SHOTS_BASE)[1], 1000)
+        model.cycle(frame=True)
+        self.assertEqual(model.committed[hm.SHOTS_BASE], 77)
+
+
+# ----------------------------------------------------------------------------
+# Vector file
+# ----------------------------------------------------------------------------
+
+class TestVectors(unittest.TestCase):
+    def test_file_is_current(self):
+        self.assertEqual(gen_vectors.OUTPUT.read_text(), gen_vectors.render())
+
+    def test_vectors(self):
+        lines = [line for line in gen_vectors.OUTPUT.read_text().splitlines()
+                 if not line.startswith("//")]
+        self.assertLessEqual(len(lines), 512)
+        vectors = [(int(line[0:4], 16), int(line[4:10], 16),
+                    int(line[10:14], 16)) for line in lines]
+        self.assertTrue(all(len(line) == 14 for line in lines))
+        shifts, indices, fractions = set(), set(), set()
+        for n, d, r in vectors:
+            self.assertEqual(hm.coates_rate(n, d), r, (n, d))
+            steps = hm.coates_steps(n, d)
+            if steps["rule"] == "log":
+                shifts.add(steps["s"])
+                indices.add(steps["i"])
+                fractions.add(steps["f"])
+        self.assertEqual(shifts, set(range(17)))
+        self.assertEqual(indices, set(range(128)))
+        self.assertTrue({0, 510} <= fractions)
+        self.assertIn((0, 0, 0), vectors)
+        self.assertIn((1, 0, hm.RATE_MAX), vectors)
+
+
+if __name__ == "__main__":
+    unittest.main()
