@@ -45,8 +45,8 @@ SYNC       Waits for a frame strobe. Hits and shot strobes are discarded
 ACCUM      Hits are counted into the histograms. Shot strobes are counted.
            A frame strobe closes the frame.
 DRAIN      Six cycles in which hits already accepted reach their SRAM.
-CORRECT    The correction engine walks the four histograms, one bin per
-           cycle, and writes each corrected rate in place.
+CORRECT    The two correction engines walk the four histograms, each one
+           bin per cycle, and write each corrected rate in place.
 READOUT    Corrected bins are streamed and cleared. It overlaps CORRECT:
            pixel ``j`` is read out once its last corrected bin is written.
 ========== ================================================================
@@ -124,15 +124,16 @@ frame strobe at ``frame_strobe``              0
 strobe reaches the partition's sequencer      2
 DRAIN ends                                    8
 first bin read for correction                 9
-last corrected write, one engine              at most 2,112
+last corrected write, two engines             at most 1,060
 last bin of pixel 3 cleared, no stall         at most 2,650
 ============================================= ==========
 
-The correction takes 2,048 cycles, one per bin, and its pipeline adds at
-most 56 cycles. Readout of pixel 3 starts when its last corrected bin is
-written and takes 512 cycles plus its pipeline when ``hist_tready`` stays
-high. The 2,700-cycle gap that section 2.1 asks of the timing generator
-leaves 50 cycles of margin.
+Each engine takes two pixels, so the correction takes 1,024 cycles, one
+per bin, and its pipeline adds at most 36 cycles. Readout streams the
+pixels in order at one bin per cycle, so it ends about 2,048 cycles after
+the first pixel is corrected when ``hist_tready`` stays high. The
+2,700-cycle gap that section 2.1 asks of the timing generator leaves 50
+cycles of margin.
 
 3. Histogram Lane
 =================
@@ -167,8 +168,9 @@ it there and is counted in ``HITS_SATURATED``.
 4.1 Walk and Denominator
 ------------------------
 
-The correction engine ``coates_engine`` walks the pixels in order 0 to 3 and
-each pixel's bins in order 0 to 511. For pixel ``j`` the running
+Each correction engine ``coates_engine`` walks its two pixels in order
+(engine 0 takes pixels 0 and 1, engine 1 takes pixels 2 and 3) and each
+pixel's bins in order 0 to 511. Both engines run at the same time. For pixel ``j`` the running
 denominator starts at
 
 ``D_0 = min(S_frame, shots_j) * spads_j``
@@ -210,6 +212,8 @@ While it walks pixel ``j``, the engine sums the rates of the bins from
 ``BG_FIRST`` to ``BG_LAST`` inclusive of the partition's configuration. The
 sum saturates at 65,535. An empty window (``BG_FIRST > BG_LAST``) gives 0.
 After the pixel's last bin the engine reports the sum on ``bg_*`` once.
+When both engines finish a pixel in the same cycle, the lower pixel is
+reported first and the other one cycle later.
 The window in force is the one committed at the closing frame strobe,
 including a commit applied at that strobe.
 
@@ -357,7 +361,7 @@ Unit              Count  Function
                          SRAM port multiplexers
 ``hist_sram``     4      wrapper of the SRAM; port A reads, port B writes
 ``frame_seq``     1      phases, drain count, shot counters, frame parameters
-``coates_engine`` 1      running denominator, divider, logarithm, write-back,
+``coates_engine`` 2      running denominator, divider, logarithm, write-back,
                          background sum
 ``readout``       1      read, clear behind, partition stream
 ``ring_node``     1      ring slice, staged, holding and committed registers,
@@ -377,8 +381,10 @@ cycle. ``A_DLY`` and ``B_DLY`` are tied to 1, the bit masks to all ones and
 the BIST inputs inactive.
 
 The number of correction engines is the parameter ``ENGINES`` of
-``hist_part``. It was set to 1 from the first synthesis (the run record of
-the trial netlist gives the counts).
+``hist_part``, whose default is 2 and is never overridden. The first
+synthesis gave 9,957 cells with one engine and 15,351 with two, so two
+engines bring the partition nearer its planned 16,000 cells. The run record
+of the trial netlist gives the figures.
 
 10. Floorplan
 =============

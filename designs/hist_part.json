@@ -1,0 +1,82 @@
+{
+  "top": "hist_part",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/hist_sram.sv",
+    "rtl/hist_lane.sv",
+    "rtl/coates_engine.sv",
+    "rtl/frame_seq.sv",
+    "rtl/readout.sv",
+    "rtl/ring_node.sv",
+    "rtl/hist_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hist_tb",
+    "files": [
+      "rtl/strobe_regs.sv",
+      "rtl/stream_slice.sv",
+      "rtl/stream_merge.sv",
+      "rtl/exposure_ctrl.sv",
+      "rtl/ring_return.sv",
+      "rtl/commit_ctrl.sv",
+      "rtl/hist_top.sv",
+      "tb/hist_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/coates_vectors.mem"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/hist_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hist_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_part_hits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,81 @@
+{
+  "top": "hist_top",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/hist_sram.sv",
+    "rtl/hist_lane.sv",
+    "rtl/coates_engine.sv",
+    "rtl/frame_seq.sv",
+    "rtl/readout.sv",
+    "rtl/ring_node.sv",
+    "rtl/hist_part.sv",
+    "rtl/strobe_regs.sv",
+    "rtl/stream_slice.sv",
+    "rtl/stream_merge.sv",
+    "rtl/exposure_ctrl.sv",
+    "rtl/ring_return.sv",
+    "rtl/commit_ctrl.sv",
+    "rtl/hist_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hist_tb",
+    "files": [
+      "tb/hist_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/coates_vectors.mem"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/hist_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hist_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
