@@ -61,7 +61,8 @@
   "spec": "doc/spec.rst",
   "model": "model/hist_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "hist_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

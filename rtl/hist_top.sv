@@ -258,59 +258,158 @@ module hist_top (
 
   assign scan_out = 9'h000;
 
-  for (genvar part = 0; part < 4; part++) begin : g_part
-    logic [8:0] part_scan_in;
+  // Partitions run in lock step, so the beat takes pixel and bin from
+  // partition 0 alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]  part_pixel;
+  logic [35:0] part_bin;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-    // Partitions run in lock step, so the beat takes pixel and bin from
-    // partition 0 alone
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0] part_pixel;
-    logic [8:0] part_bin;
-    /* verilator lint_on UNUSEDSIGNAL */
+  assign rd_pixel = part_pixel[1:0];
+  assign rd_bin   = part_bin[8:0];
 
-    if (part == 0) begin : g_first
-      assign rd_pixel     = part_pixel;
-      assign rd_bin       = part_bin;
-      assign part_scan_in = scan_in;
-    end else begin : g_next
-      assign part_scan_in = part_scan_out[9*(part-1) +: 9];
-    end
+  hist_part u_part0 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_sync_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_sync_rst_n),
+    .node_id        (2'd0),
+    .pix_valid      (pix_valid[3:0]),
+    .pix_bin        (pix_bin[35:0]),
+    .pix_ready      (pix_ready[3:0]),
+    .shot_strobe    (shot_strobe_q),
+    .frame_strobe   (frame_strobe_q),
+    .cfg_apply      (cfg_apply),
+    .rd_valid       (rd_valid[0]),
+    .rd_ready       (rd_ready[0]),
+    .rd_data        (rd_data[15:0]),
+    .rd_pixel       (part_pixel[1:0]),
+    .rd_bin         (part_bin[8:0]),
+    .bg_valid       (bg_valid[0]),
+    .bg_pixel       (bg_pixel[1:0]),
+    .bg_rate        (bg_rate[15:0]),
+    .fp_valid       (fp_valid[0]),
+    .fp_pixel       (fp_pixel[1:0]),
+    .fp_shots       (fp_shots[15:0]),
+    .fp_spads       (fp_spads[6:0]),
+    .ring_in_valid  (ring_valid[0]),
+    .ring_in_start  (ring_start[0]),
+    .ring_in_data   (ring_data[7:0]),
+    .ring_out_valid (ring_valid[1]),
+    .ring_out_start (ring_start[1]),
+    .ring_out_data  (ring_data[15:8]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (part_scan_out[8:0])
+  );
 
-    hist_part u_part (
-      .core_clk       (core_clk),
-      .core_rst_n     (core_sync_rst_n),
-      .ring_clk       (ring_clk),
-      .ring_rst_n     (ring_sync_rst_n),
-      .node_id        (2'(part)),
-      .pix_valid      (pix_valid[4*part +: 4]),
-      .pix_bin        (pix_bin[36*part +: 36]),
-      .pix_ready      (pix_ready[4*part +: 4]),
-      .shot_strobe    (shot_strobe_q),
-      .frame_strobe   (frame_strobe_q),
-      .cfg_apply      (cfg_apply),
-      .rd_valid       (rd_valid[part]),
-      .rd_ready       (rd_ready[part]),
-      .rd_data        (rd_data[16*part +: 16]),
-      .rd_pixel       (part_pixel),
-      .rd_bin         (part_bin),
-      .bg_valid       (bg_valid[part]),
-      .bg_pixel       (bg_pixel[2*part +: 2]),
-      .bg_rate        (bg_rate[16*part +: 16]),
-      .fp_valid       (fp_valid[part]),
-      .fp_pixel       (fp_pixel[2*part +: 2]),
-      .fp_shots       (fp_shots[16*part +: 16]),
-      .fp_spads       (fp_spads[7*part +: 7]),
-      .ring_in_valid  (ring_valid[part]),
-      .ring_in_start  (ring_start[part]),
-      .ring_in_data   (ring_data[8*part +: 8]),
-      .ring_out_valid (ring_valid[part+1]),
-      .ring_out_start (ring_start[part+1]),
-      .ring_out_data  (ring_data[8*(part+1) +: 8]),
-      .scan_en        (scan_en),
-      .test_mode      (test_mode),
-      .scan_in        (part_scan_in),
-      .scan_out       (part_scan_out[9*part +: 9])
-    );
-  end
+  hist_part u_part1 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_sync_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_sync_rst_n),
+    .node_id        (2'd1),
+    .pix_valid      (pix_valid[7:4]),
+    .pix_bin        (pix_bin[71:36]),
+    .pix_ready      (pix_ready[7:4]),
+    .shot_strobe    (shot_strobe_q),
+    .frame_strobe   (frame_strobe_q),
+    .cfg_apply      (cfg_apply),
+    .rd_valid       (rd_valid[1]),
+    .rd_ready       (rd_ready[1]),
+    .rd_data        (rd_data[31:16]),
+    .rd_pixel       (part_pixel[3:2]),
+    .rd_bin         (part_bin[17:9]),
+    .bg_valid       (bg_valid[1]),
+    .bg_pixel       (bg_pixel[3:2]),
+    .bg_rate        (bg_rate[31:16]),
+    .fp_valid       (fp_valid[1]),
+    .fp_pixel       (fp_pixel[3:2]),
+    .fp_shots       (fp_shots[31:16]),
+    .fp_spads       (fp_spads[13:7]),
+    .ring_in_valid  (ring_valid[1]),
+    .ring_in_start  (ring_start[1]),
+    .ring_in_data   (ring_data[15:8]),
+    .ring_out_valid (ring_valid[2]),
+    .ring_out_start (ring_start[2]),
+    .ring_out_data  (ring_data[23:16]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (part_scan_out[8:0]),
+    .scan_out       (part_scan_out[17:9])
+  );
+
+  hist_part u_part2 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_sync_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_sync_rst_n),
+    .node_id        (2'd2),
+    .pix_valid      (pix_valid[11:8]),
+    .pix_bin        (pix_bin[107:72]),
+    .pix_ready      (pix_ready[11:8]),
+    .shot_strobe    (shot_strobe_q),
+    .frame_strobe   (frame_strobe_q),
+    .cfg_apply      (cfg_apply),
+    .rd_valid       (rd_valid[2]),
+    .rd_ready       (rd_ready[2]),
+    .rd_data        (rd_data[47:32]),
+    .rd_pixel       (part_pixel[5:4]),
+    .rd_bin         (part_bin[26:18]),
+    .bg_valid       (bg_valid[2]),
+    .bg_pixel       (bg_pixel[5:4]),
+    .bg_rate        (bg_rate[47:32]),
+    .fp_valid       (fp_valid[2]),
+    .fp_pixel       (fp_pixel[5:4]),
+    .fp_shots       (fp_shots[47:32]),
+    .fp_spads       (fp_spads[20:14]),
+    .ring_in_valid  (ring_valid[2]),
+    .ring_in_start  (ring_start[2]),
+    .ring_in_data   (ring_data[23:16]),
+    .ring_out_valid (ring_valid[3]),
+    .ring_out_start (ring_start[3]),
+    .ring_out_data  (ring_data[31:24]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (part_scan_out[17:9]),
+    .scan_out       (part_scan_out[26:18])
+  );
+
+  hist_part u_part3 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_sync_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_sync_rst_n),
+    .node_id        (2'd3),
+    .pix_valid      (pix_valid[15:12]),
+    .pix_bin        (pix_bin[143:108]),
+    .pix_ready      (pix_ready[15:12]),
+    .shot_strobe    (shot_strobe_q),
+    .frame_strobe   (frame_strobe_q),
+    .cfg_apply      (cfg_apply),
+    .rd_valid       (rd_valid[3]),
+    .rd_ready       (rd_ready[3]),
+    .rd_data        (rd_data[63:48]),
+    .rd_pixel       (part_pixel[7:6]),
+    .rd_bin         (part_bin[35:27]),
+    .bg_valid       (bg_valid[3]),
+    .bg_pixel       (bg_pixel[7:6]),
+    .bg_rate        (bg_rate[63:48]),
+    .fp_valid       (fp_valid[3]),
+    .fp_pixel       (fp_pixel[7:6]),
+    .fp_shots       (fp_shots[63:48]),
+    .fp_spads       (fp_spads[27:21]),
+    .ring_in_valid  (ring_valid[3]),
+    .ring_in_start  (ring_start[3]),
+    .ring_in_data   (ring_data[31:24]),
+    .ring_out_valid (ring_valid[4]),
+    .ring_out_start (ring_start[4]),
+    .ring_out_data  (ring_data[39:32]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (part_scan_out[26:18]),
+    .scan_out       (part_scan_out[35:27])
+  );
 
 endmodule
