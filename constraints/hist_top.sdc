@@ -135,12 +135,12 @@ set_input_delay  {*}$ring -min 0.0          $ring_test_in
 # Every chain ends in a partition's lockup latch, which opens on the falling
 # edge, so a scan output starts half a period late. In shift it is given a
 # quarter period outside. Outside shift the scan outputs carry nothing and
-# only have to settle within the period, since the chains of the east
+# only have to settle within the period less 0.5 ns, since the chains of the east
 # partitions cross the whole block to the south-west corner.
 if {$mode eq "shift"} {
     set scan_out_budget [expr {$core_period / 4.0}]
 } else {
-    set scan_out_budget 0.0
+    set scan_out_budget 0.5
 }
 set_output_delay {*}$core -max $scan_out_budget $core_test_out
 set_output_delay {*}$core -min 0.0                         $core_test_out

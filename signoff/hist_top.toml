@@ -47,7 +47,7 @@ load_ff   = 10
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
