@@ -1,0 +1,26 @@
+==========================================================
+Bangor-HIST Lidar Histogrammer: Run Table
+==========================================================
+
+1. Runs
+=======
+
+Every run of the flow that decided something is listed below, newest last.
+Slacks are in ns at the slow corner (1.08 V, 125 C) in the mode named, and
+come from the flow's own reports at that stage (placement slacks use
+estimated wire parasitics and ideal clocks). Area is the standard-cell and
+macro area that the layout tool reports.
+
+======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
+Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Area (um2)   Record
+======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
+001     hist_part         synthesis \-       \-       \-      \-        \-    531,134      engines.rst (1 engine)
+001     hist_part         synthesis \-       \-       \-      \-        \-    612,221      engines.rst (2 engines)
+002     hist_part         placement -0.93    -7.16    -0.23   \-        \-    667,800      scan_budget.rst
+003     hist_top          placement -2.32    \-       +0.25   \-        \-    \-           scan_budget.rst
+004     hist_part         placement +1.08    0.00     -0.21   \-        \-    667,701      scan_budget.rst
+005     hist_top          placement +0.35    0.00     +0.21   \-        \-    4,952,969    scan_budget.rst
+======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
+
+The hold column at placement is measured before the clock tree exists and
+before hold repair, which both come with the clock-tree stage.
