@@ -27,24 +27,47 @@ module exposure_ctrl (
   // Report registers next to each partition
   // ==========================================================================
 
+  // Each partition's two engines finish their pixels together and report on
+  // consecutive cycles, so every partition keeps a queue of two reports.
   logic [3:0]  report_pending;
   logic [7:0]  report_pixel;
   logic [63:0] report_rate;
   logic [3:0]  report_taken;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      report_pending <= 4'b0000;
-    end else begin
-      report_pending <= bg_valid | (report_pending & ~report_taken);
-    end
-  end
+  logic [3:0]  second_pending;
+  logic [7:0]  second_pixel;
+  logic [63:0] second_rate;
 
   for (genvar part = 0; part < 4; part++) begin : g_report
+    logic head_free;
+    logic head_refill;
+
+    assign head_free   = !report_pending[part] || (report_taken[part] && !second_pending[part]);
+    assign head_refill = report_taken[part] && second_pending[part];
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        report_pending[part] <= 1'b0;
+        second_pending[part] <= 1'b0;
+      end else begin
+        report_pending[part] <= head_refill || bg_valid[part] || (report_pending[part] && !report_taken[part]);
+        second_pending[part] <= head_free ? 1'b0 : (head_refill ? bg_valid[part] : (second_pending[part] || bg_valid[part]));
+      end
+    end
+
     always_ff @(posedge core_clk) begin
-      if (bg_valid[part]) begin
+      if (head_refill) begin
+        report_pixel[2*part +: 2]  <= second_pixel[2*part +: 2];
+        report_rate[16*part +: 16] <= second_rate[16*part +: 16];
+      end else if (head_free && bg_valid[part]) begin
         report_pixel[2*part +: 2]  <= bg_pixel[2*part +: 2];
         report_rate[16*part +: 16] <= bg_rate[16*part +: 16];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (bg_valid[part] && !head_free) begin
+        second_pixel[2*part +: 2]  <= bg_pixel[2*part +: 2];
+        second_rate[16*part +: 16] <= bg_rate[16*part +: 16];
       end
     end
   end
