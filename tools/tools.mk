@@ -8,9 +8,11 @@ THREADS ?= 6
 # Tool commands
 # ----------------------------------------------------------------------------
 
-PNR   = laypnr -exit -no_init -no_splash -threads $(THREADS)
-SYNTH = gatesyn
-EQUIV = eqcheck
+PNR       = laypnr -exit -no_init -no_splash -threads $(THREADS)
+SYNTH     = gatesyn
+EQUIV     = eqcheck
+SIM       = poppy sim --threads $(THREADS) --build-threads $(THREADS)
+SIM_GATES = $(SIM) -nospecify
 
 # ----------------------------------------------------------------------------
 # Sources
