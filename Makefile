@@ -27,10 +27,6 @@ layout-inputs:
 
 include tools/tools.mk
 include flow/part.mk
--include flow/top.mk
+include flow/top.mk
+include flow/checks.mk
 
-ifeq ($(wildcard flow/top.mk),)
-.PHONY: floorplan-top place-top
-floorplan-top place-top:
-	@echo "$@: flow/top.mk is not in this tree yet"; exit 1
-endif

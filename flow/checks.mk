@@ -1,0 +1,122 @@
+# ============================================================================
+# checks.mk: scan, reset, flat timing, clock and IR checks
+# ============================================================================
+
+CHECK_DIR := build/checks
+
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Kit models of the cells, and of the SRAM as a function
+CHECK_MODELS := +define+FUNCTIONAL \
+                -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+CHECK_RTL := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Stops a recipe whose tool command is not defined
+need_tool = $(if $($1),,$(error $1 is not set: the tool commands are defined in tools/tools.mk))
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# The routed netlists and their parasitics by default. The word CORNER in a
+# SPEF name stands for slow or fast. An empty FLAT_TOP_SPEF times the
+# netlists with ideal clocks and no wires, for placed netlists.
+SCAN_PART_NETLIST  ?= build/hist_part/6_final.v
+SCAN_TOP_NETLIST   ?= build/hist_top/6_final.v
+RESET_PART_NETLIST ?= build/hist_part/6_final.v
+FLAT_PART_NETLIST  ?= build/hist_part/6_final.v
+FLAT_TOP_NETLIST   ?= build/hist_top/6_final.v
+FLAT_PART_SPEF     ?= build/hist_part/6_final_CORNER.spef
+FLAT_TOP_SPEF      ?= build/hist_top/6_final.spef
+IR_PART_RUN        ?= build/signoff/hist_part
+IR_TOP_RUN         ?= build/signoff/hist_top
+
+FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+           FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# $1 top module, $2 netlists, $3 work folder
+define scan_shift
+python3 scripts/scan_shift.py --top $1 $(addprefix --netlist ,$2) --models "$(strip $(CHECK_MODELS))" \
+	--sim "$(SIM_GATES)" --out $3
+endef
+
+.PHONY: check-scan-part check-scan-top
+check-scan-part:
+	$(call need_tool,SIM_GATES)
+	$(call scan_shift,hist_part,$(SCAN_PART_NETLIST),$(CHECK_DIR)/scan_part)
+
+check-scan-top:
+	$(call need_tool,SIM_GATES)
+	$(call scan_shift,hist_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(CHECK_DIR)/scan_top)
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+# $1 simulator command, $2 bench module, $3 sources, $4 work folder. A run
+# passes only when the bench prints its pass line.
+define reset_xcheck
+mkdir -p $4
+printf '%s\n' $(CHECK_MODELS) $3 scripts/reset_xcheck.sv > $4/files.f
+$1 -f $4/files.f --top $2 > $4/sim.log 2>&1 || { grep -v warning $4/sim.log | tail -n 20; exit 1; }
+grep -h 'reset_xcheck: PASS' $4/sim.log || { tail -n 20 $4/sim.log; exit 1; }
+endef
+
+.PHONY: check-reset-top check-reset-part
+check-reset-top:
+	$(call need_tool,SIM)
+	$(call reset_xcheck,$(SIM),reset_xcheck_top,$(CHECK_RTL),$(CHECK_DIR)/reset_top)
+
+check-reset-part:
+	$(call need_tool,SIM_GATES)
+	@test -f $(RESET_PART_NETLIST) || { echo "missing input $(RESET_PART_NETLIST)"; exit 1; }
+	$(call reset_xcheck,$(SIM_GATES),reset_xcheck_part,$(RESET_PART_NETLIST),$(CHECK_DIR)/reset_part)
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock tree
+# ----------------------------------------------------------------------------
+
+# Both modes and both clock corners run to the end before the verdict
+.PHONY: check-flat-timing check-clock
+check-flat-timing:
+	$(call need_tool,PNR)
+	@mkdir -p $(CHECK_DIR)/flat_timing
+	@status=0; for mode in func shift; do \
+		SIGNOFF_MODE=$$mode FLAT_REPORTS=$(CHECK_DIR)/flat_timing $(FLAT_ENV) $(PNR) scripts/flat_timing.tcl \
+			> $(CHECK_DIR)/flat_timing/$$mode.log 2>&1 || status=1; \
+		grep -h -e '^flat_timing' -e "^$$mode " $(CHECK_DIR)/flat_timing/$$mode.log || status=1; \
+	done; exit $$status
+
+check-clock:
+	$(call need_tool,PNR)
+	@mkdir -p $(CHECK_DIR)/clock
+	@status=0; for corner in slow fast; do \
+		CLOCK_CORNER=$$corner $(FLAT_ENV) $(PNR) scripts/clock_metrics.tcl \
+			> $(CHECK_DIR)/clock/$$corner.log 2>&1 || status=1; \
+		grep -h -e '^clock_metrics' -e "^$$corner " -e '^     ' $(CHECK_DIR)/clock/$$corner.log || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Summed IR drop
+# ----------------------------------------------------------------------------
+
+.PHONY: check-ir
+check-ir:
+	python3 scripts/ir_sum.py --top-run $(IR_TOP_RUN) --part-run $(IR_PART_RUN)
+
+# ----------------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------------
+
+.PHONY: checks
+checks: check-scan-part check-scan-top check-reset-top check-reset-part check-flat-timing \
+        check-clock check-ir
