@@ -4,7 +4,7 @@
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -eo pipefail -c
-.DEFAULT_GOAL := place-part
+.DEFAULT_GOAL := final-part
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -30,3 +30,47 @@ include flow/part.mk
 include flow/top.mk
 include flow/checks.mk
 
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels run to the end, partition first because the top's levels check
+# reads its verdict, then the project's own checks. The target fails if any
+# of them failed.
+SIGNOFF_DIR := build/signoff
+
+.PHONY: signoff signoff-part signoff-top
+signoff-part: final-part
+	signoff run signoff/hist_part.toml -j $(THREADS) --out $(SIGNOFF_DIR)/hist_part
+
+signoff-top: final-top
+	signoff run signoff/hist_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/hist_top
+
+signoff: final-part final-top
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: final-part final-top
+	for level in hist_part hist_top; do \
+		mkdir -p $(HANDOFF_DIR)/$$level; \
+		cp build/$$level/6_final.gds build/$$level/6_final.def build/$$level/6_final.v \
+			build/$$level/6_final*.spef constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	cp build/hist_part/views/hist_part.lef build/hist_part/views/hist_part_*.lib $(HANDOFF_DIR)/hist_part/
+	for level in hist_part hist_top; do \
+		if [ -d $(SIGNOFF_DIR)/$$level/power ]; then \
+			cp -r $(SIGNOFF_DIR)/$$level/power $(HANDOFF_DIR)/$$level/power_virus; \
+		fi; \
+	done

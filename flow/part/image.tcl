@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl: picture of a placed hist_part for the documents
+# image.tcl: picture of a placed or routed hist_part
 # ============================================================================
 
 source flow/common/platform.tcl
@@ -11,21 +11,36 @@ set image_file [env_or IMAGE_FILE doc/img/hist_part_placed.png]
 read_physical
 read_def $def_file
 
-# Cells, SRAMs, pins and TopMetal1 straps, without rails or routing. The
-# drawing needs the window, which gui::show opens offscreen and closes.
+# The drawing needs the window, which gui::show opens offscreen and closes
+set controls {
+  gui::fit
+  {gui::set_display_controls "*" visible false}
+  {gui::set_display_controls "Instances/*" visible true}
+  {gui::set_display_controls "Layers/*" visible true}
+  {gui::set_display_controls "Nets/*" visible true}
+  {gui::set_display_controls "Shape Types/*" visible true}
+  {gui::set_display_controls "Misc/Scale bar" visible true}
+}
+
+# Placed: cells, SRAMs, pins, blockages and TopMetal1 straps, without rails
+# or routing. Routed: the signal layers and the cells, without fill and the
+# supply layers above Metal5, which would hide the wires.
+if {[env_or IMAGE_STAGE placed] eq "placed"} {
+  lappend controls \
+    {gui::set_display_controls "Layers/Metal1" visible false} \
+    {gui::set_display_controls "Layers/Metal5" visible false} \
+    {gui::set_display_controls "Misc/Instances/Blockages" visible true}
+} else {
+  lappend controls \
+    {gui::set_display_controls "Layers/Metal1" visible false} \
+    {gui::set_display_controls "Layers/TopMetal1" visible false} \
+    {gui::set_display_controls "Layers/TopMetal2" visible false} \
+    {gui::set_display_controls "Instances/Physical/Fill cell" visible false}
+}
+lappend controls [list save_image -width 500 $image_file]
+
 file mkdir [file dirname $image_file]
-gui::show [join [list \
-  gui::fit \
-  {gui::set_display_controls "*" visible false} \
-  {gui::set_display_controls "Instances/*" visible true} \
-  {gui::set_display_controls "Layers/*" visible true} \
-  {gui::set_display_controls "Layers/Metal1" visible false} \
-  {gui::set_display_controls "Layers/Metal5" visible false} \
-  {gui::set_display_controls "Nets/*" visible true} \
-  {gui::set_display_controls "Shape Types/*" visible true} \
-  {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
-  {gui::set_display_controls "Misc/Scale bar" visible true} \
-  [list save_image -width 500 $image_file]] "\n"] false
+gui::show [join $controls "\n"] false
 
 # Note the generator in the picture's own text chunk, after the header
 set channel [open $image_file rb]

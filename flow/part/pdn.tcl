@@ -73,5 +73,6 @@ foreach net {VDD VSS} {
 
 save_stage $build_dir/2_floorplan
 
+# Early abstract for floorplanning the top, kept apart from the final one
 file mkdir $build_dir/views
-write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+write_abstract_lef -bloat_occupied_layers $build_dir/views/${design}_floorplan.lef
