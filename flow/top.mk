@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk: hist_top layout stages through placement
+# top.mk: hist_top layout stages, GDS and pictures
 # ============================================================================
 
 TOP_DIR     := build/hist_top
@@ -9,6 +9,8 @@ TOP_NETLIST := $(TOP_SYNTH)/hist_top.v
 TOP_SDC     := constraints/hist_top.sdc
 TOP_COMMON  := flow/top/settings.tcl flow/top/common.tcl $(TOP_SDC)
 TOP_IMAGE   := doc/img/hist_top_placed.png
+TOP_ROUTED  := doc/img/hist_top_routed.png
+TOP_TIMING  := flow/top/timing.tcl
 
 # The partition's abstract and both timing views
 TOP_PART_VIEWS := $(PART_VIEWS)/hist_part.lef $(PART_VIEWS)/hist_part_slow.lib \
@@ -40,12 +42,40 @@ $(eval $(call top_stage,2_floorplan,flow/top/scan_swap.tcl,$(TOP_DIR)/2_2_pdn.od
 $(eval $(call top_stage,3_1_global_place,flow/top/global_place.tcl,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,3_2_scan_stitch,flow/top/scan_stitch.tcl,$(TOP_DIR)/3_1_global_place.odb))
 $(eval $(call top_stage,3_place,flow/top/detail_place.tcl,$(TOP_DIR)/3_2_scan_stitch.odb))
+$(eval $(call top_stage,4_cts,flow/top/cts.tcl,$(TOP_TIMING) $(TOP_DIR)/3_place.odb $(TOP_PART_VIEWS)))
+$(eval $(call top_stage,5_1_global_route,flow/top/global_route.tcl,$(TOP_TIMING) $(TOP_DIR)/4_cts.odb))
+$(eval $(call top_stage,5_route,flow/top/route.tcl,$(TOP_TIMING) $(TOP_DIR)/5_1_global_route.odb))
+$(eval $(call top_stage,6_final,flow/top/final.tcl,$(TOP_TIMING) $(TOP_DIR)/5_route.odb))
+
+# The final stage writes its DEF, netlist and SPEF beside its database
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
 # The views come from the partition's own rules
 $(PART_VIEWS)/hist_part.lef $(PART_VIEWS)/hist_part_fast.lib: $(PART_VIEWS)/hist_part_slow.lib
 
 # ----------------------------------------------------------------------------
-# Picture
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout merges the DEF with the kit's cells and the partition's own GDS
+TOP_KIT_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_GDS_LEFS := $(TOP_KIT_DIR)/lef/sg13g2_tech.lef $(TOP_KIT_DIR)/lef/sg13g2_stdcell.lef $(PART_VIEWS)/hist_part.lef
+TOP_GDS_CELL := $(TOP_KIT_DIR)/gds/sg13g2_stdcell.gds
+TOP_GDS_IN   := flow/top/gds.py $(TOP_DIR)/6_final.def $(PART_DIR)/6_final.gds $(TOP_GDS_LEFS) $(TOP_GDS_CELL)
+
+$(TOP_STAMPS)/gds.sha256: $(TOP_GDS_IN) layout-inputs
+	@$(call layout_stamp,$@,$(TOP_GDS_IN),klayout)
+
+$(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds.sha256
+	@mkdir -p $(TOP_LOGS)
+	@echo "layout: hist_top gds"
+	klayout -zz -r flow/top/gds.py -rd tech=$(TOP_KIT_DIR)/sg13g2.lyt -rd def_file=$(TOP_DIR)/6_final.def \
+		-rd lefs="$(TOP_GDS_LEFS)" -rd cells=$(TOP_GDS_CELL) \
+		-rd blocks=$(PART_DIR)/6_final.gds -rd top=hist_top -rd out=$@ \
+		> $(TOP_LOGS)/gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Pictures
 # ----------------------------------------------------------------------------
 
 # OpenROAD draws it from the DEF, since it cannot read the flow's database
@@ -57,16 +87,29 @@ $(TOP_IMAGE): $(TOP_STAMPS)/image.sha256
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) openroad -exit -no_splash -no_init flow/top/image.tcl \
 		> $(TOP_LOGS)/image.log 2>&1 || { tail -n 20 $(TOP_LOGS)/image.log; exit 1; }
 
+# The routed picture shows the signal layers above Metal2 as well
+$(TOP_STAMPS)/image_routed.sha256: flow/top/image.tcl $(TOP_DIR)/6_final.odb layout-inputs
+	@$(call layout_stamp,$@,flow/top/image.tcl $(TOP_DIR)/6_final.def $(PART_VIEWS)/hist_part.lef,openroad)
+
+$(TOP_ROUTED): $(TOP_STAMPS)/image_routed.sha256
+	@mkdir -p $(TOP_LOGS) $(dir $@)
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_DEF=$(TOP_DIR)/6_final.def IMAGE_PNG=$@ IMAGE_ROUTED=1 \
+		openroad -exit -no_splash -no_init flow/top/image.tcl \
+		> $(TOP_LOGS)/image_routed.log 2>&1 || { tail -n 20 $(TOP_LOGS)/image_routed.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan-top place-top image-top clean-top
+.PHONY: floorplan-top place-top cts-top route-top final-top image-top clean-top
 
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb
-image-top: $(TOP_IMAGE)
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_route.odb
+final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+image-top: $(TOP_IMAGE) $(TOP_ROUTED)
 
 clean-top:
-	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.txt \
-		$(TOP_STAMPS) $(TOP_LOGS) $(TOP_DIR)/reports
+	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.txt $(TOP_DIR)/*.spef \
+		$(TOP_DIR)/*.gds $(TOP_DIR)/*.toml $(TOP_STAMPS) $(TOP_LOGS) $(TOP_DIR)/reports

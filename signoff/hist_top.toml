@@ -78,3 +78,13 @@ name = "hist_part"
 lef  = "build/hist_part/views/hist_part.lef"
 gds  = "build/hist_part/6_final.gds"
 lib  = { slow = "build/hist_part/views/hist_part_slow.lib", typical = "build/hist_part/views/hist_part_typ.lib", fast = "build/hist_part/views/hist_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Power feed
+# ----------------------------------------------------------------------------
+
+# Five taps per rail on the TopMetal2 buses along the north edge, where the
+# chip's core ring joins the block
+[power]
+sources.VDD = [["TopMetal2", 364.0, 1503.78], ["TopMetal2", 1092.0, 1503.78], ["TopMetal2", 1819.0, 1503.78], ["TopMetal2", 2547.0, 1503.78], ["TopMetal2", 3275.0, 1503.78]]
+sources.VSS = [["TopMetal2", 364.0, 1477.78], ["TopMetal2", 1092.0, 1477.78], ["TopMetal2", 1819.0, 1477.78], ["TopMetal2", 2547.0, 1477.78], ["TopMetal2", 3275.0, 1477.78]]

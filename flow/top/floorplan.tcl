@@ -109,7 +109,11 @@ foreach inst [partition_insts] {
   place_inst -name [$inst getName] -location [list $x [to_um $part_y0]] -orientation R0 -status FIXED
   incr index
 }
-cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 12
+# Rows stop 15 um short of each partition, so the channels carry wires and
+# no cells: cells placed there overflowed the router at the channel mouths.
+# The half-micron above and below keeps the strip rails off the partitions'
+# Metal1 obstruction.
+cut_rows -halo_width_x 15 -halo_width_y 0.5 -row_min_width 12
 
 set report [open $build_dir/reports/floorplan.rpt w]
 puts $report [format "die                %9.2f x %8.2f um" [to_um $die_w] [to_um $die_h]]

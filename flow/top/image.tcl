@@ -13,10 +13,17 @@ read_lef $cell_lef
 read_lef $part_lef
 read_def $def_file
 
-# Cells and the top two supply layers; signal pins and the lower layers stay
-# hidden, so the partitions, strips and straps can be told apart.
+# Placed: cells and the top two supply layers, with signal pins and the
+# lower layers hidden, so the partitions, strips and straps can be told
+# apart. Routed: the signal layers from Metal2 up, with the rails and the
+# TopMetal2 buses hidden, which would cover the wires.
+if {[setting_from_env IMAGE_ROUTED 0]} {
+  set hidden {Metal1 Via1 TopVia2 TopMetal2}
+} else {
+  set hidden {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1}
+}
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1} {
+foreach layer $hidden {
   lappend options [list Layers/$layer false]
 }
 lappend options {Misc/Instances/Pins false} {Misc/Instances/Names false}

@@ -146,7 +146,7 @@ set strap_y1 [expr {$vss_bus_y0 - [to_dbu $bus_gap]}]
 foreach strap $straps {
   lassign $strap net x0 x1
   if {$net eq "VSS"} {
-    odb::dbSBox_create $wire(VSS) $tm2 $x0 $strap_y0 $x1 $vss_bus_y1 STRIPE
+    odb::dbSBox_create $wire(VSS) $tm2 $x0 $strap_y0 $x1 $vss_bus_y0 STRIPE
   } else {
     odb::dbSBox_create $wire(VDD) $tm2 $x0 $strap_y0 $x1 $strap_y1 STRIPE
   }
