@@ -21,6 +21,10 @@ layout_stamp = mkdir -p $(dir $1) && { sha256sum $2 && echo '$3'; } > $1.new && 
 .PHONY: layout-inputs
 layout-inputs:
 
+# Warnings of the timer that a constraint names no object or does nothing.
+# A stage whose log holds one fails.
+UNMATCHED_CONSTRAINT := \[WARNING STA-0(36[0-9]|471)\]
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------

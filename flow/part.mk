@@ -29,6 +29,8 @@ $(PART_DIR)/$1.odb: $(PART_STAMPS)/$1.sha256
 	@echo "layout: hist_part $1"
 	$(PART_ENV) $$(PNR) $2 > $(PART_LOGS)/$1.log 2>&1 \
 		|| { tail -n 40 $(PART_LOGS)/$1.log; exit 1; }
+	@! grep -E '$$(UNMATCHED_CONSTRAINT)' $(PART_LOGS)/$1.log \
+		|| { echo "hist_part $1: a constraint matches nothing"; rm -f $$@; exit 1; }
 endef
 
 $(eval $(call part_stage,2_1_floorplan,flow/part/floorplan.tcl,$(PART_NETLIST)))
@@ -36,7 +38,7 @@ $(eval $(call part_stage,2_2_scan_swap,flow/part/scan_swap.tcl,flow/common/scan.
 $(eval $(call part_stage,2_floorplan,flow/part/pdn.tcl,$(PART_DIR)/2_2_scan_swap.odb))
 $(eval $(call part_stage,3_1_global,flow/part/global_place.tcl,$(PART_DIR)/2_floorplan.odb))
 $(eval $(call part_stage,3_2_scan_stitch,flow/part/scan_stitch.tcl,flow/common/scan.tcl $(PART_DIR)/3_1_global.odb))
-$(eval $(call part_stage,3_place,flow/part/detail_place.tcl,$(PART_DIR)/3_2_scan_stitch.odb))
+$(eval $(call part_stage,3_place,flow/part/detail_place.tcl,flow/common/flow_rules.tcl $(PART_DIR)/3_2_scan_stitch.odb))
 $(eval $(call part_stage,4_cts,flow/part/cts.tcl,$(PART_DIR)/3_place.odb))
 $(eval $(call part_stage,5_1_grt,flow/part/global_route.tcl,$(PART_DIR)/4_cts.odb))
 $(eval $(call part_stage,5_route,flow/part/detail_route.tcl,$(PART_DIR)/5_1_grt.odb))

@@ -34,6 +34,8 @@ $(TOP_DIR)/$1.odb: $(TOP_STAMPS)/$1.sha256
 	@echo "layout: hist_top $1"
 	$(TOP_ENV) $$(PNR) $2 > $(TOP_LOGS)/$1.log 2>&1 \
 		|| { tail -n 40 $(TOP_LOGS)/$1.log; exit 1; }
+	@! grep -E '$$(UNMATCHED_CONSTRAINT)' $(TOP_LOGS)/$1.log \
+		|| { echo "hist_top $1: a constraint matches nothing"; rm -f $$@; exit 1; }
 endef
 
 $(eval $(call top_stage,2_1_floorplan,flow/top/floorplan.tcl,$(TOP_NETLIST) $(TOP_PART_VIEWS)))
@@ -41,7 +43,7 @@ $(eval $(call top_stage,2_2_pdn,flow/top/pdn.tcl,$(TOP_DIR)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_floorplan,flow/top/scan_swap.tcl,$(TOP_DIR)/2_2_pdn.odb))
 $(eval $(call top_stage,3_1_global_place,flow/top/global_place.tcl,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,3_2_scan_stitch,flow/top/scan_stitch.tcl,$(TOP_DIR)/3_1_global_place.odb))
-$(eval $(call top_stage,3_place,flow/top/detail_place.tcl,$(TOP_DIR)/3_2_scan_stitch.odb))
+$(eval $(call top_stage,3_place,flow/top/detail_place.tcl,flow/common/flow_rules.tcl $(TOP_DIR)/3_2_scan_stitch.odb))
 $(eval $(call top_stage,4_cts,flow/top/cts.tcl,$(TOP_TIMING) $(TOP_DIR)/3_place.odb $(TOP_PART_VIEWS)))
 $(eval $(call top_stage,5_1_global_route,flow/top/global_route.tcl,$(TOP_TIMING) $(TOP_DIR)/4_cts.odb))
 $(eval $(call top_stage,5_route,flow/top/route.tcl,$(TOP_TIMING) $(TOP_DIR)/5_1_global_route.odb))

@@ -26,6 +26,9 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+
+source flow/common/flow_rules.tcl
+check_flow_rules
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
+source flow/common/flow_rules.tcl
+check_flow_rules
+
 global_connect
 
 # ----------------------------------------------------------------------------
