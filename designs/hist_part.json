@@ -53,10 +53,21 @@
     "data": [
       "tests/cases/coates_vectors.mem"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=commit",
+      "+test=window",
+      "+test=strobes",
+      "+test=forward",
+      "+test=correct",
+      "+test=exposure",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

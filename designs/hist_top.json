@@ -53,9 +53,20 @@
     "data": [
       "tests/cases/coates_vectors.mem"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=commit",
+      "+test=window",
+      "+test=strobes",
+      "+test=forward",
+      "+test=correct",
+      "+test=exposure",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -321,8 +321,9 @@ Reset           Effect
 ``ring_rst_n``  Ring nodes drop any packet in progress and
                 ``ring_out_valid`` is low. Staged registers and the flags
                 ``REFUSED`` and ``CANCELLED`` return to their reset values.
-                Holding copies, the committed configuration and the
-                commit request are kept, and core traffic goes on.
+                Holding copies, the committed configuration, the
+                commit request and ``PENDING`` are kept, and core traffic
+                goes on.
 =============== ==========================================================
 
 After ``core_rst_n`` rises, the core leaves reset within 4 core cycles,
