@@ -52,3 +52,42 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, so that the next segment can be clocked from another branch of the tree"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_ring.u_core_reset_ring.stage1", "u_ring.u_core_reset_ring.stage2"]
+reason = "the holding copy's reset is the core reset, released into the ring domain by its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.status_acknowledge", "u_ring.status_request"]
+reason = "four-phase handshake that carries the status words from the core to the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.status_capture"]
+to     = ["u_ring.status_copy"]
+reason = "status words held stable in the core domain from request to acknowledge, and copied on the synchronized request"
+
+# The qualifier is the input cfg_apply, which the top derives from its
+# synchronized commit request, so the structure is only seen at the top
+[[crossing]]
+scheme = "other"
+from   = ["u_ring.g_config_bit[*].g_stored.holding"]
+to     = ["u_ring.cfg_committed"]
+reason = "the holding copy stays stable while a commit is pending, and is loaded on cfg_apply, which the top raises from its synchronized commit request"

@@ -88,3 +88,52 @@ lib  = { slow = "build/hist_part/views/hist_part_slow.lib", typical = "build/his
 [power]
 sources.VDD = [["TopMetal2", 364.0, 1503.78], ["TopMetal2", 1092.0, 1503.78], ["TopMetal2", 1819.0, 1503.78], ["TopMetal2", 2547.0, 1503.78], ["TopMetal2", 3275.0, 1503.78]]
 sources.VSS = [["TopMetal2", 364.0, 1477.78], ["TopMetal2", 1092.0, 1477.78], ["TopMetal2", 1819.0, 1477.78], ["TopMetal2", 2547.0, 1477.78], ["TopMetal2", 3275.0, 1477.78]]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset port, asserted asynchronously and released by the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "ring reset port, asserted asynchronously and released by the ring reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset.stage2"]
+to     = ["u_node.u_core_reset_ring.stage1", "u_node.u_core_reset_ring.stage2", "u_return.u_core_reset_ring.stage1", "u_return.u_core_reset_ring.stage2"]
+reason = "the synchronized core reset also resets the top node's holding copy and the commit request, released into the ring domain by their own synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["u_core_reset.stage2"]
+to     = ["u_part*.core_rst_n"]
+reason = "each partition releases the core reset into its ring domain by its own reset synchronizer, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_commit.commit_acknowledge", "u_node.status_acknowledge", "u_node.status_request", "u_return.commit_request"]
+reason = "commit request and acknowledge, and the four-phase status handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_node.status_capture"]
+to     = ["u_node.status_copy"]
+reason = "status words held stable in the core domain from request to acknowledge, and copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_node.g_config_bit[*].g_stored.holding"]
+to     = ["u_node.cfg_committed"]
+reason = "the holding copy stays stable while a commit is pending, and is loaded on cfg_apply, which follows the synchronized commit request"

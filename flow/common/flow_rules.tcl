@@ -65,3 +65,57 @@ proc check_flow_rules {} {
   }
   puts "flow rules: no unconstrained endpoint, legal macros, every supply pin connected"
 }
+
+# Timing repair can leave buffers whose input has no driver and whose output
+# has no load. They serve nothing and would stand as undriven pins in the
+# netlist, so they are removed.
+proc remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driven 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driven 1
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set driven 1
+        }
+      } else {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            set loaded 1
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set loaded 1
+        }
+      }
+    }
+    if {!$driven && !$loaded} {
+      lappend dead $inst
+    }
+  }
+  foreach inst $dead {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  puts "removed [llength $dead] dead buffers"
+}

@@ -26,10 +26,11 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+source flow/common/flow_rules.tcl
+remove_dead_buffers
 detailed_placement
 check_placement -verbose
 
-source flow/common/flow_rules.tcl
 check_flow_rules
 
 global_connect
