@@ -42,14 +42,15 @@ include flow/checks.mk
 # Both levels run to the end, partition first because the top's levels check
 # reads its verdict, then the project's own checks. The target fails if any
 # of them failed.
-SIGNOFF_DIR := build/signoff
+SIGNOFF_DIR   := build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-part signoff-top
 signoff-part: final-part
-	signoff run signoff/hist_part.toml -j $(THREADS) --out $(SIGNOFF_DIR)/hist_part
+	signoff run signoff/hist_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_part
 
 signoff-top: final-top
-	signoff run signoff/hist_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/hist_top
+	signoff run signoff/hist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top
 
 signoff: final-part final-top
 	status=0; \
