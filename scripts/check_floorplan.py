@@ -28,8 +28,8 @@ ROW_PINS = {"lower": "north", "upper": "south"}
 
 GAP_TARGET = 75.0
 GAP_TOLERANCE = 2.0
-UTIL_BELOW = 1.0
-UTIL_ABOVE = 6.0
+UTIL_BELOW = 1.5
+UTIL_ABOVE = 1.5
 SCAN_PREFIX = "sg13g2_sdf"
 FLOP_PATTERN = re.compile(r"sg13g2_s?df")
 SYNC_FIRST_STAGE = ("*.stage1*", "*/stage1*")
@@ -271,7 +271,7 @@ def check_utilization(report, design, macros, core, target):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     util = 100 * area / core_area
     report.check("utilization", target - UTIL_BELOW <= util <= target + UTIL_ABOVE,
-                 f"{util:.1f}% (cells and SRAMs over the core), floorplan target {target:g}%")
+                 f"{util:.1f}% (cells and SRAMs over the core), placed target {target:g}%")
 
 
 def check_pins(report, design, settings, boxes, rows, core):

@@ -12,20 +12,19 @@
 # east edge, so the gap is 74.99 um.
 #
 # The height gives 52% utilization of standard cells and SRAMs over the
-# core, counted on the synthesized netlist with two engines (15,398 cells,
-# 2,886 registers) as initialize_floorplan reports it:
+# core, as the layout tool reports it on the placed design with scan flops,
+# clock gates, lockup latches and repair buffers in (run 006):
 #
-#   standard cells                         258,352 um2
+#   placed standard cells                  313,775 um2
 #   four SRAMs, 4 x 402.61 x 219.77        353,926 um2
-#   synthesized total                      612,279 um2
-#   core at 52%                          1,177,459 um2
-#   height, 1,177,459 / 880.32             1,337.5 um, 354 rows of 3.78 um
-#   core, 880.32 x 1,338.12              1,177,974 um2, 52.0%
+#   placed total                           667,701 um2
+#   core at 52%                          1,284,040 um2
+#   height, 1,284,040 / 880.32             1,458.6 um, 386 rows of 3.78 um
+#   core, 880.32 x 1,459.08              1,284,470 um2, 52.0%
 #
-# The scan swap adds 41,890 um2 (14.5 um2 a flop), which brings the design
-# to 55.5% before repair. The die adds 0.96 um at the sides, so that no rail
-# or SRAM strap touches the west or east edge and becomes a pin, and a row at
-# the north and south edges for the pins.
+# The die adds 0.96 um at the sides, so that no rail or SRAM strap touches
+# the west or east edge and becomes a pin, and a row at the north and south
+# edges for the pins.
 
 set design           hist_part
 set build_dir        [env_or BUILD_DIR build/hist_part]
@@ -33,7 +32,7 @@ set netlist          [env_or NETLIST $build_dir/synth/hist_part.v]
 set sdc_file         [env_or SDC_FILE constraints/hist_part.sdc]
 
 set core_width       880.32
-set core_rows        354
+set core_rows        386
 set core_margin      {3.78 3.78 0.96 0.96}
 set target_util      52
 

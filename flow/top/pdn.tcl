@@ -169,6 +169,12 @@ for {set index 1} {[$core yMin] + ($index + 1) * $row <= [$core yMax]} {incr ind
   if {$y + $half > $part_bottom && $y - $half < $part_top} {
     continue
   }
+
+  # Under the buses only the VDD jumpers run on TopMetal1, so a VSS stripe
+  # there would join nothing
+  if {$y + $half > $vss_bus_y0} {
+    continue
+  }
   set net [expr {$count % 2 ? "VSS" : "VDD"}]
   odb::dbSBox_create $wire($net) $m5 [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
   lappend m5_stripes($net) [list [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}]]
