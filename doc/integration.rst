@@ -5,8 +5,7 @@ Bangor-HIST Lidar Histogrammer: Integration Notes
 1. Block
 ========
 
-``hist_top`` is a hard block of about 3.6 mm by 1.65 mm (first estimate;
-the outline is fixed at RTL freeze). It is fed from the chip's core ring
+``hist_top`` is a hard block of 3,638.40 um by 1,636.74 um (5.955 mm2). It is fed from the chip's core ring
 at five TopMetal2 taps per rail on its north edge and uses no metal above
 TopMetal2. The four partitions inside it are instances of one hardened
 ``hist_part``.

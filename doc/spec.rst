@@ -422,12 +422,39 @@ TopMetal1, and the TopMetal1 straps are the partition's supply pins.
 ----------
 
 The four partitions stand in a row along the south edge with channels of
-at most 30 um between them. The top's logic lies in a strip along the north
-edge, and a south strip of about 40 um holds the port buffers, the strobe
-registers, scan stitching and the clock trunk. The outline is about 2.2
-wide by 1 tall. The first estimate, before synthesis, is a partition of
-about 880 um by 1,480 um and a die of about 3,630 um by 1,650 um. The
-outline is recomputed from the measured area at RTL freeze.
+29.76 um between them. The top's logic lies in a strip along the north
+edge, and a south strip of 41.58 um holds the port buffers, the strobe
+registers, scan stitching and the clock trunk.
+
+10.3 Outline at RTL Freeze
+--------------------------
+
+The outline was derived at RTL freeze from the placed partition. The
+partition's width is set by its SRAM row, and its height gives 52% of the
+placed area, as the layout tool reports it (standard cells and SRAMs over
+the core).
+
+====================================== ================ ================
+Quantity                               Derivation       Value
+====================================== ================ ================
+SRAM row                               2 x 402.61 + 75  880.22 um
+partition core width                   1,834 sites      880.32 um
+placed area, cells and SRAMs           run 004          667,701 um2
+partition core area at 52%             667,701 / 0.52   1,284,040 um2
+partition core height                  386 rows         1,459.08 um
+partition die                          core + margins   882.24 x 1,466.64 um
+block width                            see below        3,638.40 um
+block height                           see below        1,636.74 um
+block area                                              5.955 mm2
+aspect ratio                                            2.22
+====================================== ================ ================
+
+The block's width is four partitions, three channels of 29.76 um and a
+margin of 10.08 um at each side. The channel is the widest up to 30 um for
+which a partition and a channel span a whole number of 36.48 um strap
+steps, so the straps of all four partitions lie on one grid. The height is
+the south strip (41.58 um), the partition and the top strip (128.52 um),
+which holds the top's own cells at about half its area.
 
 11. Clock Tree
 ==============

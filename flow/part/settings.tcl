@@ -13,7 +13,7 @@
 #
 # The height gives 52% utilization of standard cells and SRAMs over the
 # core, as the layout tool reports it on the placed design with scan flops,
-# clock gates, lockup latches and repair buffers in (run 006):
+# clock gates, lockup latches and repair buffers in (run 004):
 #
 #   placed standard cells                  313,775 um2
 #   four SRAMs, 4 x 402.61 x 219.77        353,926 um2

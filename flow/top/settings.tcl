@@ -46,17 +46,16 @@ set dont_use       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 #          =     3,638.40  um
 #
 #   height =        41.58  south strip, a margin row and 10 rows of 3.78 um
-#          +     1,168.02  partition
+#          +     1,466.64  partition
 #          +       128.52  top strip, 130 um in whole rows
-#          =     1,338.12  um
+#          =     1,636.74  um
 #
 # The channel is the widest up to 30 um on the 0.48 um site grid for which a
 # partition and a channel (912.00 um) are a whole number of strap steps, so
 # the straps of all four partitions lie on one grid (VDD and VSS swap from
 # one partition to the next). The top strip holds the top's own cells, about
 # 225,000 um2 after scan and repair, at half its 467,000 um2; the south strip
-# and the channels take the rest. The outline is 2.7 wide by 1 tall, flatter
-# than the first estimate because the partition came out 312 um lower.
+# and the channels take the rest. The outline is 2.22 wide by 1 tall.
 
 set part_cell        hist_part
 set part_count       4
