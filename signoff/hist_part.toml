@@ -91,3 +91,14 @@ scheme = "other"
 from   = ["u_ring.g_config_bit[*].g_stored.holding"]
 to     = ["u_ring.cfg_committed"]
 reason = "the holding copy stays stable while a commit is pending, and is loaded on cfg_apply, which the top raises from its synchronized commit request"
+
+# ----------------------------------------------------------------------------
+# Power-virus load
+# ----------------------------------------------------------------------------
+
+# The power-virus load is the accumulation phase of the bench's workload
+# run, which it brackets with two FIGURE lines
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

@@ -85,8 +85,13 @@ lib  = { slow = "build/hist_part/views/hist_part_slow.lib", typical = "build/his
 
 # Five taps per rail on the TopMetal2 buses along the north edge, where the
 # chip's core ring joins the block. The grid stage writes the same points
-# to build/hist_top/taps.txt.
+# to build/hist_top/taps.txt. The power-virus load is the accumulation
+# phase of the bench's workload run, which it brackets with two FIGURE
+# lines.
 [power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
 sources.VDD = [["TopMetal2", 364.0, 1624.74], ["TopMetal2", 1092.0, 1624.74], ["TopMetal2", 1819.0, 1624.74], ["TopMetal2", 2547.0, 1624.74], ["TopMetal2", 3275.0, 1624.74]]
 sources.VSS = [["TopMetal2", 364.0, 1598.74], ["TopMetal2", 1092.0, 1598.74], ["TopMetal2", 1819.0, 1598.74], ["TopMetal2", 2547.0, 1598.74], ["TopMetal2", 3275.0, 1598.74]]
 
