@@ -99,6 +99,15 @@ $(TOP_ROUTED): $(TOP_STAMPS)/image_routed.sha256
 		openroad -exit -no_splash -no_init flow/top/image.tcl \
 		> $(TOP_LOGS)/image_routed.log 2>&1 || { tail -n 20 $(TOP_LOGS)/image_routed.log; exit 1; }
 
+# A small copy of the placed picture for the README
+TOP_SMALL := doc/img/hist_top_small.png
+
+$(TOP_SMALL): $(TOP_STAMPS)/image.sha256
+	@mkdir -p $(TOP_LOGS) $(dir $@)
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+		openroad -exit -no_splash -no_init flow/top/image.tcl \
+		> $(TOP_LOGS)/image_small.log 2>&1 || { tail -n 20 $(TOP_LOGS)/image_small.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -110,7 +119,7 @@ place-top: $(TOP_DIR)/3_place.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
 final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
-image-top: $(TOP_IMAGE) $(TOP_ROUTED)
+image-top: $(TOP_IMAGE) $(TOP_ROUTED) $(TOP_SMALL)
 
 clean-top:
 	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.txt $(TOP_DIR)/*.spef \

@@ -29,7 +29,7 @@ foreach layer $hidden {
 lappend options {Misc/Instances/Pins false} {Misc/Instances/Names false}
 lappend options {{Shape Types/Pins} false} {{Misc/Instances/Pin Names} false}
 
-set command [list save_image -width 2400]
+set command [list save_image -width [setting_from_env IMAGE_WIDTH 2400]]
 foreach option $options {
   lappend command -display_option $option
 }
