@@ -102,3 +102,13 @@ reason = "the holding copy stays stable while a commit is pending, and is loaded
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take most of an hour at this
+# size, so the whole run leaves them out, as a release run over 10,000 cells
+# does. They are run on the GDS in a run of their own.
+[decks]
+extra_rules = false

@@ -143,3 +143,13 @@ scheme = "qualified"
 from   = ["u_node.g_config_bit[*].g_stored.holding"]
 to     = ["u_node.cfg_committed"]
 reason = "the holding copy stays stable while a commit is pending, and is loaded on cfg_apply, which follows the synchronized commit request"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take most of an hour at this
+# size, so the whole run leaves them out, as a release run over 10,000 cells
+# does. They are run on the GDS in a run of their own.
+[decks]
+extra_rules = false
