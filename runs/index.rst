@@ -20,6 +20,10 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 003     hist_top          placement -2.32    \-       +0.25   \-        \-    \-           scan_budget.rst
 004     hist_part         placement +1.08    0.00     -0.21   \-        \-    667,701      scan_budget.rst
 005     hist_top          placement +0.35    0.00     +0.21   \-        \-    4,952,969    scan_budget.rst
+006     hist_part         placement +0.89    0.00     \-      \-        \-    667,914      backend.rst (outline)
+007     hist_part         routed    +0.98    0.00     +0.077  0         0     682,863      backend.rst
+008     hist_top          routed    +1.15    0.00     +0.105  0         0     \-           backend.rst
+009     hist_part         sign-off  +0.980   0.00     +0.077  0         0     682,863      backend.rst (PASS)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

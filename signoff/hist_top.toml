@@ -64,10 +64,10 @@ load_ff   = 10
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "hist_part/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement, and the top's own segment is put ahead of u_part0"
 
 # ----------------------------------------------------------------------------
 # Hardened partition

@@ -1,0 +1,39 @@
+name,figure,value
+hist_part,bench_correct_cycles,1061
+hist_part,bench_cycles,18592
+hist_part,bench_hits_per_cycle,16
+hist_part,bench_part_hits_per_cycle,4
+hist_part,bench_workload_end_ns,130392
+hist_part,bench_workload_start_ns,5169.8
+hist_part,cell_area_um2,328936
+hist_part,core_area_um2,1.28446e+06
+hist_part,die_area_um2,1.29393e+06
+hist_part,excepted_endpoints,712
+hist_part,exceptions,6
+hist_part,hold_slack_ns,0.077197
+hist_part,max_delays_ns,58.695
+hist_part,period_ns,8.695
+hist_part,power_mw,29.1978
+hist_part,setup_slack_ns,0.98023
+hist_part,synth_cells,15442
+hist_part,timed_endpoints,13400
+hist_part,wire_length_um,801937
+hist_top,bench_correct_cycles,1061
+hist_top,bench_cycles,18592
+hist_top,bench_hits_per_cycle,16
+hist_top,bench_part_hits_per_cycle,4
+hist_top,bench_workload_end_ns,130392
+hist_top,bench_workload_start_ns,5169.8
+hist_top,cell_area_um2,231418
+hist_top,core_area_um2,5.91979e+06
+hist_top,die_area_um2,5.95511e+06
+hist_top,excepted_endpoints,5200
+hist_top,exceptions,9
+hist_top,hold_slack_ns,0.057936
+hist_top,max_delays_ns,58.695
+hist_top,period_ns,8.695
+hist_top,power_mw,125.398
+hist_top,setup_slack_ns,0.570356
+hist_top,synth_cells,7978
+hist_top,timed_endpoints,13990
+hist_top,wire_length_um,1.11621e+06
