@@ -67,7 +67,7 @@ load_ff   = 10
 hold   = { scan_en = 0, test_mode = 0, "hist_part/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement, and the top's own segment is put ahead of u_part0"
+reason = "scan chains are stitched by location after the first global placement, with the top's own segment ahead of u_part0. That segment then drives u_part0's scan inputs, so the partitions' scan inputs are held at 0 as well; with scan_en at 0 they reach no register, which the partition's own comparison shows"
 
 # ----------------------------------------------------------------------------
 # Hardened partition
