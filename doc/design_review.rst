@@ -24,8 +24,8 @@ R2   Hits accepted for all shots of the      serious   Per-pixel shot window: a 
      frame while the shot counter stops at             while 1 <= S <= shots.
      the pixel's count, so rates are twice
      too high.
-R3   Clock-tree IR shares of the two levels  serious   Partition held to 0.6% at every instance,   IR at both levels and the summed-drop
-     add to 1.63% at 1.25 times virus power,           top to 0.6% at every partition pin and      script (full sign-off run)
+R3   Clock-tree IR shares of the two levels  serious   Partition held to 0.6% at every instance,   ``ir`` of both sign-off runs and
+     add to 1.63% at 1.25 times virus power,           top to 0.6% at every partition pin and      ``make check-ir`` (runs/index.rst)
      above the 1.5% target.                            0.8% at its own cells.
 R4   A frame's last result stays in the      moderate  The history shifts every cycle with a       ``forward``
      forwarding history and is added to the            valid bit, so empty cycles flush it.
@@ -37,13 +37,13 @@ R6   The clearing pass after a core reset    moderate  CLEAR is a phase of its o
      counts as accumulation.                           Hits and strobes in it are discarded.
 R7   Commits synchronized per partition      moderate  One commit request at the top, one timed    ``commit``
      land in different frames.                         ``cfg_apply`` at the next frame strobe.
-R8   A write or ring reset during a pending  moderate  Holding copy separate from the staged      ``commit``
+R8   A write or ring reset during a pending  moderate  Holding copy separate from the staged      ``commit`` and ``ring_reset``
      commit tears the configuration.                   registers, reset by the core reset only.
-R9   Scan outputs tied low in RTL differ     moderate  None to the design. Scan ports compared     Equivalence of RTL and the stitched
-     from the stitched netlist.                        in functional mode, scan outputs left out.  netlist at both levels; scan shift
-                                                                                                   simulation
-R10  The two TopMetal2 buses short where     moderate  The outer rail's straps pass under the      Top grid, routing, LVS and IR with the
-     the outer rail's straps cross the inner           inner bus on TopMetal1 jumpers.             jumpers in place
+R9   Scan outputs tied low in RTL differ     moderate  None to the design. Scan ports compared     ``equiv`` and ``rtl`` of both sign-off
+     from the stitched netlist.                        in functional mode, scan outputs left out.  runs, ``make eq-part`` in CI, and
+                                                                                                   ``make check-scan-part check-scan-top``
+R10  The two TopMetal2 buses short where     moderate  The outer rail's straps pass under the      ``grid``, ``routing``, ``lvs`` and ``ir``
+     the outer rail's straps cross the inner           inner bus on TopMetal1 jumpers.             of the top's sign-off run
      bus.
 ==== ======================================= ========= ========================================== ==========================================
 
@@ -65,7 +65,7 @@ S3   A late return to accumulation counts    serious   A shot strobe outside ACC
 S4   After a core reset the front ends keep  serious   Sixteen reset updates on ``exp_*`` and      ``core_reset``
      old settings while the partitions                 ``fp_*`` before CLEAR ends.
      return to defaults.
-S5   A commit that meets a core reset        moderate  The top alone accepts commits, refuses      ``commit``
+S5   A commit that meets a core reset        moderate  The top alone accepts commits, refuses      ``core_reset`` and ``commit``
      configures some partitions only.                  them in core reset, and a reset during the
                                                        passage cancels at every node.
 ==== ======================================= ========= ========================================== ==========================================
