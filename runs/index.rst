@@ -24,6 +24,8 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 007     hist_part         routed    +0.98    0.00     +0.077  0         0     682,863      backend.rst
 008     hist_top          routed    +1.15    0.00     +0.105  0         0     \-           backend.rst
 009     hist_part         sign-off  +0.980   0.00     +0.077  0         0     682,863      backend.rst (PASS)
+010     hist_top          mutants   \-       \-       \-      \-        \-    \-           mutants.rst
+011     both              sign-off  +0.570   0.00     +0.058  0         0     \-           signoff.rst (PASS)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and
