@@ -33,6 +33,7 @@ include tools/tools.mk
 include flow/part.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/decks.mk
 
 
 # ----------------------------------------------------------------------------

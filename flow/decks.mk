@@ -1,0 +1,67 @@
+# ============================================================================
+# decks.mk: kit DRC runs on the final GDS outside sign-off
+# ============================================================================
+
+DECK_DIR   := build/decks
+DECK_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DECK_CORES ?= 4
+
+# ----------------------------------------------------------------------------
+# Full rule set, extra rules included
+# ----------------------------------------------------------------------------
+
+# The sign-off runs leave the extra rules out, as a release run over 10,000
+# cells does. These targets run the whole deck once on a level's final GDS,
+# as it stands, without remaking it.
+# $1 level
+define drc_full
+@test -s build/$1/6_final.gds || { echo "missing input build/$1/6_final.gds"; exit 1; }
+rm -rf $(DECK_DIR)/drc_$1 && mkdir -p $(DECK_DIR)/drc_$1
+cd $(DECK_DIR)/drc_$1 && $(PYTHON_EXE) $(DECK_KIT)/run_drc.py --path=$(abspath build/$1/6_final.gds) \
+	--topcell=$1 --run_dir=. --mp=$(DECK_CORES) > drc.log 2>&1 || { tail -n 20 drc.log; exit 1; }
+python3 scripts/drc_summary.py --deck full $(DECK_DIR)/drc_$1 | tee $(DECK_DIR)/drc_$1/summary.txt
+endef
+
+.PHONY: drc-full-part drc-full-top
+drc-full-part:
+	$(call drc_full,hist_part)
+
+drc-full-top:
+	$(call drc_full,hist_top)
+
+# ----------------------------------------------------------------------------
+# Strict antenna deck
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck counts a diode anywhere on a gate's net, also one
+# that only a higher metal joins, and then judges the gate by the looser
+# limit. This copy sets a layer's ratio to zero only where a diode joins on
+# that layer, and judges every other gate by the limit without a diode. It
+# is written into the build folder at run time.
+ANTENNA_STRICT := $(DECK_DIR)/antenna_strict.drc
+ANTENNA_SED    := -e 's/area(d) > 0.16 ? 1 : 0/0/' \
+                  -e 's/{ var =>/{ "d" => diode, var =>/' \
+                  -e 's/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+                  -e "s|^ *script_dir = .*|script_dir = '$(DECK_KIT)/rule_decks'|"
+
+$(ANTENNA_STRICT): $(DECK_KIT)/rule_decks/antenna.drc
+	mkdir -p $(DECK_DIR)
+	sed $(ANTENNA_SED) $< > $@
+	@test $$(grep -c '"d" => diode, var =>' $@) -eq 1 || { echo "antenna deck: edit did not apply"; rm -f $@; exit 1; }
+
+# $1 level
+define antenna_strict
+@test -s build/$1/6_final.gds || { echo "missing input build/$1/6_final.gds"; exit 1; }
+rm -rf $(DECK_DIR)/antenna_$1 && mkdir -p $(DECK_DIR)/antenna_$1
+klayout -b -r $(ANTENNA_STRICT) -rd input=$(abspath build/$1/6_final.gds) -rd topcell=$1 \
+	-rd report=$(abspath $(DECK_DIR)/antenna_$1/antenna.lyrdb) > $(DECK_DIR)/antenna_$1/antenna.log 2>&1 \
+	|| { tail -n 20 $(DECK_DIR)/antenna_$1/antenna.log; exit 1; }
+python3 scripts/drc_summary.py --deck antenna $(DECK_DIR)/antenna_$1 | tee $(DECK_DIR)/antenna_$1/summary.txt
+endef
+
+.PHONY: antenna-strict-part antenna-strict-top
+antenna-strict-part: $(ANTENNA_STRICT)
+	$(call antenna_strict,hist_part)
+
+antenna-strict-top: $(ANTENNA_STRICT)
+	$(call antenna_strict,hist_top)
