@@ -99,14 +99,39 @@ $(TOP_ROUTED): $(TOP_STAMPS)/image_routed.sha256
 		openroad -exit -no_splash -no_init flow/top/image.tcl \
 		> $(TOP_LOGS)/image_routed.log 2>&1 || { tail -n 20 $(TOP_LOGS)/image_routed.log; exit 1; }
 
-# A small copy of the placed picture for the README
-TOP_SMALL := doc/img/hist_top_small.png
+# The whole block from its merged GDS, with the partitions' cells and SRAMs,
+# at one row height (3.78 um) to a pixel, and its copy for the README
+TOP_BLOCK_IMAGE := $(TOP_DIR)/hist_top_block.png
+TOP_SMALL       := doc/img/hist_top_small.png
+TOP_BLOCK_IN    := flow/top/gds_image.py $(TOP_DIR)/6_final.gds
 
-$(TOP_SMALL): $(TOP_STAMPS)/image.sha256
-	@mkdir -p $(TOP_LOGS) $(dir $@)
-	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_PNG=$@ IMAGE_WIDTH=800 \
-		openroad -exit -no_splash -no_init flow/top/image.tcl \
-		> $(TOP_LOGS)/image_small.log 2>&1 || { tail -n 20 $(TOP_LOGS)/image_small.log; exit 1; }
+$(TOP_STAMPS)/image_block.sha256: $(TOP_BLOCK_IN) layout-inputs
+	@$(call layout_stamp,$@,$(TOP_BLOCK_IN),klayout)
+
+$(TOP_BLOCK_IMAGE): $(TOP_STAMPS)/image_block.sha256
+	@mkdir -p $(TOP_LOGS)
+	klayout -zz -r flow/top/gds_image.py -rd gds=$(TOP_DIR)/6_final.gds -rd top=hist_top -rd block=hist_part \
+		-rd pixel=3.78 -rd out=$@ > $(TOP_LOGS)/image_block.log 2>&1 \
+		|| { tail -n 20 $(TOP_LOGS)/image_block.log; rm -f $@; exit 1; }
+
+.PHONY: image-block
+image-block: $(TOP_BLOCK_IMAGE)
+	cp $(TOP_BLOCK_IMAGE) $(TOP_SMALL)
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+# The placed and the routed layout are both checked, and the target fails if
+# either fails. Missing inputs fail the check, so nothing is built here.
+TOP_CHECK_FLOORPLAN = PART_VIEWS=$(PART_VIEWS) python3 scripts/check_floorplan.py hist_top
+
+.PHONY: check-floorplan-top
+check-floorplan-top:
+	status=0; \
+	$(TOP_CHECK_FLOORPLAN) $(TOP_DIR)/3_place.def --taps $(TOP_DIR)/taps.txt || status=1; \
+	$(TOP_CHECK_FLOORPLAN) $(TOP_DIR)/6_final.def --routed --taps $(TOP_DIR)/taps.txt || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -119,7 +144,7 @@ place-top: $(TOP_DIR)/3_place.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
 final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
-image-top: $(TOP_IMAGE) $(TOP_ROUTED) $(TOP_SMALL)
+image-top: $(TOP_IMAGE) $(TOP_ROUTED) image-block
 
 clean-top:
 	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.txt $(TOP_DIR)/*.spef \

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py: placed partition against its floorplan and scan targets
+# check_floorplan.py: layouts against their floorplan and scan targets
 # ============================================================================
 
+import argparse
 import fnmatch
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-SETTINGS = {"hist_part": ROOT / "flow/part/settings.tcl"}
+SETTINGS = {"hist_part": ROOT / "flow/part/settings.tcl", "hist_top": ROOT / "flow/top/settings.tcl"}
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -35,6 +37,48 @@ FLOP_PATTERN = re.compile(r"sg13g2_s?df")
 SYNC_FIRST_STAGE = ("*.stage1*", "*/stage1*")
 LOCKUP = "sg13g2_dllrq_1"
 REPEATERS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
+
+# Top
+TECH_LEF = PLATFORM / "lef/sg13g2_tech.lef"
+PART_LEF = Path(os.environ.get("PART_VIEWS", ROOT / "build/hist_part/views")) / "hist_part.lef"
+TOP_RTL = ROOT / "rtl/hist_top.sv"
+TOP_SIGNOFF = ROOT / "signoff/hist_top.toml"
+PART_CELL = "hist_part"
+PARTITIONS = [f"u_part{index}" for index in range(4)]
+PART_ORIENT = "N"
+CHANNEL_LIMIT = 30.0
+
+# A port is at the corner within 50 um of it, about the south strip's height
+CORNER_REACH = 50.0
+PIN_ALIGN = 0.5
+TAP_LAYER = "TopMetal2"
+TAP_COUNT = 5
+TOP_SIGNAL_LAYER = "TopMetal1"
+CUT_ABOVE = {"Via1": "Metal2", "Via2": "Metal3", "Via3": "Metal4", "Via4": "Metal5",
+             "TopVia1": "TopMetal1", "TopVia2": "TopMetal2"}
+SUPPLY_USES = ("POWER", "GROUND")
+
+# Edge and place of every top port. The pixel ports of channel c lie
+# straight under the pins of partition c / 4, so channel 0 is westmost.
+PORT_GROUPS = [
+    ("clock and reset", ("core_clk", "core_rst_n"), "south", "corner"),
+    ("test", ("scan_en", "test_mode", "scan_in*", "scan_out*"), "south", "west of pixels"),
+    ("pixels", ("pix_valid*", "pix_bin*", "pix_ready*"), "south", "under partition"),
+    ("strobes", ("shot_strobe", "frame_strobe"), "south", "middle channel"),
+    ("stream", ("hist_t*",), "north", "centre"),
+    ("exposure", ("exp_*",), "north", None),
+    ("ring inputs", ("ring_clk", "ring_rst_n", "ring_in_*"), "north", "west end"),
+    ("ring outputs", ("ring_out_*",), "north", "east end"),
+]
+RULE_TEXT = {
+    "corner": f"within {CORNER_REACH:g} um of the south-west corner",
+    "west of pixels": "west of the pixel ports",
+    "under partition": "under their partition pins",
+    "middle channel": "in the channel of u_part1 and u_part2",
+    "centre": "over u_part1 and u_part2",
+    "west end": "over u_part0",
+    "east end": "over u_part3",
+}
 
 
 # ----------------------------------------------------------------------------
@@ -99,8 +143,8 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
-    text = Path(path).read_text()
+def read_def(path, text=None):
+    text = text if text is not None else Path(path).read_text()
     design = {}
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(
@@ -401,23 +445,359 @@ def check_scan(report, design, settings):
 
 
 # ----------------------------------------------------------------------------
+# Top readers
+# ----------------------------------------------------------------------------
+
+def read_rtl_ports(path):
+    """Width of each port of the top module."""
+    ports = {}
+    for _, msb, lsb, name in re.findall(
+            r"^\s*(input|output|inout)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)", path.read_text(), re.M):
+        ports[name] = abs(int(msb) - int(lsb)) + 1 if msb else 0
+    return ports
+
+
+def read_block_pins(path, macro):
+    """Bounding box and layer of each pin of one LEF macro."""
+    pins = {}
+    inside = False
+    name = None
+    layer = None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words[:2] == ["MACRO", macro]:
+            inside = True
+        elif not inside or not words:
+            continue
+        elif words[0] == "PIN":
+            name = words[1]
+        elif name and words[0] == "LAYER":
+            layer = words[1]
+        elif name and words[0] == "RECT":
+            x0, y0, x1, y1 = (float(v) for v in words[1:5])
+            if name in pins:
+                old = pins[name][1]
+                x0, y0, x1, y1 = min(x0, old[0]), min(y0, old[1]), max(x1, old[2]), max(y1, old[3])
+            pins[name] = (pins.get(name, (layer,))[0], (x0, y0, x1, y1))
+        elif words[0] == "END" and words[1:] == [name]:
+            name = None
+        elif words[0] == "END" and words[1:] == [macro]:
+            break
+    return pins
+
+
+def read_via_layers(lef_path, text):
+    """Layers of every via that the technology LEF or the DEF defines."""
+    vias = {}
+    name = None
+    for line in lef_path.read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0].upper() == "VIA":
+            name = words[1]
+            vias[name] = set()
+        elif name and words[:1] == ["LAYER"]:
+            vias[name].add(words[1])
+        elif name and words[:2] == ["END", name]:
+            name = None
+    for statement in def_statements(text, "VIAS"):
+        name = statement.split()[1]
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", statement)
+        vias[name] = set(layers.groups()) if layers else set(re.findall(r"\+ (?:RECT|POLYGON) (\S+)", statement))
+    return vias
+
+
+ROUTE_START = re.compile(r"(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|(?<!\S)NEW)\s+")
+ROUTE_WORDS = {"RECT", "VIRTUAL", "TAPER", "*"}
+
+
+def read_routes(text, section, vias):
+    """Layers that each net of a NETS or SPECIALNETS section is routed on."""
+    nets = {}
+    unparsed = []
+    for statement in def_statements(text, section):
+        name = unescape(statement.split()[1])
+        use = re.search(r"\+ USE (\S+)", statement)
+        pieces = ROUTE_START.split(statement)[1:]
+        layers = set()
+        for piece in pieces:
+            piece = re.sub(r"\+ (?:SHAPE|MASK|STYLE) \S+", " ", piece).split("+")[0]
+            piece = re.sub(r"\([^)]*\)", " ", piece)
+            words = re.sub(r"\b(?:TAPERRULE|MASK) \S+", " ", piece).split()
+            if not words:
+                unparsed.append(f"{name} has an empty wire")
+                continue
+            layers.add(words[0])
+            for word in words[1:]:
+                if word in vias:
+                    layers |= vias[word]
+                elif word not in ROUTE_WORDS and not re.fullmatch(r"-?\d+", word):
+                    unparsed.append(f"{name} names {word}")
+        nets[name] = {"use": use.group(1) if use else "SIGNAL", "layers": layers, "routed": bool(pieces)}
+    return nets, unparsed
+
+
+def orient_box(box, orient):
+    x0, y0, x1, y1 = box
+    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+            "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+            "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}[orient]
+    corners = [turn(x0, y0), turn(x1, y1)]
+    return (min(c[0] for c in corners), min(c[1] for c in corners),
+            max(c[0] for c in corners), max(c[1] for c in corners))
+
+
+def read_supply_ports(text, units):
+    """Shapes of the supply ports, None for a port that cannot be read."""
+    ports = {}
+    for statement in def_statements(text, "PINS"):
+        use = re.search(r"\+ USE (\S+)", statement)
+        if not use or use.group(1) not in SUPPLY_USES:
+            continue
+        name = unescape(statement.split()[1])
+        chunks = statement.split("+ PORT")
+        chunks = chunks[1:] if len(chunks) > 1 else chunks
+        ports[name] = []
+        for chunk in chunks:
+            layer = re.search(r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", chunk)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", chunk)
+            if not layer or not place:
+                ports[name].append(None)
+                continue
+            x, y = int(place.group(1)), int(place.group(2))
+            box = orient_box(tuple(int(v) for v in layer.groups()[1:]), place.group(3))
+            ports[name].append((layer.group(1), tuple(v / units for v in
+                                (x + box[0], y + box[1], x + box[2], y + box[3]))))
+    return ports
+
+
+# ----------------------------------------------------------------------------
+# Top checks
+# ----------------------------------------------------------------------------
+
+def check_partitions(report, design, size):
+    parts = {n: c for n, c in design["components"].items() if c["master"] == PART_CELL}
+    unplaced = sorted(n for n, c in parts.items() if c["x"] is None)
+    report.check("partitions", sorted(parts) == PARTITIONS and not unplaced,
+                 f"{', '.join(sorted(parts)) or 'none'}" + (f", {unplaced[0]} unplaced" if unplaced else ""))
+    if sorted(parts) != PARTITIONS or unplaced:
+        return None
+    boxes = {n: box_of(c, {PART_CELL: {"size": size}}) for n, c in parts.items()}
+    die = design["die"]
+
+    order = sorted(PARTITIONS, key=lambda n: boxes[n][0])
+    report.check("west to east", order == PARTITIONS, ", ".join(order))
+
+    orients = sorted({c["orient"] for c in parts.values()})
+    report.check("orientation", orients == [PART_ORIENT], f"{', '.join(orients)}, expected {PART_ORIENT} for all")
+
+    bottoms = sorted({round(b[1], 3) for b in boxes.values()})
+    south = bottoms[0] - die[1]
+    north = die[3] - max(b[3] for b in boxes.values())
+    report.check("south row", len(bottoms) == 1 and south < north,
+                 f"partitions at y {', '.join(f'{y:.2f}' for y in bottoms)}, "
+                 f"{south:.2f} um above the south edge, {north:.2f} um below the north edge")
+
+    widths = []
+    wrong = []
+    for west, east in zip(order, order[1:]):
+        width = boxes[east][0] - boxes[west][2]
+        widths.append(width)
+        if not 0 <= width <= CHANNEL_LIMIT:
+            wrong.append(f"{west} to {east} {width:.2f} um")
+    report.check("channels", not wrong,
+                 f"{', '.join(f'{w:.2f}' for w in widths)} um, limit {CHANNEL_LIMIT:g} um"
+                 + (f", {wrong[0]} is out of range" if wrong else ""))
+
+    # The side margins face the neighbouring blocks and are held to the channel limit too
+    margins = {"west": boxes[order[0]][0] - die[0], "east": die[2] - boxes[order[-1]][2]}
+    wrong = [f"{side} {width:.2f} um" for side, width in margins.items() if not 0 <= width <= CHANNEL_LIMIT]
+    report.check("side margins", not wrong,
+                 f"west {margins['west']:.2f} um, east {margins['east']:.2f} um, limit {CHANNEL_LIMIT:g} um"
+                 + (f", {wrong[0]} is out of range" if wrong else ""))
+    return boxes
+
+
+def expand_ports(widths):
+    names = []
+    for base, width in widths.items():
+        names += [f"{base}[{bit}]" for bit in range(width)] if width else [base]
+    return names
+
+
+def pin_edge(pin, die):
+    if pin["y"] - die[1] < 1.0:
+        return "south"
+    if die[3] - pin["y"] < 1.0:
+        return "north"
+    if pin["x"] - die[0] < 1.0:
+        return "west"
+    if die[2] - pin["x"] < 1.0:
+        return "east"
+    return "inside"
+
+
+def pixel_target(name, widths, boxes, part_pins):
+    """x of the partition pin that a pixel port feeds, straight above it."""
+    base, bit = re.fullmatch(r"(\w+)\[(\d+)\]", name).groups()
+    share = widths[base] // len(PARTITIONS)
+    part = PARTITIONS[int(bit) // share]
+    local = f"{base}[{int(bit) % share}]"
+    if local not in part_pins:
+        return part, None
+    box = part_pins[local][1]
+    return part, boxes[part][0] + (box[0] + box[2]) / 2
+
+
+def check_top_pins(report, design, widths, boxes, part_pins):
+    die = design["die"]
+    pins = {n: p for n, p in design["pins"].items() if n not in ("VDD", "VSS")}
+    expected = set(expand_ports(widths))
+    missing = sorted(expected - set(pins))
+    extra = sorted(set(pins) - expected)
+    groups = {}
+    for name in sorted(pins):
+        group = next((g for g in PORT_GROUPS if port_matches(name, g[1])), None)
+        if group is None:
+            extra.append(f"{name} (no edge)")
+        else:
+            groups.setdefault(group[0], []).append(name)
+    report.check("port list", not missing and not extra,
+                 f"{len(pins)} signal pins, {len(expected)} ports in the RTL"
+                 + (f", {missing[0]} missing" if missing else "") + (f", {extra[0]} unlisted" if extra else ""))
+
+    unplaced = sorted(n for n, p in pins.items() if p["x"] is None)
+    if unplaced:
+        report.check("pins placed", False, f"{len(unplaced)} unplaced, such as {unplaced[0]}")
+        return
+
+    pixel_x = [pins[n]["x"] for n in groups.get("pixels", [])]
+    pixel_west = min(pixel_x) if pixel_x else die[0]
+    for label, _, edge, rule in PORT_GROUPS:
+        names = groups.get(label, [])
+        wrong = []
+        for name in names:
+            pin = pins[name]
+            x = pin["x"]
+            found = pin_edge(pin, die)
+            if found != edge:
+                wrong.append(f"{name} on the {found} edge")
+            elif rule == "corner" and x - die[0] > CORNER_REACH:
+                wrong.append(f"{name} {x - die[0]:.2f} um from the west corner")
+            elif rule == "west of pixels" and x >= pixel_west:
+                wrong.append(f"{name} at x {x:.2f}, east of the first pixel port")
+            elif rule == "under partition":
+                part, target = pixel_target(name, widths, boxes, part_pins)
+                if target is None:
+                    wrong.append(f"{name} has no pin on {part}")
+                elif abs(x - target) > PIN_ALIGN:
+                    wrong.append(f"{name} at x {x:.2f}, its pin on {part} at {target:.2f}")
+            elif rule == "middle channel" and not boxes["u_part1"][2] < x < boxes["u_part2"][0]:
+                wrong.append(f"{name} at x {x:.2f}, outside the channel between u_part1 and u_part2")
+            elif rule == "centre" and not boxes["u_part1"][0] <= x <= boxes["u_part2"][2]:
+                wrong.append(f"{name} at x {x:.2f}, outside u_part1 and u_part2")
+            elif rule == "west end" and x > boxes["u_part0"][2]:
+                wrong.append(f"{name} at x {x:.2f}, east of u_part0")
+            elif rule == "east end" and x < boxes["u_part3"][0]:
+                wrong.append(f"{name} at x {x:.2f}, west of u_part3")
+        where = f"{edge} edge" + (f", {RULE_TEXT[rule]}" if rule else "")
+        report.check(f"pins {label}", bool(names) and not wrong,
+                     f"{len(names)} on the {where}" + (f", {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
+
+    allowed = LAYERS[:LAYERS.index(TOP_SIGNAL_LAYER) + 1]
+    above = sorted(n for n, p in pins.items() if p["layer"] not in allowed)
+    report.check("pin layers", not above,
+                 f"{len(pins)} signal pins on {', '.join(sorted({p['layer'] for p in pins.values()}))}"
+                 + (f", {above[0]} on {pins[above[0]]['layer']}" if above else ""))
+
+
+def check_taps(report, design, ports, settings, boxes, sources, taps_path):
+    die = design["die"]
+    band = float(settings["bus_edge"]) + 2 * float(settings["bus_width"]) + float(settings["bus_gap"])
+    part_top = max(b[3] for b in boxes.values()) if boxes else die[1]
+    width = die[2] - die[0]
+    centres = {}
+    wrong = []
+    for net in ("VDD", "VSS"):
+        shapes = ports.get(net, [])
+        if len(shapes) != TAP_COUNT:
+            wrong.append(f"{net} has {len(shapes)} taps")
+        if None in shapes:
+            wrong.append(f"{net} has a port that cannot be read")
+            continue
+        for layer, box in shapes:
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            centres.setdefault(net, []).append((layer, round(x, 3), round(y, 3)))
+            if layer != TAP_LAYER:
+                wrong.append(f"{net} tap at x {x:.2f} on {layer}")
+            if box[1] < die[3] - band - 0.01 or box[3] > die[3] + 0.01 or box[1] < part_top:
+                wrong.append(f"{net} tap at ({x:.2f}, {y:.2f}) off the north bus band")
+        xs = sorted(c[1] for c in centres.get(net, []))
+        for index, x in enumerate(xs):
+            if not width * index / len(xs) <= x - die[0] <= width * (index + 1) / len(xs):
+                wrong.append(f"{net} tap at x {x:.2f} outside its share of the edge")
+    report.check("supply taps", not wrong,
+                 f"{', '.join(f'{n} {len(c)}' for n, c in centres.items())} on {TAP_LAYER}, "
+                 f"within {band:g} um of the north edge" + (f", {wrong[0]}" if wrong else ""))
+
+    def compare(label, listed, source):
+        differ = []
+        for net in ("VDD", "VSS"):
+            built = set(centres.get(net, []))
+            given = {(layer, round(float(x), 3), round(float(y), 3)) for layer, x, y in listed.get(net, [])}
+            differ += [f"{net} tap on {layer} at ({x:.2f}, {y:.2f}) is not in {source}"
+                       for layer, x, y in sorted(built - given)]
+            differ += [f"{net} tap on {layer} at ({x:.2f}, {y:.2f}) in {source} is not in the DEF"
+                       for layer, x, y in sorted(given - built)]
+        report.check(label, not differ, f"the DEF against {source}"
+                     + (f", {len(differ)} differ, such as {differ[0]}" if differ else ", all match"))
+
+    compare("tap sources", sources, f"{TOP_SIGNOFF.relative_to(ROOT)} [power]")
+    if taps_path:
+        listed = {}
+        for line in Path(taps_path).read_text().splitlines():
+            words = line.split()
+            if len(words) != 4:
+                listed.setdefault("unparsed", []).append(line)
+                continue
+            listed.setdefault(words[0], []).append(words[1:])
+        if "unparsed" in listed:
+            report.check("tap list", False, f"cannot read {listed['unparsed'][0]!r} in {taps_path}")
+        else:
+            compare("tap list", listed, taps_path)
+
+
+def check_wires(report, nets, special, unparsed):
+    metals = LAYERS[:LAYERS.index(TOP_SIGNAL_LAYER) + 1]
+    allowed = set(metals) | {cut for cut, above in CUT_ABOVE.items() if above in metals}
+    report.check("wire syntax", not unparsed,
+                 f"{len(nets)} nets read" + (f", {len(unparsed)} not understood, such as {unparsed[0]}" if unparsed else ""))
+
+    routed = [n for n, net in nets.items() if net["routed"]]
+    above = sorted(n for n in routed if nets[n]["layers"] - allowed)
+    report.check("signal wires", routed and not above,
+                 f"{len(routed)} of {len(nets)} nets routed, up to {TOP_SIGNAL_LAYER}"
+                 + (f", {len(above)} above it, such as {above[0]} on "
+                    f"{', '.join(sorted(nets[above[0]]['layers'] - allowed))}" if above else ""))
+
+    wrong = sorted(n for n, net in special.items()
+                   if net["use"] not in SUPPLY_USES and net["layers"] - allowed)
+    report.check("special wires", not wrong,
+                 f"{', '.join(sorted(special)) or 'none'}"
+                 + (f", {wrong[0]} is a signal on {', '.join(sorted(special[wrong[0]]['layers'] - allowed))}"
+                    if wrong else ""))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
-def main():
-    if len(sys.argv) != 3:
-        print("usage: check_floorplan.py LEVEL DEF")
-        return 1
-    level, def_path = sys.argv[1], sys.argv[2]
-    if level not in SETTINGS:
-        print(f"FAIL  no floorplan targets for {level}")
-        return 1
-    missing = [str(p) for p in [Path(def_path), SETTINGS[level], *LEFS] if not p.exists()]
+def check_part(def_path):
+    missing = [str(p) for p in [Path(def_path), SETTINGS["hist_part"], *LEFS] if not p.exists()]
     if missing:
         print(f"FAIL  cannot run, missing {', '.join(missing)}")
         return 1
 
-    settings = read_settings(SETTINGS[level])
+    settings = read_settings(SETTINGS["hist_part"])
     macros = read_lef_macros(LEFS)
     design = read_def(def_path)
     if not design["rows"]:
@@ -443,6 +823,72 @@ def main():
 
     print(f"floorplan: {report.passed} passed, {report.failed} failed")
     return 0 if report.failed == 0 else 1
+
+
+def check_top(def_path, routed, taps_path):
+    inputs = [Path(def_path), SETTINGS["hist_top"], TECH_LEF, PART_LEF, TOP_RTL, TOP_SIGNOFF]
+    missing = [str(p) for p in inputs + ([Path(taps_path)] if taps_path else []) if not p.exists()]
+    if missing:
+        print(f"FAIL  cannot run, missing {', '.join(missing)}")
+        return 1
+
+    settings = read_settings(SETTINGS["hist_top"])
+    widths = read_rtl_ports(TOP_RTL)
+    size = read_lef_macros([PART_LEF]).get(PART_CELL, {}).get("size")
+    part_pins = read_block_pins(PART_LEF, PART_CELL)
+    sources = tomllib.loads(TOP_SIGNOFF.read_text()).get("power", {}).get("sources", {})
+    problems = [text for text, bad in [
+        (f"no size of {PART_CELL} in {PART_LEF}", size is None),
+        (f"no pins of {PART_CELL} in {PART_LEF}", not part_pins),
+        (f"no ports read from {TOP_RTL}", not widths),
+        (f"no [power] sources in {TOP_SIGNOFF}", not sources),
+    ] if bad]
+    text = Path(def_path).read_text()
+    sections = ["UNITS", "DIEAREA", "COMPONENTS", "PINS", "END DESIGN"] + (["NETS", "SPECIALNETS"] if routed else [])
+    absent = [name for name in sections if not re.search(rf"^{name}\b", text, re.M)]
+    if absent:
+        problems.append(f"the DEF has no {absent[0]} line")
+    try:
+        design = read_def(def_path, text)
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        ports = read_supply_ports(text, units)
+    except (AttributeError, IndexError, KeyError, ValueError) as error:
+        problems.append(f"the DEF cannot be read ({type(error).__name__}: {error})")
+    if problems:
+        print(f"FAIL  cannot run, {problems[0]}")
+        return 1
+
+    report = Report()
+    boxes = check_partitions(report, design, size)
+    if boxes:
+        check_top_pins(report, design, widths, boxes, part_pins)
+    check_taps(report, design, ports, settings, boxes or {}, sources, taps_path)
+    if routed:
+        vias = read_via_layers(TECH_LEF, text)
+        nets, unparsed = read_routes(text, "NETS", vias)
+        special, unparsed_special = read_routes(text, "SPECIALNETS", vias)
+        check_wires(report, nets, special, unparsed + unparsed_special)
+
+    print(f"floorplan: {report.passed} passed, {report.failed} failed")
+    return 0 if report.failed == 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a layout against its floorplan targets.")
+    parser.add_argument("level", help="hist_part or hist_top")
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--routed", action="store_true", help="check the signal wires as well (hist_top)")
+    parser.add_argument("--taps", help="tap list of the power grid stage to compare with (hist_top)")
+    args = parser.parse_args()
+    if args.level not in SETTINGS:
+        print(f"FAIL  no floorplan targets for {args.level}")
+        return 1
+    if args.level == "hist_part":
+        if args.routed or args.taps:
+            print("FAIL  --routed and --taps apply to hist_top only")
+            return 1
+        return check_part(args.def_file)
+    return check_top(args.def_file, args.routed, args.taps)
 
 
 if __name__ == "__main__":
