@@ -40,9 +40,10 @@ include flow/decks.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels run to the end, partition first because the top's levels check
-# reads its verdict, then the project's own checks. The target fails if any
-# of them failed.
+# The power and drop runs come first, because the summed IR check reads them
+# and the top's whole run plants a fault in them. Both levels then run to
+# the end, partition first because the top's levels check reads its verdict,
+# then the project's own checks. The target fails if any of them failed.
 SIGNOFF_DIR   := build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -55,6 +56,7 @@ signoff-top: final-top
 
 signoff: final-part final-top
 	status=0; \
+	$(MAKE) ir-runs || status=1; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \

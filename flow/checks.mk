@@ -33,11 +33,20 @@ FLAT_PART_NETLIST  ?= build/hist_part/6_final.v
 FLAT_TOP_NETLIST   ?= build/hist_top/6_final.v
 FLAT_PART_SPEF     ?= build/hist_part/6_final_CORNER.spef
 FLAT_TOP_SPEF      ?= build/hist_top/6_final.spef
-IR_PART_RUN        ?= build/signoff/hist_part
-IR_TOP_RUN         ?= build/signoff/hist_top
+FLOORPLAN_PART_DEF ?= build/hist_part/3_place.def
+IR_PART_RUN        ?= build/ir/hist_part
+IR_TOP_RUN         ?= build/ir/hist_top
 
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
            FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan-part
+check-floorplan-part:
+	python3 scripts/check_floorplan.py hist_part $(FLOORPLAN_PART_DEF)
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -109,7 +118,29 @@ check-clock:
 # Summed IR drop
 # ----------------------------------------------------------------------------
 
-.PHONY: check-ir
+# Power and static drop of each level come from sign-off runs of their own,
+# so that the summed check and its fault in a whole run read finished files.
+# The files that the checks read are copied out of the run's folder, which
+# the sign-off command leaves out of a fault's copy of the build.
+IR_FILES := ir/VDD.voltage.csv ir/VSS.voltage.csv ir/VDD.current.csv ir/VSS.current.csv ir/VDD.log ir/VSS.log \
+            layout/final.v layout/final.def power/instances.tsv report.json
+
+# $1 configuration, $2 folder
+define ir_run
+rm -rf $2 && mkdir -p $2
+signoff run $1 --only power,ir -j $(THREADS) --out $2/run
+cd $2/run && cp --parents $(IR_FILES) ..
+endef
+
+.PHONY: ir-part ir-top ir-runs check-ir
+ir-part:
+	$(call ir_run,signoff/hist_part.toml,$(IR_PART_RUN))
+
+ir-top:
+	$(call ir_run,signoff/hist_top.toml,$(IR_TOP_RUN))
+
+ir-runs: ir-part ir-top
+
 check-ir:
 	python3 scripts/ir_sum.py --top-run $(IR_TOP_RUN) --part-run $(IR_PART_RUN)
 
@@ -118,5 +149,18 @@ check-ir:
 # ----------------------------------------------------------------------------
 
 .PHONY: checks
-checks: check-scan-part check-scan-top check-reset-top check-reset-part check-flat-timing \
+checks: check-floorplan-part check-floorplan-top check-scan-part check-scan-top check-reset-top check-reset-part check-flat-timing \
         check-clock check-ir
+
+# ----------------------------------------------------------------------------
+# IR report
+# ----------------------------------------------------------------------------
+
+# IR_MAPS=doc/img renews the maps that the run record shows
+IR_REPORT_DIR ?= $(CHECK_DIR)/ir_report
+IR_MAPS       ?= $(IR_REPORT_DIR)
+
+.PHONY: ir-report
+ir-report:
+	python3 scripts/ir_report.py --top-run $(IR_TOP_RUN) --part-run $(IR_PART_RUN) --out $(IR_REPORT_DIR) \
+		--maps $(IR_MAPS)

@@ -112,3 +112,31 @@ to_ns    = "workload_end_ns"
 # does. They are run on the GDS in a run of their own.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# An SRAM of the lower row moved 10 um off the core's east edge
+[[fault]]
+name    = "floorplan_sram_moved"
+build   = "python3 tests/faults/plant.py move-instance build/hist_part/3_place.def 'g_pixel\\[1\\].u_sram.u_macro' -10 0"
+command = "make check-floorplan-part"
+says    = "FAIL  lower gap"
+needs   = ["build/hist_part/3_place.def"]
+
+# The scan input of the first scan flop tied low, which cuts its chain
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/plant.py tie-pin build/hist_part/6_final.v sg13g2_sdfrbpq_1 SCD 1\\'b0"
+command = "make check-scan-part"
+says    = "stops after"
+needs   = ["build/hist_part/6_final.v"]
+
+# Every readout register loses its reset
+[[fault]]
+name    = "readout_reset_lost"
+build   = "python3 tests/faults/plant.py tie-pin build/hist_part/6_final.v sg13g2_sdfrbpq_1 RESET_B 1\\'b1 --prefix u_readout."
+command = "make check-reset-part"
+says    = "rd_valid is X or Z"
+needs   = ["build/hist_part/6_final.v"]

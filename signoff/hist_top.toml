@@ -153,3 +153,57 @@ reason = "the holding copy stays stable while a commit is pending, and is loaded
 # does. They are run on the GDS in a run of their own.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# The scan input of the top's first scan flop tied low, which cuts its chain
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/plant.py tie-pin build/hist_top/6_final.v sg13g2_sdfrbpq_1 SCD 1\\'b0"
+command = "make check-scan-top"
+says    = "stops after"
+needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v"]
+
+[[fault]]
+name    = "stream_reset_lost"
+patch   = "tests/faults/stream_slice_no_reset.patch"
+command = "make check-reset-top"
+says    = "hist_tvalid is X or Z"
+
+# Four times the top's wire capacitance
+[[fault]]
+name    = "top_wires_heavy"
+build   = "python3 tests/faults/plant.py scale-spef build/hist_top/6_final.spef 4"
+command = "make check-flat-timing"
+says    = "flat_timing: FAIL, negative slack in func"
+needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v", "build/hist_top/6_final.spef",
+           "build/hist_part/6_final_slow.spef", "build/hist_part/6_final_fast.spef"]
+
+# Four times the partition's wire capacitance at the slow corner
+[[fault]]
+name    = "partition_clock_slow"
+build   = "python3 tests/faults/plant.py scale-spef build/hist_part/6_final_slow.spef 4"
+command = "make check-clock"
+says    = "skew FAIL (0.8)"
+needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v", "build/hist_top/6_final.spef",
+           "build/hist_part/6_final_slow.spef", "build/hist_part/6_final_fast.spef"]
+
+# Ten times the top's own drop on VDD
+[[fault]]
+name    = "top_drop_tenfold"
+build   = "python3 tests/faults/plant.py scale-drop build/ir/hist_top/ir/VDD.voltage.csv 10"
+command = "make check-ir"
+says    = "ir_sum: FAIL"
+needs   = ["build/ir/hist_top/ir/VDD.voltage.csv", "build/ir/hist_top/ir/VSS.voltage.csv",
+           "build/ir/hist_part/ir/VDD.voltage.csv", "build/ir/hist_part/ir/VSS.voltage.csv",
+           "build/ir/hist_top/layout/final.v", "build/ir/hist_part/layout/final.v"]
+
+# u_part3 moved 5 um east, which widens its channel past 30 um
+[[fault]]
+name    = "wide_channel"
+build   = '''perl -pi -e 's/^(\s*- u_part3 hist_part \+ FIXED \( )(\d+)/$1 . ($2 + 5000)/e' build/hist_top/3_place.def build/hist_top/6_final.def'''
+command = "make check-floorplan-top"
+says    = "u_part2 to u_part3 34.76 um is out of range"
+needs   = ["build/hist_top/3_place.def", "build/hist_top/6_final.def", "build/hist_part/views/hist_part.lef"]
