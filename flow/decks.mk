@@ -49,19 +49,44 @@ $(ANTENNA_STRICT): $(DECK_KIT)/rule_decks/antenna.drc
 	sed $(ANTENNA_SED) $< > $@
 	@test $$(grep -c '"d" => diode, var =>' $@) -eq 1 || { echo "antenna deck: edit did not apply"; rm -f $@; exit 1; }
 
-# $1 level
+# The deck reports only gates over a ratio limit. ANTENNA_SCALE below 1
+# lowers the ratio limits (Ant.a to Ant.d) by that factor, in a copy of the
+# kit's rule values, so that a second run brackets the worst ratios.
+ANTENNA_SCALE ?= 1
+ANTENNA_RUN   := $(if $(filter 1,$(ANTENNA_SCALE)),antenna,antenna_x$(ANTENNA_SCALE))
+ANTENNA_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+
+# $1 level, $2 run folder
 define antenna_strict
 @test -s build/$1/6_final.gds || { echo "missing input build/$1/6_final.gds"; exit 1; }
-rm -rf $(DECK_DIR)/antenna_$1 && mkdir -p $(DECK_DIR)/antenna_$1
+rm -rf $2 && mkdir -p $2
+python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	values = rules["drc_rules"]; \
+	values.update({name: float(values[name]) * float(sys.argv[2]) for name in ("Ant_a", "Ant_b", "Ant_c", "Ant_d")}); \
+	json.dump(rules, open(sys.argv[3], "w"), indent=1)' $(ANTENNA_RULES) $(ANTENNA_SCALE) $2/rules.json
 klayout -b -r $(ANTENNA_STRICT) -rd input=$(abspath build/$1/6_final.gds) -rd topcell=$1 \
-	-rd report=$(abspath $(DECK_DIR)/antenna_$1/antenna.lyrdb) > $(DECK_DIR)/antenna_$1/antenna.log 2>&1 \
-	|| { tail -n 20 $(DECK_DIR)/antenna_$1/antenna.log; exit 1; }
-python3 scripts/drc_summary.py --deck antenna $(DECK_DIR)/antenna_$1 | tee $(DECK_DIR)/antenna_$1/summary.txt
+	-rd drc_json=$(abspath $2/rules.json) -rd report=$(abspath $2/antenna.lyrdb) > $2/antenna.log 2>&1 \
+	|| { tail -n 20 $2/antenna.log; exit 1; }
+grep -q "Loaded TECH DRC rules values from $(abspath $2/rules.json)" $2/antenna.log \
+	|| { echo "antenna deck: rule values of $2/rules.json not loaded"; exit 1; }
+python3 scripts/drc_summary.py --deck antenna $2 | tee $2/summary.txt
 endef
 
 .PHONY: antenna-strict-part antenna-strict-top
 antenna-strict-part: $(ANTENNA_STRICT)
-	$(call antenna_strict,hist_part)
+	$(call antenna_strict,hist_part,$(DECK_DIR)/$(ANTENNA_RUN)_hist_part)
 
 antenna-strict-top: $(ANTENNA_STRICT)
-	$(call antenna_strict,hist_top)
+	$(call antenna_strict,hist_top,$(DECK_DIR)/$(ANTENNA_RUN)_hist_top)
+
+# The strict deck must report an inverter whose input carries 1 mm of Metal1
+.PHONY: antenna-strict-selftest
+antenna-strict-selftest: $(ANTENNA_STRICT)
+	rm -rf $(DECK_DIR)/antenna_selftest && mkdir -p $(DECK_DIR)/antenna_selftest
+	klayout -zz -r tests/faults/antenna_wire.py -rd cells=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+		-rd out=$(DECK_DIR)/antenna_selftest/antenna_wire.gds
+	klayout -b -r $(ANTENNA_STRICT) -rd input=$(abspath $(DECK_DIR)/antenna_selftest/antenna_wire.gds) \
+		-rd topcell=antenna_wire -rd report=$(abspath $(DECK_DIR)/antenna_selftest/antenna.lyrdb) \
+		> $(DECK_DIR)/antenna_selftest/antenna.log 2>&1 || { tail -n 20 $(DECK_DIR)/antenna_selftest/antenna.log; exit 1; }
+	! python3 scripts/drc_summary.py --deck antenna $(DECK_DIR)/antenna_selftest | tee $(DECK_DIR)/antenna_selftest/summary.txt
+	grep -q "Ant.b_Metal1 .* largest value 6[0-9][0-9]" $(DECK_DIR)/antenna_selftest/summary.txt
