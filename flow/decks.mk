@@ -12,22 +12,35 @@ DECK_CORES ?= 4
 
 # The sign-off runs leave the extra rules out, as a release run over 10,000
 # cells does. These targets run the whole deck once on a level's final GDS,
-# as it stands, without remaking it.
-# $1 level
+# as it stands, without remaking it. The density rules are left out, as in
+# sign-off, because the block carries no fill and the chip's fill meets them.
+# Markers inside the kit's SRAM layout are listed apart: the SRAMs alone
+# give the same ones (drc-full-sram).
+DECK_KIT_CELLS := RM_IHPSG13_*
+
+# $1 GDS, $2 top cell, $3 run folder
 define drc_full
-@test -s build/$1/6_final.gds || { echo "missing input build/$1/6_final.gds"; exit 1; }
-rm -rf $(DECK_DIR)/drc_$1 && mkdir -p $(DECK_DIR)/drc_$1
-cd $(DECK_DIR)/drc_$1 && $(PYTHON_EXE) $(DECK_KIT)/run_drc.py --path=$(abspath build/$1/6_final.gds) \
-	--topcell=$1 --run_dir=. --mp=$(DECK_CORES) > drc.log 2>&1 || { tail -n 20 drc.log; exit 1; }
-python3 scripts/drc_summary.py --deck full $(DECK_DIR)/drc_$1 | tee $(DECK_DIR)/drc_$1/summary.txt
+@test -s $1 || { echo "missing input $1"; exit 1; }
+rm -rf $3 && mkdir -p $3
+cd $3 && $(PYTHON_EXE) $(DECK_KIT)/run_drc.py --path=$(abspath $1) --topcell=$2 --run_dir=. --no_density \
+	--mp=$(DECK_CORES) > drc.log 2>&1 || grep -q "Violations were detected" drc.log || { tail -n 20 drc.log; exit 1; }
+python3 scripts/drc_summary.py --deck full --kit-cells '$(DECK_KIT_CELLS)' $3 | tee $3/summary.txt
 endef
 
-.PHONY: drc-full-part drc-full-top
+.PHONY: drc-full-part drc-full-top drc-full-sram
 drc-full-part:
-	$(call drc_full,hist_part)
+	$(call drc_full,build/hist_part/6_final.gds,hist_part,$(DECK_DIR)/drc_hist_part)
 
 drc-full-top:
-	$(call drc_full,hist_top)
+	$(call drc_full,build/hist_top/6_final.gds,hist_top,$(DECK_DIR)/drc_hist_top)
+
+DECK_SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
+
+drc-full-sram:
+	mkdir -p $(DECK_DIR)/sram
+	klayout -zz -r scripts/sram_pair.py -rd sram=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(DECK_SRAM).gds \
+		-rd name=$(DECK_SRAM) -rd out=$(DECK_DIR)/sram/sram_pair.gds
+	$(call drc_full,$(DECK_DIR)/sram/sram_pair.gds,sram_pair,$(DECK_DIR)/drc_sram)
 
 # ----------------------------------------------------------------------------
 # Strict antenna deck
@@ -51,10 +64,12 @@ $(ANTENNA_STRICT): $(DECK_KIT)/rule_decks/antenna.drc
 
 # The deck reports only gates over a ratio limit. ANTENNA_SCALE below 1
 # lowers the ratio limits (Ant.a to Ant.d) by that factor, in a copy of the
-# kit's rule values, so that a second run brackets the worst ratios.
+# kit's default rule values, so that a second run brackets the worst ratios.
+# The deck lets its default values override those of the technology file,
+# so the default file is the one replaced.
 ANTENNA_SCALE ?= 1
 ANTENNA_RUN   := $(if $(filter 1,$(ANTENNA_SCALE)),antenna,antenna_x$(ANTENNA_SCALE))
-ANTENNA_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+ANTENNA_RULES := $(DECK_KIT)/rule_decks/sg13g2_tech_default.json
 
 # $1 level, $2 run folder
 define antenna_strict
@@ -65,9 +80,9 @@ python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
 	values.update({name: float(values[name]) * float(sys.argv[2]) for name in ("Ant_a", "Ant_b", "Ant_c", "Ant_d")}); \
 	json.dump(rules, open(sys.argv[3], "w"), indent=1)' $(ANTENNA_RULES) $(ANTENNA_SCALE) $2/rules.json
 klayout -b -r $(ANTENNA_STRICT) -rd input=$(abspath build/$1/6_final.gds) -rd topcell=$1 \
-	-rd drc_json=$(abspath $2/rules.json) -rd report=$(abspath $2/antenna.lyrdb) > $2/antenna.log 2>&1 \
+	-rd drc_json_default=$(abspath $2/rules.json) -rd report=$(abspath $2/antenna.lyrdb) > $2/antenna.log 2>&1 \
 	|| { tail -n 20 $2/antenna.log; exit 1; }
-grep -q "Loaded TECH DRC rules values from $(abspath $2/rules.json)" $2/antenna.log \
+grep -q "Loaded default DRC rules values from $(abspath $2/rules.json)" $2/antenna.log \
 	|| { echo "antenna deck: rule values of $2/rules.json not loaded"; exit 1; }
 python3 scripts/drc_summary.py --deck antenna $2 | tee $2/summary.txt
 endef

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -14,17 +15,23 @@ from pathlib import Path
 LOG_FAILURES = re.compile(r"^(ERROR|Error|.*\bexception\b|.*Traceback)", re.IGNORECASE | re.MULTILINE)
 
 
-def read_report(path):
-    """Marker count per category, and the numbers that markers carry."""
+def read_report(path, kit_cells):
+    """Marker count per category, and the numbers that markers carry.
+    Markers inside the kit's own macro layouts are counted apart."""
     root = ElementTree.parse(path).getroot()
     if root.tag != "report-database":
         raise ValueError(f"{path}: not a report database")
     counts = Counter()
+    kit = Counter()
     values = {}
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip().strip("'")
         if not category:
             raise ValueError(f"{path}: marker without a category")
+        cell = (item.findtext("cell") or "").split(":")[0].strip()
+        if kit_cells and fnmatch.fnmatch(cell, kit_cells):
+            kit[f"{category} in {cell}"] += 1
+            continue
         counts[category] += 1
         for value in item.iter("value"):
             text = value.text or ""
@@ -32,12 +39,13 @@ def read_report(path):
                 continue
             for number in re.findall(r"[-+]?\d+\.\d+(?:e[-+]?\d+)?", text):
                 values.setdefault(category, []).append(float(number))
-    return counts, values
+    return counts, values, kit
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--deck", choices=["full", "antenna"], required=True)
+    parser.add_argument("--kit-cells", help="cells of the kit's macros, whose markers are listed apart")
     parser.add_argument("run_dir", type=Path)
     args = parser.parse_args()
 
@@ -53,14 +61,16 @@ def main():
             return 1
 
     total = Counter()
+    kit_total = Counter()
     worst = {}
     for path in reports:
         try:
-            counts, values = read_report(path)
+            counts, values, kit = read_report(path, args.kit_cells)
         except (ElementTree.ParseError, ValueError) as error:
             print(f"drc_summary: FAIL {error}")
             return 1
         total.update(counts)
+        kit_total.update(kit)
         for category, numbers in values.items():
             worst[category] = max(numbers + [worst.get(category, float("-inf"))])
         print(f"report {path.name:48s} {sum(counts.values()):8d} markers")
@@ -68,6 +78,9 @@ def main():
     for category, count in sorted(total.items()):
         extra = f"  largest value {worst[category]:.1f}" if category in worst else ""
         print(f"rule   {category:48s} {count:8d}{extra}")
+
+    for place, count in sorted(kit_total.items()):
+        print(f"kit    {place:48s} {count:8d}  inside the kit's macro layout, not counted")
 
     markers = sum(total.values())
     verdict = "PASS" if markers == 0 else "FAIL"
