@@ -166,9 +166,9 @@ bounds the internal figure from above.
 -----------
 
 A packet is four bytes on consecutive ``ring_clk`` cycles, the first one
-flagged by ``ring_in_start``. A byte with ``ring_in_valid`` low is no byte,
-and a packet's four bytes must come in consecutive cycles. Packets may come
-back to back.
+flagged by ``ring_in_start``. A byte with ``ring_in_valid`` low is no byte.
+Packets may come back to back. A packet whose bytes are not consecutive is
+cut short, with the outcome given in section 8.6.
 
 ==== ============================================================
 Byte Content
@@ -200,7 +200,8 @@ Code    Command     Effect
 A read or write of an address that the node does not have sets done, and a
 read returns 0. A write to a read-only register is ignored and sets done. A
 read or write that arrives with done already set is passed on unchanged.
-A node never changes the packet's start flag or length.
+A node never changes the packet's start flag, and only the cut of section
+8.6 changes its length.
 
 8.2 Latency
 -----------
@@ -208,6 +209,14 @@ A node never changes the packet's start flag or length.
 The ring is one fixed pipeline. A byte sampled at ``ring_in`` at edge ``e``
 appears at ``ring_out`` after edge ``e + 10``, with the changes that the
 nodes make. There is no back-pressure: every packet that enters leaves.
+
+A cycle that carries no byte of a packet passes the ring in the same way.
+Where ``ring_out_valid`` is low after edge ``e + 10``, ``ring_out_data``
+holds the value that ``ring_in_data`` had at edge ``e``, unchanged. This
+holds for cycles with ``ring_in_valid`` low and for dropped bytes alike.
+The exception is a ring reset, after which bytes that were on the ring
+when it was asserted leave with ``ring_out_valid`` low and may carry the
+changes of a node.
 
 8.3 Ring Reset
 --------------
@@ -221,7 +230,7 @@ Let ``R`` be the first rising edge of ``ring_clk`` at which ``ring_rst_n``
 is sampled high. A start byte sampled at ``ring_in`` at edge ``R + 2`` or
 later begins a packet that every node accepts. Bytes sampled earlier are
 dropped, and a node leaving reset drops every byte until the next start
-byte. Dropped bytes do not appear at ``ring_out``.
+byte. Dropped bytes leave with ``ring_out_valid`` low.
 
 8.4 Commit
 ----------
@@ -253,6 +262,43 @@ alone, so the commit still applies.
 Status registers are counters and flags of the core domain. A read returns
 a copy at most 16 ring cycles old. While the core is in reset, a read of a
 core status register returns 0 with the core-in-reset bit of byte 0 set.
+
+8.6 Cut Packets
+---------------
+
+A packet is cut when a cycle with ``ring_in_valid`` low, or a new start
+byte, comes before its fourth byte. The top node takes the bytes before the
+cut as a short packet, which passes every node and leaves at ``ring_out``
+as those bytes alone. The bytes after the cut are dropped up to the next
+start byte, whatever the length of the gap. A start byte at the cut begins
+a packet of its own. The host can tell a cut packet by its length at
+``ring_out``.
+
+Each node acts on a short packet as far as its bytes reach. The outcome
+for each command is listed below.
+
+======= ===================================================================
+Command Outcome of a cut packet
+======= ===================================================================
+read    Byte 0 returns with done set. If byte 2 was taken, it carries bits
+        ``[15:8]`` of the register's value.
+write   Byte 0 returns with done set, but no register is written and no
+        flag is cleared, because a write takes effect with byte 3.
+commit  Full effect, because the top and the partition nodes act on byte
+        0. The commit is accepted or refused, copied, applied and flagged
+        as a whole one would be.
+no-op   Passes unchanged.
+======= ===================================================================
+
+Note that the done bit of a cut write does not show that anything was
+written. As with whole packets, a cut packet to nodes 5 to 7 or with done
+already set passes unchanged.
+
+A packet cut after byte 0 has no address byte. Each node then decodes the
+value that ``ring_in_data`` held in the cycle after byte 0 as the address.
+This shows only in the core-in-reset bit: while the core is in reset, a
+read returns with that bit set if the value is a status address of the
+addressed node.
 
 9. Registers
 ============

@@ -263,6 +263,15 @@ partitions 0 to 3, and the top's return stage, and leaves at
 ``ring_out_*``. The packet format, the commands and the register map are in
 the Interface Specification.
 
+Each node frames packets by the start flag and takes a byte only if it
+directly follows the previous byte of its packet. A gap or a new start byte
+therefore cuts a packet. The bytes before the cut travel on as a short
+packet and the rest are dropped. A commit acts on byte 0 and a write on
+byte 3, so a cut commit still takes full effect and a cut write has none.
+A cycle that carries no packet byte passes the ring unchanged with valid
+low. The Interface Specification, sections 8.2 and 8.6, gives the outcome
+of each case.
+
 Configuration written over the ring is first staged in the ring domain. A
 commit is a broadcast packet. The top node alone decides whether to accept
 it. An accepted commit makes every node copy its staged registers into a

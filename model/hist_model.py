@@ -40,6 +40,7 @@ CLEAR_GUARD     = 8
 # Ring cycles per core cycle (8.695 ns against 50 ns)
 RING_PER_CORE   = 8.695 / 50.0
 COMMIT_SETTLE   = 16
+PACKET_BYTES    = 4
 
 # ----------------------------------------------------------------------------
 # Phase codes
@@ -574,28 +575,58 @@ class HistTop:
     def ring_idle(self, cycles):
         self.ring_time += cycles
 
-    def ring_packet(self, packet, hooks=None):
-        """Pass one four-byte packet round the ring; return what leaves.
+    def ring_packet(self, packet, hooks=None, taken=PACKET_BYTES, follow=0):
+        """Pass one packet round the ring; return the bytes that leave.
+
+        taken is the number of bytes before a gap or the next start byte
+        cut the packet. Only those bytes travel. follow is the value at
+        ring_in_data in the cycle after byte 0, which a packet cut after
+        byte 0 is decoded with as its address.
 
         hooks maps a stage (0 top, 1 to 4 partitions, 5 return) to a
         callable run just before that stage handles the packet.
         """
         hooks = hooks or {}
-        packet = list(packet)
+        packet = list(packet[:taken])
         if hooks.get(0):
             hooks[0]()
-        self._top_node(packet)
+        self._top_node(packet, follow)
         for part in self.parts:
             if hooks.get(part.node):
                 hooks[part.node]()
-            self._part_node(part, packet)
+            self._part_node(part, packet, follow)
         if hooks.get(5):
             hooks[5]()
         self._top_return(packet)
-        self.ring_time += 4
+        self.ring_time += len(packet)
         return packet
 
-    def _top_node(self, packet):
+    def ring_stream(self, cycles):
+        """Pass ring_in cycles, each (valid, start, data), round the ring.
+
+        Returns the ring_out cycle that each input cycle becomes 10 ring
+        cycles later. A gap or a start byte cuts the open packet, and bytes
+        outside a packet are dropped. A cycle that carries no packet byte
+        leaves with valid low and its data unchanged.
+        """
+        base = self.ring_time
+        out = [(False, False, data) for _, _, data in cycles]
+        padded = list(cycles) + [(False, False, 0)]
+        first = None
+        for t, (valid, start, data) in enumerate(padded):
+            if first is not None and (not valid or start or t - first == PACKET_BYTES):
+                self.ring_time = base + first
+                packet = [byte for _, _, byte in cycles[first:t]]
+                reply = self.ring_packet(packet, taken=len(packet), follow=data)
+                for index, byte in enumerate(reply):
+                    out[first + index] = (True, index == 0, byte)
+                first = None
+            if valid and start and t < len(cycles):
+                first = t
+        self.ring_time = base + len(cycles)
+        return out
+
+    def _top_node(self, packet, follow):
         command = packet[0] >> 6
         if command == CMD_COMMIT:
             settled = self.ring_time - self.release_ring_time >= COMMIT_SETTLE
@@ -610,10 +641,10 @@ class HistTop:
                 self._commit = None
             return
         if command in (CMD_READ, CMD_WRITE):
-            self._access(packet, TOP_NODE, self._top_read, self._top_write,
-                         TOP_STATUS)
+            self._access(packet, follow, TOP_NODE, self._top_read,
+                         self._top_write, TOP_STATUS)
 
-    def _part_node(self, part, packet):
+    def _part_node(self, part, packet, follow):
         command = packet[0] >> 6
         if command == CMD_COMMIT:
             if packet[0] & BYTE0_DONE:
@@ -623,7 +654,7 @@ class HistTop:
                     part.holding = dict(part.staged)
             return
         if command in (CMD_READ, CMD_WRITE):
-            self._access(packet, part.node,
+            self._access(packet, follow, part.node,
                          lambda address: self._part_read(part, address),
                          lambda address, value: self._part_write(part, address,
                                                                  value),
@@ -641,20 +672,21 @@ class HistTop:
             packet[0] &= ~BYTE0_DONE
             self.ring_flags |= FLAG_CANCELLED
 
-    def _access(self, packet, node, read, write, status):
+    def _access(self, packet, follow, node, read, write, status):
         if packet[0] & 0x7 != node or packet[0] & BYTE0_DONE:
             return
-        address = packet[1]
+        address = packet[1] if len(packet) > 1 else follow
         packet[0] |= BYTE0_DONE
         if packet[0] >> 6 == CMD_WRITE:
-            write(address, (packet[2] << 8) | packet[3])
+            if len(packet) == PACKET_BYTES:
+                write(address, (packet[2] << 8) | packet[3])
             return
         if address in status and self.in_reset:
             value = 0
             packet[0] |= BYTE0_IN_RESET
         else:
             value = read(address)
-        packet[2], packet[3] = value >> 8, value & 0xFF
+        packet[2:] = [value >> 8, value & 0xFF][:max(len(packet) - 2, 0)]
 
     def _top_read(self, address):
         if address in self.staged:

@@ -552,6 +552,143 @@ class TestRing(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Cut packets
+# ----------------------------------------------------------------------------
+
+def cycles_of(packet, taken=hm.PACKET_BYTES, start=True):
+    return [(True, start and index == 0, byte)
+            for index, byte in enumerate(packet[:taken])]
+
+
+def idle(count, data=0x00):
+    return [(False, False, data)] * count
+
+
+class TestCutPackets(unittest.TestCase):
+    def test_cut_write_changes_nothing(self):
+        model = settled_model()
+        for taken in (1, 2, 3):
+            with self.subTest(taken=taken):
+                write = hm.packet(hm.CMD_WRITE, 0, hm.BG_HIGH, 0x1234)
+                reply = model.ring_packet(write, taken=taken,
+                                          follow=hm.BG_HIGH)
+                self.assertEqual(reply, [write[0] | hm.BYTE0_DONE]
+                                 + write[1:taken])
+                self.assertEqual(ring_read(model, 0, hm.BG_HIGH)[1], 0x2000)
+        ring_write(model, 0, hm.BG_HIGH, 0x1234)
+        self.assertEqual(ring_read(model, 0, hm.BG_HIGH)[1], 0x1234)
+
+    def test_cut_read_is_prefix(self):
+        model = settled_model()
+        rng = random.Random(5)
+        addresses = [hm.BG_HIGH, hm.BG_LAST, hm.RING_FLAGS, hm.FRAMES_OUT,
+                     hm.PHASE, hm.NODE_ID, hm.SHOTS_BASE + 2, 0x44]
+        for _ in range(200):
+            node = rng.randrange(8)
+            address = rng.choice(addresses)
+            read = hm.packet(hm.CMD_READ, node, address, rng.randrange(0x10000))
+            whole = model.ring_packet(read)
+            taken = rng.randrange(1, 4)
+            cut = model.ring_packet(read, taken=taken, follow=address)
+            self.assertEqual(cut, whole[:taken], (node, address, taken))
+
+    def test_cut_flag_clear(self):
+        model = hm.HistTop()
+        ring_commit(model)
+        self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], hm.FLAG_REFUSED)
+        clear = hm.packet(hm.CMD_WRITE, 0, hm.FLAG_CLEAR, 0xFFFF)
+        for taken in (1, 2, 3):
+            model.ring_packet(clear, taken=taken, follow=hm.FLAG_CLEAR)
+            self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1],
+                             hm.FLAG_REFUSED)
+        model.ring_packet(clear)
+        self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], 0)
+
+    def test_cut_commit_acts(self):
+        model = settled_model()
+        ring_write(model, 0, hm.SHOTS_BASE + 4, 321)
+        ring_write(model, 2, hm.BG_FIRST, 0x40)
+        reply = model.ring_packet(hm.packet(hm.CMD_COMMIT), taken=1)
+        self.assertEqual(reply, [(hm.CMD_COMMIT << 6) | hm.BYTE0_DONE])
+        self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], hm.FLAG_PENDING)
+        reply = model.ring_packet(hm.packet(hm.CMD_COMMIT), taken=3)
+        self.assertEqual(reply, [hm.CMD_COMMIT << 6, 0, 0])
+        model.cycle(frame=True)
+        self.assertEqual(model.committed[hm.SHOTS_BASE + 4], 321)
+        self.assertEqual(model.parts[1].committed[hm.BG_FIRST], 0x40)
+        self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], hm.FLAG_REFUSED)
+
+    def test_header_only_in_reset(self):
+        model = settled_model()
+        model.core_reset()
+        read = hm.packet(hm.CMD_READ, 3)
+        for follow, in_reset in ((hm.FRAMES_DONE, hm.BYTE0_IN_RESET),
+                                 (hm.NODE_ID, 0), (hm.BG_FIRST, 0)):
+            reply = model.ring_packet(read, taken=1, follow=follow)
+            self.assertEqual(reply, [read[0] | hm.BYTE0_DONE | in_reset])
+        reply = model.ring_packet(hm.packet(hm.CMD_READ, 0), taken=1,
+                                  follow=hm.EXP_COUNT)
+        self.assertEqual(reply, [hm.BYTE0_DONE | hm.BYTE0_IN_RESET])
+
+    def test_stream_gap_and_dropped_bytes(self):
+        model = settled_model()
+        write = hm.packet(hm.CMD_WRITE, 1, hm.BG_FIRST, 0x0123)
+        read = hm.packet(hm.CMD_READ, 1, hm.BG_FIRST)
+        cycles = (cycles_of(write, 2) + idle(3, 0xA5)
+                  + cycles_of(write[2:], start=False) + idle(1, 0x3C)
+                  + cycles_of(read))
+        out = model.ring_stream(cycles)
+        self.assertEqual([valid for valid, _, _ in out],
+                         [True, True] + [False] * 6 + [True] * 4)
+        self.assertEqual(out[:2], [(True, True, write[0] | hm.BYTE0_DONE),
+                                   (True, False, hm.BG_FIRST)])
+        self.assertEqual(out[2:8], [(False, False, data)
+                                    for _, _, data in cycles[2:8]])
+        self.assertEqual([data for _, _, data in out[8:]],
+                         [read[0] | hm.BYTE0_DONE, hm.BG_FIRST, 0x01, 0xC0])
+
+    def test_stream_start_cuts_packet(self):
+        model = settled_model()
+        first = hm.packet(hm.CMD_WRITE, 0, hm.BG_LOW, 0x0AAA)
+        second = hm.packet(hm.CMD_WRITE, 0, hm.BG_LOW, 0x0555)
+        out = model.ring_stream(cycles_of(first, 3) + cycles_of(second)
+                                + cycles_of(first[3:], start=False))
+        self.assertEqual([(valid, start) for valid, start, _ in out],
+                         [(True, True), (True, False), (True, False),
+                          (True, True), (True, False), (True, False),
+                          (True, False), (False, False)])
+        self.assertEqual(ring_read(model, 0, hm.BG_LOW)[1], 0x0555)
+
+    def test_stream_random_gaps(self):
+        rng = random.Random(11)
+        model = settled_model()
+        reference = settled_model()
+        addresses = {0: [hm.BG_HIGH, hm.SPADS_BASE + 1, hm.NODE_ID],
+                     2: [hm.BG_FIRST, hm.BG_LAST, hm.NODE_ID]}
+        for _ in range(300):
+            node = rng.choice(list(addresses))
+            address = rng.choice(addresses[node])
+            command = rng.choice((hm.CMD_READ, hm.CMD_WRITE))
+            packet = hm.packet(command, node, address, rng.randrange(0x10000))
+            taken = rng.randrange(1, 5)
+            gap = rng.randrange(1, 4)
+            cycles = cycles_of(packet, taken) + idle(gap, rng.randrange(256))
+            if taken == 1:
+                cycles[1] = (False, False, address)
+            out = model.ring_stream(cycles)
+            expected = reference.ring_packet(packet, taken=taken,
+                                             follow=address)
+            reference.ring_idle(gap)
+            self.assertEqual([data for valid, _, data in out if valid],
+                             expected)
+            self.assertEqual(out[taken:], cycles[taken:])
+        for node, listed in addresses.items():
+            for address in listed:
+                self.assertEqual(ring_read(model, node, address),
+                                 ring_read(reference, node, address))
+
+
+# ----------------------------------------------------------------------------
 # Vector file
 # ----------------------------------------------------------------------------
 
