@@ -14,6 +14,12 @@ EQUIV     = eqcheck
 SIM       = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 SIM_GATES = $(SIM) -nospecify
 
+# Simulator words that write the switching activity of the instance {scope}
+# to the SAIF file {saif}, from {ticks} of the simulation's precision to the
+# end of the run. The simulator leaves the cells of -v libraries out of the
+# file, so a script adds their pins from the netlist.
+SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {ticks}
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
