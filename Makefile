@@ -67,18 +67,6 @@ signoff: final-part final-top
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR := build/handoff
-
-.PHONY: handoff
-handoff: final-part final-top
-	for level in hist_part hist_top; do \
-		mkdir -p $(HANDOFF_DIR)/$$level; \
-		cp build/$$level/6_final.gds build/$$level/6_final.def build/$$level/6_final.v \
-			build/$$level/6_final*.spef constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	cp build/hist_part/views/hist_part.lef build/hist_part/views/hist_part_*.lib $(HANDOFF_DIR)/hist_part/
-	for level in hist_part hist_top; do \
-		if [ -d $(SIGNOFF_DIR)/$$level/power ]; then \
-			cp -r $(SIGNOFF_DIR)/$$level/power $(HANDOFF_DIR)/$$level/power_virus; \
-		fi; \
-	done
+# Views, constraints and workload activity of both levels for chip
+# integration, and their read-back
+include flow/handoff.mk
