@@ -5,23 +5,121 @@ Bangor-HIST Lidar Histogrammer: Integration Notes
 1. Block
 ========
 
-``hist_top`` is a hard block of 3,638.40 um by 1,636.74 um (5.955 mm2). It is fed from the chip's core ring
-at five TopMetal2 taps per rail on its north edge and uses no metal above
-TopMetal2. The four partitions inside it are instances of one hardened
-``hist_part``.
+``hist_top`` is a hard block (LEF class ``BLOCK``) of 3,638.40 um by
+1,636.74 um (5.955 mm2), with its origin at the south-west corner. The
+four partitions inside it are instances of one hardened ``hist_part`` in a
+row along the south edge, and the top's own logic fills a strip along the
+north edge. The pixel ports and strobes face the front ends on the south
+edge. The stream, the exposure updates, the ring ports and the supply taps
+face the chip's core ring on the north edge. The ports and their transfer
+rules are given in the Interface Specification.
 
-2. Clocks and Resets
-====================
+1.1 Pins
+--------
 
-``core_clk`` must enter at the south-west corner pin and ``ring_clk`` at the
-north edge. The two clocks are asynchronous. Both resets may be asserted
-at any time and in any order. Each is released inside the block through its
-own synchronizer, so the chip needs no reset sequencing. In scan,
-``test_mode`` makes both synchronizers transparent, so the resets then
-follow their ports.
+The signal pins are listed below by edge, with bus bits that lie together
+grouped in one row. Positions are pin centres along the edge, measured
+from the south-west corner. The table is generated from the top's LEF view
+(run 013, written from the database of run 012), whose pins and outline
+equal those of the final DEF.
 
-3. Clock-Domain Crossings
-=========================
+.. include:: pin_table.rst
+
+Every signal pin is 0.20 um wide and sits on the die edge, 0.72 um deep
+(0.80 um for the pixel ports). The pixel ports of partition ``k`` lie
+within about 40 um of each other above that partition's lower SRAM gap,
+and alternate between Metal2 and Metal4. ``core_clk`` enters at the
+south-west corner and ``ring_clk`` at the west end of the north edge.
+
+2. Power
+========
+
+The block has one supply pair (``VDD``, ``VSS``, 1.2 V) and no other
+supply. Each rail has a TopMetal2 bus 20 um wide along the north edge,
+from 2.00 um inside the west edge to 2.00 um inside the east edge, and five
+taps of 20 um by 20 um on it. The VDD bus is centred 12.00 um and the VSS
+bus 38.00 um inside the north edge. Note that the VDD bus lies between the
+VSS taps and the north edge on TopMetal2, the kit's top metal, so a VSS
+strap that comes from the north cannot reach the VSS taps without
+crossing the VDD bus.
+
+The taps and their currents are listed below. The currents are those of
+the static drop analysis of run 012 at the simulated power-virus load
+(125.4 mW at the typical corner, 104.50 mA per rail) and at 1.25 times
+it. Each rail's five taps add up to the rail's current within 0.01%.
+
+======= ========= ================== ========== ===========
+Tap     Layer     Centre (um)        mA, virus  mA, 1.25x
+======= ========= ================== ========== ===========
+VDD 1   TopMetal2 (364.00, 1624.74)  20.42      25.53
+VDD 2   TopMetal2 (1092.00, 1624.74) 20.03      25.03
+VDD 3   TopMetal2 (1819.00, 1624.74) 20.63      25.79
+VDD 4   TopMetal2 (2547.00, 1624.74) 21.56      26.94
+VDD 5   TopMetal2 (3275.00, 1624.74) 21.86      27.32
+VSS 1   TopMetal2 (364.00, 1598.74)  21.67      27.09
+VSS 2   TopMetal2 (1092.00, 1598.74) 20.47      25.59
+VSS 3   TopMetal2 (1819.00, 1598.74) 20.19      25.23
+VSS 4   TopMetal2 (2547.00, 1598.74) 20.67      25.84
+VSS 5   TopMetal2 (3275.00, 1598.74) 21.50      26.87
+======= ========= ================== ========== ===========
+
+The block was analysed with ideal supplies at the taps. Its worst drop,
+counted from the taps, is listed below (run 012). It is the drop at a
+partition's pins in the top's run plus the partition's own drop, and for
+VSS it is a rise. The drop of the chip's pads, core ring and straps up to
+the taps adds to these figures.
+
+========================== ==== ============ ============ ===========
+Figure                     Rail Virus        1.25x        Limit 1.25x
+========================== ==== ============ ============ ===========
+any instance               VDD  3.73 mV      4.66 mV      2.0%
+                                (0.311%)     (0.388%)
+any clock-tree cell        VDD  3.58 mV      4.47 mV      1.5%
+                                (0.298%)     (0.373%)
+any instance               VSS  2.55 mV      3.19 mV      2.0%
+                                (0.212%)     (0.266%)
+any clock-tree cell        VSS  2.55 mV      3.19 mV      1.5%
+                                (0.212%)     (0.266%)
+========================== ==== ============ ============ ===========
+
+Only static drop at the typical corner's power was analysed. Dynamic drop
+and electromigration were not.
+
+3. Clocks
+=========
+
+3.1 Insertion Delay
+-------------------
+
+The block has two asynchronous clocks, ``core_clk`` (8.695 ns) and
+``ring_clk`` (50 ns). Their insertion delays from the block pins are
+listed below in ns. The mean arrival at the top's own registers is the
+sign-off figure ``clock_arrival_*`` of run 012, in which the partitions
+are timed through their views and so are not counted. The port budgets of
+section 5 count from this mean, so the chip's clock tree should clock its
+registers on the block's ports at it. The flat insertion into every
+``core_clk`` register, the partitions' included, comes from the project's
+clock check on the databases of run 012.
+
+=============================================== ================ ================
+Figure                                          Slow             Fast
+=============================================== ================ ================
+``core_clk``, mean at the top's registers       2.490            1.118
+``ring_clk``, mean at the top's registers       1.927            0.831
+``core_clk``, flat, all 12,368 sinks            2.171 to 2.393   0.974 to 1.090
+``core_clk``, flat, sinks of one partition      2.214 to 2.385   0.983 to 1.090
+``core_clk``, flat, skew across the block       0.222            0.117
+=============================================== ================ ================
+
+The two sources use different parasitics and settings, and at the
+earliest register (``u_strobes.frame_strobe_q``) the sign-off arrival is
+the later one, 2.304 against 2.171 ns slow and 1.001 against 0.974 ns
+fast. The clock check measures ``core_clk`` alone, so the flat insertion
+of ``ring_clk`` into the partitions' ring nodes was not measured. The
+limit of the Specification, section 11, is 5.1 ns.
+
+3.2 Clock-Domain Crossings
+--------------------------
 
 Every signal that crosses between ``core_clk`` and ``ring_clk`` is listed
 below. The sign-off configurations name the same crossings.
@@ -38,18 +136,199 @@ holding to committed copy        ring to core     qualified: holding is stable w
                                                   request is pending, loaded on ``cfg_apply``
 ================================ ================ ==========================================
 
-4. Hand-off Views
+4. Resets
+=========
+
+Both resets are active low and are asserted asynchronously. Each is
+released through a two-stage synchronizer in its own domain at the top
+and reaches the four partitions as a timed signal, so they all leave reset
+in the same cycle. The two resets may be asserted at any time and in any
+order, so the chip needs neither reset sequencing nor a synchronizer for
+them.
+
+The resets are listed below. The effect of each one asserted alone is
+given in the Interface Specification, section 10.
+
+=============== ========== =========================================================
+Reset           Domain     Release at the ports
+=============== ========== =========================================================
+``core_rst_n``  core_clk   The core leaves reset within 4 core cycles and
+                           ``pix_ready`` rises. The 512-cycle CLEAR phase follows,
+                           and the 16 reset exposure updates leave within 64 cycles.
+``ring_rst_n``  ring_clk   A start byte sampled two or more ring edges after the
+                           first edge that samples the reset high begins a packet
+                           that every node accepts.
+=============== ========== =========================================================
+
+The chip must assert both resets at power-up. A reset released before its
+clock runs takes effect at that clock's second rising edge. While
+``core_rst_n`` is low the block accepts no hit (``pix_ready`` falls with
+the reset), and ``hist_tvalid`` and ``exp_valid`` are low. After a core
+reset the top refuses a commit until the core has been out of reset for 16
+ring cycles. With ``test_mode`` high both synchronizers are transparent
+and the resets reach every register straight from their ports, so the test
+controller must hold them high through shift and capture unless a pattern
+drives them. In function ``test_mode`` and ``scan_en`` must be held low.
+
+5. Port Budgets
+===============
+
+The budgets below are the time allowed outside the block, counted from
+the mean clock arrival of section 3.1. They come from the project's
+constraints (``func`` and ``shift`` modes) and the locked limits of the
+top's sign-off configuration. The minimum delay of every port is 0 ns. In
+sign-off every input is driven by ``sg13g2_buf_4`` and every output is
+loaded with 10 fF. The uncertainty is 0.26 ns for setup and 0.05 ns for
+hold, with 5% derates early and late.
+
+=================================== ===== ========== ====== ============ ==========
+Ports                               Dir   Clock      Mode   Outside (ns) Of period
+=================================== ===== ========== ====== ============ ==========
+``pix_valid``, ``pix_bin``          in    core_clk   func   3.5          40%
+``shot_strobe``, ``frame_strobe``   in    core_clk   func   4.6          53%
+``hist_tready``                     in    core_clk   func   4.3          49%
+``pix_ready``                       out   core_clk   func   3.5          40%
+``hist_tvalid``, ``hist_tdata``,    out   core_clk   func   4.3          49%
+``hist_tuser``, ``hist_tlast``
+``exp_*``                           out   core_clk   func   3.9          45%
+``ring_in_*``                       in    ring_clk   func   20.0         40%
+``ring_out_*``                      out   ring_clk   func   20.0         40%
+``scan_in[7:0]``, ``scan_en``,      in    core_clk   both   4.35, 25.0   50%
+``test_mode``
+``scan_in[8]``                      in    ring_clk   both   25.0         50%
+``scan_out[7:0]``                   out   core_clk   shift  12.5         25%
+``scan_out[7:0]``                   out   core_clk   func   0.5          6%
+``scan_out[8]``                     out   ring_clk   both   12.5         25%
+=================================== ===== ========== ====== ============ ==========
+
+The two test-input figures are those of ``func`` and ``shift``, in which
+``core_clk`` runs at 8.695 ns and 50 ns. ``scan_en`` and ``test_mode`` are
+held constant in both modes, so no path from them is timed. A chip
+register clocked later than the mean arrival loses the difference from an
+input budget, and one clocked earlier loses it from an output budget. The
+resets carry no input delay. Each is bounded by one period of its domain
+from the port to every register, and its hold is not checked.
+
+6. Scan and SRAM Test
+=====================
+
+6.1 Chains
+----------
+
+The block has nine scan chains. Chains 0 to 7 run on ``core_clk`` and
+chain 8 on ``ring_clk``. Chain ``i`` enters at ``scan_in[i]``, passes the
+top's own segment and then partitions 0 to 3, and leaves at
+``scan_out[i]``. Each partition's chain ends in a lockup latch
+(``sg13g2_dllrq_1``, transparent while its clock is low), so every chain
+holds four latches, which add no shift cycle. Every clock gate has
+``scan_en`` on its test enable.
+
+The chains of the databases of run 012 are listed below. Their lengths
+agree with the flush of the project's scan shift simulation on those
+netlists.
+
+===== ========== =========== ============== ======= ===============
+Chain Clock      Top flops   Per partition  Latches Length (shifts)
+===== ========== =========== ============== ======= ===============
+0     core_clk   185         338            4       1,537
+1     core_clk   185         338            4       1,537
+2     core_clk   185         339            4       1,541
+3     core_clk   185         338            4       1,537
+4     core_clk   185         338            4       1,537
+5     core_clk   185         339            4       1,541
+6     core_clk   185         338            4       1,537
+7     core_clk   181         339            4       1,537
+8     ring_clk   920         179            4       1,636
+===== ========== =========== ============== ======= ===============
+
+6.2 Shift
+---------
+
+In shift ``scan_en`` and ``test_mode`` are both high and both clocks run
+at 50 ns (20 MHz). The scan outputs change half a period after the rising
+edge, when the partition's lockup latch opens, and keep a quarter period
+outside the block (section 5). In run 012 the shift mode has a setup slack
+of +9.191 ns (slow, at ``scan_out[8]``) and a hold slack of +0.058 ns
+(fast). Capture with ``test_mode`` high is not a signed-off mode and was
+not timed.
+
+6.3 SRAMs
+---------
+
+Each partition holds four ``RM_IHPSG13_2P_512x16_c2_bm_bist`` SRAMs behind
+the wrapper ``hist_sram``. The wrapper ties every BIST input of both ports
+inactive (the ``*_BIST_EN``, ``*_BIST_CLK``, enables, address, data and
+mask inputs to 0), ``A_DLY`` and ``B_DLY`` to 1 and the bit masks
+``A_BM`` and ``B_BM`` to all ones. No port of the block reaches a BIST
+pin, so the SRAMs' built-in self-test cannot be run from the chip, and
+scan does not cover the arrays. The arrays are reached only through the
+function.
+
+7. Keep-outs and Antennas
+=========================
+
+The LEF obstructs the whole die on every layer from Metal1 to TopMetal2,
+so the chip routes nothing over the block. The block asks for no keep-out
+beyond its die. Its signals route up to TopMetal1. TopMetal2 carries the
+supply buses and vertical straps (3.2 um and 4.0 um wide) over the whole
+block and no signal. The supply buses end 2.00 um inside the west, east
+and north edges, so the chip's TopMetal2 shapes next to those edges must
+keep the kit's TopMetal2 spacing from them.
+
+The LEF carries antenna data on every signal pin and none on the supply
+pins. Each of the 188 inputs has its gate area (0.109 to 2.555 um2,
+``ANTENNAMODEL OXIDE1``), its partial metal, side and cut areas, and the
+cumulative ratios that the block's wiring already uses
+(``ANTENNAMAXAREACAR`` up to 172.3 at ``scan_in[6]`` on Metal5). Each of
+the 137 outputs has a diffusion area of 0.709 um2 and its partial areas.
+No input lists a diffusion area, so no diode sits at an input pin, and the
+chip's router must judge the wire it adds against the ratios above.
+
+Inside the block the top's flow places a ``sg13g2_antennanp`` diode beside
+each partition input and beside each top gate that a partition output
+drives, 663 in the database of run 012, because the kit's antenna deck
+does not read the partition's abstract. The sign-off antenna check of run
+012 finds no net that breaks a rule at either level. [antenna result]
+
+8. DRC
+======
+
+The main rules of the kit's deck (590 rules) pass at both levels in the
+sign-off runs of run 012, with no marker. The top's run takes each
+partition as a black box, which passes in the partition's own run, and
+that run takes each SRAM as the kit's black box.
+
+The kit's extra rules were run on the merged top GDS in [drc run], with
+the whole deck less its density rules. They find 4 markers, all of rule
+M2.c1 and all inside the kit's SRAM row decoder cell
+``RM_IHPSG13_2P_ROWDEC7``. Two SRAMs placed alone give the same 4
+markers, so they are the kit's and were not fixed.
+
+The density rules (M1.j to M5.j, M1Fil.h to M5Fil.h, AFil.g, TM1.c,
+TM2.c) fail over the block, because the block carries no fill. The chip's
+fill must cover the block's area and meet them.
+
+9. Hand-off Views
 =================
 
-The Makefile builds the views below for each level under build/LEVEL/.
+The Makefile's ``handoff`` target writes the views below for each level
+into build/handoff/LEVEL/, with ``LEVEL`` standing for ``hist_part`` or
+``hist_top``.
 
-=============== ====================================================
-View            File
-=============== ====================================================
-layout          ``6_final.gds``
-abstract        ``views/LEVEL.lef``
-timing          ``views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-netlist         ``6_final.v``
-parasitics      ``6_final_slow.spef``, ``_fast.spef``
-constraints     constraints/LEVEL.sdc
-=============== ====================================================
+=================== ===============================================
+View                File
+=================== ===============================================
+layout              ``LEVEL.gds``
+placed design       ``LEVEL.def``
+netlist             ``LEVEL.v``
+abstract            ``LEVEL.lef``
+timing              ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+parasitics          ``LEVEL_slow.spef``, ``_fast.spef``
+constraints         ``LEVEL_func.sdc``, ``_shift.sdc``
+workload activity   ``LEVEL_workload.saif``
+=================== ===============================================
+
+The timing views carry no derate, so the chip must apply its own. Their
+arcs count from the clock pins and so hold the block's insertion delay,
+while the constraints count the port budgets from one register near the
+mean clock arrival (Run 013: Hand-off Views of Both Levels, section 1).
