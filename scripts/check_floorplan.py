@@ -739,6 +739,17 @@ def check_taps(report, design, ports, settings, boxes, sources, taps_path):
                  f"{', '.join(f'{n} {len(c)}' for n, c in centres.items())} on {TAP_LAYER}, "
                  f"within {band:g} um of the north edge" + (f", {wrong[0]}" if wrong else ""))
 
+    # The chip's core ring joins the taps from outside the north edge on the
+    # same layer, so no shape of the other rail may lie between a tap and
+    # the edge. Only the bus edge margin is left free there.
+    reach = float(settings["bus_edge"])
+    enclosed = [f"{net} tap at x {(box[0] + box[2]) / 2:.2f} ends {die[3] - box[3]:.2f} um short of the edge"
+                for net in ("VDD", "VSS") for item in ports.get(net, []) if item
+                for layer, box in [item] if box[3] < die[3] - reach - 0.01]
+    report.check("taps at the edge", not enclosed,
+                 f"every tap within {reach:g} um of the north edge" if not enclosed
+                 else f"{len(enclosed)} taps enclosed, such as {enclosed[0]}")
+
     def compare(label, listed, source):
         differ = []
         for net in ("VDD", "VSS"):

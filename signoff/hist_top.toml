@@ -93,7 +93,7 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 sources.VDD = [["TopMetal2", 364.0, 1624.74], ["TopMetal2", 1092.0, 1624.74], ["TopMetal2", 1819.0, 1624.74], ["TopMetal2", 2547.0, 1624.74], ["TopMetal2", 3275.0, 1624.74]]
-sources.VSS = [["TopMetal2", 364.0, 1598.74], ["TopMetal2", 1092.0, 1598.74], ["TopMetal2", 1819.0, 1598.74], ["TopMetal2", 2547.0, 1598.74], ["TopMetal2", 3275.0, 1598.74]]
+sources.VSS = [["TopMetal2", 408.0, 1624.74], ["TopMetal2", 1136.0, 1624.74], ["TopMetal2", 1863.0, 1624.74], ["TopMetal2", 2591.0, 1624.74], ["TopMetal2", 3319.0, 1624.74]]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -135,7 +135,25 @@ foreach net {VDD VSS} {
   set wire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
 }
 
-odb::dbSBox_create $wire(VDD) $tm2 $bus_x0 $vdd_bus_y0 $bus_x1 $vdd_bus_y1 STRIPE
+# Tap centres of both rails
+set tap_x(VDD) {}
+set tap_x(VSS) {}
+for {set index 0} {$index < $tap_count} {incr index} {
+  set x [expr {round($die_w * (2 * $index + 1) / (2.0 * $tap_count) / $dbu) * $dbu}]
+  lappend tap_x(VDD) $x
+  lappend tap_x(VSS) [expr {$x + [to_dbu $vss_tap_offset]}]
+}
+
+# The VDD bus stops a bus gap short of each VSS stub. Its pieces stay joined
+# through the TopMetal1 straps below, which reach up under the whole bus.
+set tap_half [expr {[to_dbu $tap_size] / 2}]
+set piece_x0 $bus_x0
+foreach x $tap_x(VSS) {
+  odb::dbSBox_create $wire(VDD) $tm2 $piece_x0 $vdd_bus_y0 [expr {$x - $tap_half - [to_dbu $bus_gap]}] $vdd_bus_y1 STRIPE
+  set piece_x0 [expr {$x + $tap_half + [to_dbu $bus_gap]}]
+  odb::dbSBox_create $wire(VSS) $tm2 [expr {$x - $tap_half}] $vss_bus_y1 [expr {$x + $tap_half}] $vdd_bus_y1 STRIPE
+}
+odb::dbSBox_create $wire(VDD) $tm2 $piece_x0 $vdd_bus_y0 $bus_x1 $vdd_bus_y1 STRIPE
 odb::dbSBox_create $wire(VSS) $tm2 $bus_x0 $vss_bus_y0 $bus_x1 $vss_bus_y1 STRIPE
 
 # The VDD straps stop short of the VSS bus. The strip mesh's TopMetal1 straps
@@ -281,16 +299,16 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 
 set tap_file [open $build_dir/taps.txt w]
-set half [expr {[to_dbu $tap_size] / 2}]
-foreach net {VDD VSS} y0 [list $vdd_bus_y0 $vss_bus_y0] y1 [list $vdd_bus_y1 $vss_bus_y1] {
+set y0 $vdd_bus_y0
+set y1 $vdd_bus_y1
+set y  [expr {($y0 + $y1) / 2}]
+foreach net {VDD VSS} {
   set bterm [odb::dbBTerm_create [$block findNet $net] $net]
   $bterm setIoType INOUT
   $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
-  set y [expr {($y0 + $y1) / 2}]
-  for {set index 0} {$index < $tap_count} {incr index} {
-    set x [expr {round($die_w * (2 * $index + 1) / (2.0 * $tap_count) / $dbu) * $dbu}]
+  foreach x $tap_x($net) {
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $tm2 [expr {$x - $half}] $y0 [expr {$x + $half}] $y1
+    odb::dbBox_create $bpin $tm2 [expr {$x - $tap_half}] $y0 [expr {$x + $tap_half}] $y1
     $bpin setPlacementStatus FIRM
     puts $tap_file [format "%s TopMetal2 %.3f %.3f" $net [to_um $x] [to_um $y]]
   }

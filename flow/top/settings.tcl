@@ -79,12 +79,15 @@ set pin_size             {0.20 0.80}
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Buses along the north edge, VDD outermost
+# Buses along the north edge, VDD outermost. Each VSS tap sits at the end
+# of a stub through a gap in the VDD bus, east of its VDD tap, so that the
+# chip's core ring reaches both rails' taps from the north edge.
 set bus_width        20.0
 set bus_gap          6.0
 set bus_edge         2.0
 set tap_count        5
 set tap_size         20.0
+set vss_tap_offset   44.0
 
 # Strips and channels: rails, Metal5 stripes and TopMetal1 straps
 set rail_width       0.44
