@@ -111,7 +111,10 @@ set tv2_segment         100.0
 # ----------------------------------------------------------------------------
 
 set place_density    0.60
-set setup_margin     0.0
+# The flow times the slow corner with nominal extraction and no derate,
+# which sign-off's maximum RC and 5% derates read up to 0.5 ns worse on a
+# weak gate driving a long wire, so repair keeps that much in hand.
+set setup_margin     0.5
 set min_layer        Metal2
 set max_layer        TopMetal1
 
