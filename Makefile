@@ -40,10 +40,11 @@ include flow/decks.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The power and drop runs come first, because the summed IR check reads them
-# and the top's whole run plants a fault in them. Both levels then run to
-# the end, partition first because the top's levels check reads its verdict,
-# then the project's own checks. The target fails if any of them failed.
+# Each level's power and drop run comes ahead of its whole run, because the
+# summed IR check reads them and the top's whole run plants a fault in them.
+# The partition goes first, because the top's power and levels checks read
+# its whole run, then the project's own checks. The target fails if any of
+# them failed.
 SIGNOFF_DIR   := build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -56,8 +57,9 @@ signoff-top: final-top
 
 signoff: final-part final-top
 	status=0; \
-	$(MAKE) ir-runs || status=1; \
+	$(MAKE) ir-part || status=1; \
 	$(MAKE) signoff-part || status=1; \
+	$(MAKE) ir-top || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -70,3 +72,14 @@ signoff: final-part final-top
 # Views, constraints and workload activity of both levels for chip
 # integration, and their read-back
 include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
+# Generated records
+# ----------------------------------------------------------------------------
+
+# Tables and maps of the documents, from the last whole runs and views
+.PHONY: records
+records:
+	python3 scripts/pin_table.py build/hist_top/views/hist_top.lef --out doc/pin_table.rst
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/hist_part $(SIGNOFF_DIR)/hist_top --out runs/paths_tables.rst
+	$(MAKE) ir-report IR_MAPS=doc/img IR_REPORT_DIR=build/records/ir

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import re
 import sys
 from collections import defaultdict
@@ -122,6 +123,18 @@ def clock_cells(netlist, block_cell):
     return found, blocks
 
 
+def run_power(run):
+    """Power figure of a sign-off run, in mW."""
+    path = run / "report.json"
+    if not path.is_file():
+        raise Unreadable(f"missing {path}")
+    try:
+        figure = json.loads(path.read_text())["figures"]["power_mw"]
+    except (ValueError, KeyError) as error:
+        raise Unreadable(f"{path}: no power figure ({error})")
+    return float(figure["value"] if isinstance(figure, dict) else figure)
+
+
 # ----------------------------------------------------------------------------
 # Sums
 # ----------------------------------------------------------------------------
@@ -186,10 +199,19 @@ def main():
     top_run, part_run = Path(args.top_run), Path(args.part_run)
     failed = False
     try:
+        top_power = run_power(top_run)
+        part_power = run_power(part_run)
+        print(f"power: {top_power:.2f} mW in the top's run, {part_power:.2f} mW in the partition's")
         top_clock, partitions = clock_cells(Path(args.top_netlist or top_run / "layout/final.v"), args.block)
         part_clock, _ = clock_cells(Path(args.part_netlist or part_run / "layout/final.v"), args.block)
         if not partitions:
             raise Unreadable("the top's netlist holds no partition")
+
+        # The top's run loads each partition with the power of the
+        # partition's whole run, and loads none where that run is missing
+        if top_power < len(partitions) * part_power:
+            raise Unreadable(f"the top's run draws {top_power:.2f} mW, less than its {len(partitions)} "
+                             f"partitions at {part_power:.2f} mW each")
         print(f"clock-tree cells: {len(top_clock)} in the top, {len(part_clock)} in the partition; "
               f"partitions {' '.join(sorted(partitions))}")
         for rail in args.rails:
