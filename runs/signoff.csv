@@ -24,16 +24,16 @@ hist_top,bench_hits_per_cycle,16
 hist_top,bench_part_hits_per_cycle,4
 hist_top,bench_workload_end_ns,130392
 hist_top,bench_workload_start_ns,5169.8
-hist_top,cell_area_um2,231418
+hist_top,cell_area_um2,233746
 hist_top,core_area_um2,5.91979e+06
 hist_top,die_area_um2,5.95511e+06
 hist_top,excepted_endpoints,5200
 hist_top,exceptions,9
-hist_top,hold_slack_ns,0.057936
+hist_top,hold_slack_ns,0.040315
 hist_top,max_delays_ns,58.695
 hist_top,period_ns,8.695
-hist_top,power_mw,125.398
-hist_top,setup_slack_ns,0.570356
+hist_top,power_mw,125.349
+hist_top,setup_slack_ns,0.088137
 hist_top,synth_cells,7978
 hist_top,timed_endpoints,13990
-hist_top,wire_length_um,1.11621e+06
+hist_top,wire_length_um,1.0825e+06
