@@ -36,31 +36,32 @@ south-west corner and ``ring_clk`` at the west end of the north edge.
 
 The block has one supply pair (``VDD``, ``VSS``, 1.2 V) and no other
 supply. Each rail has a TopMetal2 bus 20 um wide along the north edge,
-from 2.00 um inside the west edge to 2.00 um inside the east edge, and five
-taps of 20 um by 20 um on it. The VDD bus is centred 12.00 um and the VSS
-bus 38.00 um inside the north edge. Note that the VDD bus lies between the
-VSS taps and the north edge on TopMetal2, the kit's top metal, so a VSS
-strap that comes from the north cannot reach the VSS taps without
-crossing the VDD bus.
+from 2.00 um inside the west edge to 2.00 um inside the east edge. The VDD
+bus is centred 12.00 um and the VSS bus 38.00 um inside the north edge.
+Each VSS tap is the end of a 20 um stub from the VSS bus, 44 um east of
+its VDD tap, through a 32 um gap in the VDD bus. All ten taps are 20 um by
+20 um and lie between 2.00 and 22.00 um inside the north edge, so the
+chip's core ring reaches every tap on TopMetal2 from outside the edge
+without crossing the other rail.
 
 The taps and their currents are listed below. The currents are those of
 the static drop analysis of run 012 at the simulated power-virus load
-(125.4 mW at the typical corner, 104.50 mA per rail) and at 1.25 times
-it. Each rail's five taps add up to the rail's current within 0.01%.
+(125.3 mW at the typical corner, 104.5 mA per rail) and at 1.25 times it.
+Each rail's five taps add up to the rail's current within 0.05%.
 
 ======= ========= ================== ========== ===========
 Tap     Layer     Centre (um)        mA, virus  mA, 1.25x
 ======= ========= ================== ========== ===========
-VDD 1   TopMetal2 (364.00, 1624.74)  20.42      25.53
-VDD 2   TopMetal2 (1092.00, 1624.74) 20.03      25.03
-VDD 3   TopMetal2 (1819.00, 1624.74) 20.63      25.79
-VDD 4   TopMetal2 (2547.00, 1624.74) 21.56      26.94
-VDD 5   TopMetal2 (3275.00, 1624.74) 21.86      27.32
-VSS 1   TopMetal2 (364.00, 1598.74)  21.67      27.09
-VSS 2   TopMetal2 (1092.00, 1598.74) 20.47      25.59
-VSS 3   TopMetal2 (1819.00, 1598.74) 20.19      25.23
-VSS 4   TopMetal2 (2547.00, 1598.74) 20.67      25.84
-VSS 5   TopMetal2 (3275.00, 1598.74) 21.50      26.87
+VDD 1   TopMetal2 (364.00, 1624.74)  15.86      19.83
+VDD 2   TopMetal2 (1092.00, 1624.74) 17.20      21.50
+VDD 3   TopMetal2 (1819.00, 1624.74) 21.69      27.11
+VDD 4   TopMetal2 (2547.00, 1624.74) 23.01      28.77
+VDD 5   TopMetal2 (3275.00, 1624.74) 26.70      33.38
+VSS 1   TopMetal2 (408.00, 1624.74)  23.64      29.55
+VSS 2   TopMetal2 (1136.00, 1624.74) 27.79      34.74
+VSS 3   TopMetal2 (1863.00, 1624.74) 16.19      20.24
+VSS 4   TopMetal2 (2591.00, 1624.74) 15.70      19.63
+VSS 5   TopMetal2 (3319.00, 1624.74) 21.12      26.40
 ======= ========= ================== ========== ===========
 
 The block was analysed with ideal supplies at the taps. Its worst drop,
@@ -72,14 +73,14 @@ the taps adds to these figures.
 ========================== ==== ============ ============ ===========
 Figure                     Rail Virus        1.25x        Limit 1.25x
 ========================== ==== ============ ============ ===========
-any instance               VDD  3.73 mV      4.66 mV      2.0%
-                                (0.311%)     (0.388%)
-any clock-tree cell        VDD  3.58 mV      4.47 mV      1.5%
-                                (0.298%)     (0.373%)
-any instance               VSS  2.55 mV      3.19 mV      2.0%
-                                (0.212%)     (0.266%)
-any clock-tree cell        VSS  2.55 mV      3.19 mV      1.5%
-                                (0.212%)     (0.266%)
+any instance               VDD  6.86 mV      8.57 mV      2.0%
+                                (0.572%)     (0.714%)
+any clock-tree cell        VDD  6.71 mV      8.39 mV      1.5%
+                                (0.559%)     (0.699%)
+any instance               VSS  3.74 mV      4.68 mV      2.0%
+                                (0.312%)     (0.390%)
+any clock-tree cell        VSS  3.74 mV      4.68 mV      1.5%
+                                (0.312%)     (0.390%)
 ========================== ==== ============ ============ ===========
 
 Only static drop at the typical corner's power was analysed. Dynamic drop
@@ -104,17 +105,15 @@ clock check on the databases of run 012.
 =============================================== ================ ================
 Figure                                          Slow             Fast
 =============================================== ================ ================
-``core_clk``, mean at the top's registers       2.490            1.118
-``ring_clk``, mean at the top's registers       1.927            0.831
-``core_clk``, flat, all 12,368 sinks            2.171 to 2.393   0.974 to 1.090
-``core_clk``, flat, sinks of one partition      2.214 to 2.385   0.983 to 1.090
-``core_clk``, flat, skew across the block       0.222            0.117
+``core_clk``, mean at the top's registers       2.468            1.080
+``ring_clk``, mean at the top's registers       1.652            0.797
+``core_clk``, flat, all 12,368 sinks            2.220 to 2.475   0.984 to 1.100
+``core_clk``, flat, sinks of the partitions     2.220 to 2.404   0.984 to 1.100
+``core_clk``, flat, skew across the block       0.254            0.115
 =============================================== ================ ================
 
-The two sources use different parasitics and settings, and at the
-earliest register (``u_strobes.frame_strobe_q``) the sign-off arrival is
-the later one, 2.304 against 2.171 ns slow and 1.001 against 0.974 ns
-fast. The clock check measures ``core_clk`` alone, so the flat insertion
+The two sources use different parasitics and settings, so they differ by
+up to 0.1 ns. The clock check measures ``core_clk`` alone, so the flat insertion
 of ``ring_clk`` into the partitions' ring nodes was not measured. The
 limit of the Specification, section 11, is 5.1 ns.
 
@@ -248,7 +247,7 @@ In shift ``scan_en`` and ``test_mode`` are both high and both clocks run
 at 50 ns (20 MHz). The scan outputs change half a period after the rising
 edge, when the partition's lockup latch opens, and keep a quarter period
 outside the block (section 5). In run 012 the shift mode has a setup slack
-of +9.191 ns (slow, at ``scan_out[8]``) and a hold slack of +0.058 ns
+of +8.591 ns (slow, at ``scan_out[8]``) and a hold slack of +0.040 ns
 (fast). Capture with ``test_mode`` high is not a signed-off mode and was
 not timed.
 
@@ -279,16 +278,21 @@ The LEF carries antenna data on every signal pin and none on the supply
 pins. Each of the 188 inputs has its gate area (0.109 to 2.555 um2,
 ``ANTENNAMODEL OXIDE1``), its partial metal, side and cut areas, and the
 cumulative ratios that the block's wiring already uses
-(``ANTENNAMAXAREACAR`` up to 172.3 at ``scan_in[6]`` on Metal5). Each of
+(``ANTENNAMAXAREACAR`` up to 187.8 at ``scan_in[4]`` on Metal5). Each of
 the 137 outputs has a diffusion area of 0.709 um2 and its partial areas.
 No input lists a diffusion area, so no diode sits at an input pin, and the
 chip's router must judge the wire it adds against the ratios above.
 
 Inside the block the top's flow places a ``sg13g2_antennanp`` diode beside
 each partition input and beside each top gate that a partition output
-drives, 663 in the database of run 012, because the kit's antenna deck
+drives, 685 in the database of run 012, because the kit's antenna deck
 does not read the partition's abstract. The sign-off antenna check of run
-012 finds no net that breaks a rule at either level. [antenna result]
+012 finds no net that breaks a rule at either level. A stricter copy of
+the kit's antenna deck, which counts a diode only on the layer where it
+joins, finds no gate over the limit of 200 in the merged top GDS of run
+012. Its worst ratio is 197.4 inside a partition and 180.8 at a
+partition's edge (run record "Extra DRC Rules and Strict Antenna Deck on
+the Top", section 2).
 
 8. DRC
 ======
@@ -298,8 +302,9 @@ sign-off runs of run 012, with no marker. The top's run takes each
 partition as a black box, which passes in the partition's own run, and
 that run takes each SRAM as the kit's black box.
 
-The kit's extra rules were run on the merged top GDS in [drc run], with
-the whole deck less its density rules. They find 4 markers, all of rule
+The kit's extra rules were run on the merged top GDS of run 012, with
+the whole deck less its density rules (42 minutes). They find no marker
+in the block's own layout, and 4 markers, all of rule
 M2.c1 and all inside the kit's SRAM row decoder cell
 ``RM_IHPSG13_2P_ROWDEC7``. Two SRAMs placed alone give the same 4
 markers, so they are the kit's and were not fixed.

@@ -2,13 +2,14 @@
 Run 013: Hand-off Views of Both Levels
 ==========================================================
 
-``make handoff handoff-check THREADS=4`` built the hand-off views of both
-levels from their final databases and read them back. The final databases
-themselves were not rebuilt. Building all views took under 3 minutes,
-most of it in the three workload simulations, and the read-back took 80
-seconds. The views and constraints came out byte for byte the same at 1
-thread and the activity at 2, so the stages' stamps leave the thread
-count out.
+The hand-off views of both levels were built by ``make signoff`` in the
+clean checkout of run 012 (commit 34fcdd8), from its final databases, and
+read back there by ``make handoff-check`` at commit bb93c48, which differs
+only in the recorded figures. Every check passed. The views, constraints
+and activity come out byte for byte the same at other thread counts, so
+their stamps leave the thread count out. The comparison with the layout's
+own timing in section 5 was made on the layout before the supply taps
+moved to the north edge and was not repeated.
 
 1. Views
 ========
@@ -19,17 +20,17 @@ Each level's folder under build/handoff holds the files below, with
 =================== =========================== ============ ============
 View                File                        hist_part    hist_top
 =================== =========================== ============ ============
-layout              ``LEVEL.gds``               24.8 MB      48.5 MB
-placed design       ``LEVEL.def``               23.9 MB      21.6 MB
+layout              ``LEVEL.gds``               24.8 MB      41.6 MB
+placed design       ``LEVEL.def``               23.9 MB      16.3 MB
 netlist             ``LEVEL.v``                 5.3 MB       2.6 MB
-abstract            ``LEVEL.lef``               80 kB        177 kB
-timing, slow        ``LEVEL_slow.lib``          558 kB       1,067 kB
-timing, typical     ``LEVEL_typ.lib``           561 kB       1,075 kB
-timing, fast        ``LEVEL_fast.lib``          564 kB       1,069 kB
-parasitics, slow    ``LEVEL_slow.spef``         25.2 MB      24.3 MB
-parasitics, fast    ``LEVEL_fast.spef``         25.2 MB      24.3 MB
-constraints, func   ``LEVEL_func.sdc``          74 kB        140 kB
-constraints, shift  ``LEVEL_shift.sdc``         74 kB        140 kB
+abstract            ``LEVEL.lef``               80 kB        155 kB
+timing, slow        ``LEVEL_slow.lib``          558 kB       1,062 kB
+timing, typical     ``LEVEL_typ.lib``           561 kB       1,070 kB
+timing, fast        ``LEVEL_fast.lib``          564 kB       1,067 kB
+parasitics, slow    ``LEVEL_slow.spef``         25.2 MB      19.4 MB
+parasitics, fast    ``LEVEL_fast.spef``         25.2 MB      19.4 MB
+constraints, func   ``LEVEL_func.sdc``          74 kB        143 kB
+constraints, shift  ``LEVEL_shift.sdc``         74 kB        143 kB
 workload activity   ``LEVEL_workload.saif``     5.4 MB       24.6 MB
 =================== =========================== ============ ============
 
@@ -93,19 +94,19 @@ Activity in timer   PASS: 100% of pins annotated at both levels    a third of th
 ========
 
 The power read from the activity at the typical corner is compared below
-with the figures of the whole sign-off runs of both levels (mW), which
-equal those of run 011. The top with its own cells takes the partitions
-as their views, which carry no power.
+with the figures of the whole sign-off runs of run 012 (mW). The top with
+its own cells takes the partitions as their views, which carry no power,
+and its sign-off figure is the top's power less that of its partitions.
 
 ================================ ========== ========== ===============
 Level                            Sign-off   OpenROAD   Layout tool
 ================================ ========== ========== ===============
 hist_part                        29.20      29.20      24.56
-hist_top, own cells              8.61       8.63       6.33
-hist_top, with four partitions   125.40     125.47     104.58
+hist_top, own cells              8.56       8.58       6.33
+hist_top, with four partitions   125.35     125.48     104.59
 ================================ ========== ========== ===============
 
-OpenROAD, which the sign-off command runs, agrees within 0.1%. The layout
+OpenROAD, which the sign-off command runs, agrees within 0.2%. The layout
 tool's report is 16% lower at both levels with every pin annotated, and
 the difference lies in the scan flip-flops' internal power, which it gives
 at about half of OpenROAD's (2.45 uW against 4.93 uW for
@@ -115,34 +116,34 @@ from OpenROAD or a sign-off power tool.
 5. Port Arcs
 ============
 
-Six arcs of the top's slow view are compared below with the layout timed
-at the slow corner with sign-off's parasitics (ns). The view is read at
-sign-off's drive (``sg13g2_buf_4``) and load (10 fF), and each value is
-the worse of the rising and falling edges. For an input the layout's
-value is the path from the port to the register plus its setup time, less
-the capture clock's latency. For an output it is the arrival at the port.
+Six arcs of the top's slow and fast views of run 013 are listed below
+(ns), read at sign-off's drive (``sg13g2_buf_4``) and load (10 fF), each
+the worse of the rising and falling edges.
 
-==================== ================== ========= ========== ========= =========
-Port                 Arc                View      Layout,    Layout,   Sign-off
-                                                  no derate  derated   slack
-==================== ================== ========= ========== ========= =========
-``pix_valid[0]``     setup, core_clk    -1.259    -1.398     -1.329    3.646
-``shot_strobe``      setup, core_clk    -1.122    -1.347     -1.201    2.418
-``hist_tready``      setup, core_clk    0.416     0.076      0.319     1.200
-``pix_ready[0]``     clock to output    3.715     3.784      3.974     3.576
-``hist_tdata[0]``    clock to output    4.536     4.646      4.878     1.872
-``ring_out_data[0]`` clock to output    2.696     2.750      2.888     28.878
-==================== ================== ========= ========== ========= =========
+==================== ================== ========= =========
+Port                 Arc                Slow      Fast
+==================== ================== ========= =========
+``pix_valid[0]``     setup, core_clk    -1.304    -0.616
+``shot_strobe``      setup, core_clk    -1.234    -0.512
+``hist_tready``      setup, core_clk    0.121     -0.033
+``pix_ready[0]``     clock to output    3.654     1.541
+``hist_tdata[0]``    clock to output    4.551     1.740
+``ring_out_data[0]`` clock to output    2.376     0.964
+==================== ================== ========= =========
 
-The outputs' arcs are the layout's timing without derates, 0.05 to 0.11 ns
-below it with sign-off's parasitics and within 0.02 ns with the flow's
-own. The chip must therefore apply its own derates to the block, as the
-top does to the partitions' views. The inputs' setup arcs lie 0.14 to
-0.34 ns above the layout's, on the safe side. While writing the view the
-timer warned that exceptions with ``-through`` or ``-to`` are left out of
-the model, which it says may make the model tight. The arcs count from the
-clock ports, so they hold the block's insertion delay of about 2.5 ns,
-where the port budgets of the constraints count from the mean arrival.
+On the layout before the taps moved, the same arcs of the slow view were
+compared with the layout timed at the slow corner with sign-off's
+parasitics. The outputs' arcs lay 0.05 to 0.11 ns below the layout's
+timing without derates (``hist_tdata[0]`` 4.536 against 4.646 ns), and
+within 0.02 ns of it with the flow's own parasitics. The inputs' setup
+arcs lay 0.14 to 0.34 ns above the layout's, on the safe side
+(``hist_tready`` 0.416 against 0.076 ns). The views carry no derate, so
+the chip must apply its own to the block, as the top does to the
+partitions' views. While writing a view the timer warns that exceptions
+with ``-through`` or ``-to`` are left out of the model, which it says may
+make the model tight. The arcs count from the clock ports, so they hold
+the block's insertion delay of about 2.5 ns, where the port budgets of the
+constraints count from the mean arrival.
 
 6. Not Checked
 ==============
@@ -151,7 +152,7 @@ The views were read back by the layout tool's timer and, for the
 activity, by OpenROAD. No other reader was tried, and some may refuse the
 scaled ``*C_UNIT`` of the slow and fast parasitics. Only capacitance is
 scaled, as in sign-off, not resistance. The hold arcs were not compared
-with the layout. The reason for the inputs' pessimism in section 5 was not
-found. The GDS check covers the outline, pin shapes and labels, and leaves
+with the layout, the comparison of section 5 was not repeated on the final
+layout, and the reason for the inputs' pessimism there was not found. The GDS check covers the outline, pin shapes and labels, and leaves
 the rest of the layout to sign-off's DRC and LVS. The activity comes from
 a zero-delay simulation, so it holds no glitches, as in sign-off.

@@ -109,7 +109,7 @@ to_ns    = "workload_end_ns"
 
 # The kit's extra rules run on one core and take most of an hour at this
 # size, so the whole run leaves them out, as a release run over 10,000 cells
-# does. They are run on the GDS in a run of their own.
+# does. make drc-full-top runs them on the merged GDS.
 [decks]
 extra_rules = false
 

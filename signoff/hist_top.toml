@@ -150,7 +150,7 @@ reason = "the holding copy stays stable while a commit is pending, and is loaded
 
 # The kit's extra rules run on one core and take most of an hour at this
 # size, so the whole run leaves them out, as a release run over 10,000 cells
-# does. They are run on the GDS in a run of their own.
+# does. make drc-full-top runs them on the merged GDS.
 [decks]
 extra_rules = false
 
