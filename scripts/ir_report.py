@@ -15,7 +15,7 @@ from pathlib import Path
 import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from ir_sum import SUM_AT_CELLS, SUM_AT_CLOCK, TOP_AT_PINS, Unreadable, clock_cells, plain  # noqa: E402
+from ir_sum import SUM_AT_CELLS, SUM_AT_CLOCK, TOP_AT_PINS, Unreadable, clock_cells, plain, read_table  # noqa: E402
 
 # Shares at the simulated virus power, in percent of the supply
 PART_OWN = 0.6
@@ -69,13 +69,7 @@ def column(header, words, path):
 def read_drops(path, supply, instances):
     """Worst drop of every instance in percent, with the point where it is
     seen. A ground rail rises instead of dropping."""
-    if not path.is_file():
-        raise Unreadable(f"missing {path}")
-    with open(path, newline="") as handle:
-        rows = list(csv.reader(handle))
-    if len(rows) < 2:
-        raise Unreadable(f"{path} holds no rows")
-    header = [cell.strip().lower() for cell in rows[0]]
+    header, rows = read_table(path)
     name_at = column(header, ("inst",), path)
     x_at = column(header, ("x", "loc"), path)
     y_at = column(header, ("y", "loc"), path)

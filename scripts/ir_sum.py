@@ -37,15 +37,21 @@ def plain(name):
 # Inputs
 # ----------------------------------------------------------------------------
 
-def read_voltages(path):
-    """Lowest and highest voltage of every instance in one rail's file."""
+def read_table(path):
+    """Rows of a CSV file with at least one data row, and its header in
+    lower case."""
     if not path.is_file():
         raise Unreadable(f"missing {path}")
     with open(path, newline="") as handle:
         rows = list(csv.reader(handle))
     if len(rows) < 2:
         raise Unreadable(f"{path} holds no rows")
-    header = [cell.strip().lower() for cell in rows[0]]
+    return [cell.strip().lower() for cell in rows[0]], rows
+
+
+def read_voltages(path):
+    """Lowest and highest voltage of every instance in one rail's file."""
+    header, rows = read_table(path)
     columns = {}
     for key, words in (("instance", ("inst",)), ("voltage", ("volt",))):
         found = [index for index, name in enumerate(header) if any(word in name for word in words)]
