@@ -26,6 +26,11 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 009     hist_part         sign-off  +0.980   0.00     +0.077  0         0     682,863      backend.rst (PASS)
 010     hist_top          mutants   \-       \-       \-      \-        \-    \-           mutants.rst
 011     both              sign-off  +0.570   0.00     +0.058  0         0     \-           signoff.rst (PASS)
+012     both              sign-off  +0.088   0.00     +0.040  0         0     \-           closure.rst (PASS), ir.rst,
+                                                                                           paths.rst, decks.rst,
+                                                                                           mutants.rst
+013     both              views     \-       \-       \-      \-        \-    \-           handoff.rst
+014     both              release   +0.088   0.00     +0.040  0         0     \-           release.rst (PASS)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and
