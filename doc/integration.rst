@@ -337,3 +337,13 @@ The timing views carry no derate, so the chip must apply its own. Their
 arcs count from the clock pins and so hold the block's insertion delay,
 while the constraints count the port budgets from one register near the
 mean clock arrival (Run 013: Hand-off Views of Both Levels, section 1).
+
+The power-virus activity covers the accumulation phase of the bench's
+workload run, from 5,169.8 to 130,392.2 ns (14,400 ``core_clk`` cycles).
+In it every pixel port takes a hit on every cycle into a random bin, while
+the ring and the exposure controller run. The top's file holds every net
+and cell pin of the block, the partitions included, and is read with the
+scope ``hist_tb/dut``. The partition's file holds ``u_part0`` and is read
+with the scope ``hist_tb/dut/u_part0``. Read by OpenROAD at the typical
+corner, it gives 29.20 mW for the partition and 125.48 mW for the block
+(run 013), against 29.20 and 125.35 mW in the sign-off runs of run 012.

@@ -118,18 +118,21 @@ from OpenROAD or a sign-off power tool.
 
 Six arcs of the top's slow and fast views of run 013 are listed below
 (ns), read at sign-off's drive (``sg13g2_buf_4``) and load (10 fF), each
-the worse of the rising and falling edges.
+the worse of the rising and falling edges, next to the setup slack that
+the top's sign-off run of run 012 gives at the same port at the slow
+corner. The arcs count from the clock port, the slacks from the port
+budgets, which count from the mean clock arrival.
 
-==================== ================== ========= =========
-Port                 Arc                Slow      Fast
-==================== ================== ========= =========
-``pix_valid[0]``     setup, core_clk    -1.304    -0.616
-``shot_strobe``      setup, core_clk    -1.234    -0.512
-``hist_tready``      setup, core_clk    0.121     -0.033
-``pix_ready[0]``     clock to output    3.654     1.541
-``hist_tdata[0]``    clock to output    4.551     1.740
-``ring_out_data[0]`` clock to output    2.376     0.964
-==================== ================== ========= =========
+==================== ================== ========= ========= ==============
+Port                 Arc                Slow      Fast      Sign-off slack
+==================== ================== ========= ========= ==============
+``pix_valid[0]``     setup, core_clk    -1.304    -0.616    3.719
+``shot_strobe``      setup, core_clk    -1.234    -0.512    2.533
+``hist_tready``      setup, core_clk    0.121     -0.033    1.445
+``pix_ready[0]``     clock to output    3.654     1.541     3.607
+``hist_tdata[0]``    clock to output    4.551     1.740     1.872
+``ring_out_data[0]`` clock to output    2.376     0.964     28.849
+==================== ================== ========= ========= ==============
 
 On the layout before the taps moved, the same arcs of the slow view were
 compared with the layout timed at the slow corner with sign-off's
