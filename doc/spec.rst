@@ -484,7 +484,11 @@ The insertion delay from the block pin is at most 5.1 ns. Skew is at most
 ==========================
 
 Supply enters at five TopMetal2 taps per rail on the north edge, on one
-TopMetal2 bus per rail along that edge. Vertical TopMetal2 straps run from
+TopMetal2 bus per rail along that edge, VDD outermost. Each VSS tap is the
+end of a stub from the VSS bus through a gap in the VDD bus, 44 um east of
+its VDD tap, so that all ten taps lie at the edge where the chip's core
+ring joins them. The pieces of the VDD bus are joined through the
+TopMetal1 straps under them. Vertical TopMetal2 straps run from
 the buses to the south edge. The outer rail's straps pass under the inner
 rail's bus on short TopMetal1 jumpers in the top strip. The partitions have
 Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps,
