@@ -23,11 +23,14 @@ The result is listed below.
 Run                                 Markers    Rules
 =================================== ========== ===================================
 main and extra rules, merged top    0          none
+main and extra rules, partition     0          none
+inside the kit's SRAM, partition    4          M2.c1 in RM_IHPSG13_2P_ROWDEC7
 inside the kit's SRAM, merged top   4          M2.c1 in RM_IHPSG13_2P_ROWDEC7
 two SRAMs alone (drc-full-sram)     4          M2.c1 in RM_IHPSG13_2P_ROWDEC7
 =================================== ========== ===================================
 
-The run took 42 minutes. The four M2.c1 markers (Metal2 endcap
+The top's run took 42 minutes, and ``make drc-full-part`` on the
+partition's final GDS, the same layout as run 012's, 23 minutes. The four M2.c1 markers (Metal2 endcap
 enclosure of Via1) lie in the row decoder of the kit's 512x16 two-port
 SRAM, at the same local places (9.51 to 10.18 um, 5.14 to 5.33 um) in each
 orientation that the partition uses. ``make drc-full-sram`` places two

@@ -51,7 +51,6 @@ The release runs leave out the kit's extra DRC rules, as a release of over
 10,000 cells does. They were run once on the merged top GDS of the same
 layout by ``make drc-full-top``, and found no marker in the block's own
 layout (run record "Extra DRC Rules and Strict Antenna Deck on the Top").
-The partition's GDS was checked with them only in run 007, before the
-outline was frozen, and the strict antenna deck ran on the merged top
-alone. No dynamic drop, electromigration or drop at the slow and fast
+``make drc-full-part`` gave the same on the partition's final GDS. The
+strict antenna deck ran on the merged top alone. No dynamic drop, electromigration or drop at the slow and fast
 corners was analysed.
