@@ -34,6 +34,7 @@ include flow/part.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/decks.mk
+include flow/eco1.mk
 
 
 # ----------------------------------------------------------------------------

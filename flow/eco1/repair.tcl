@@ -1,0 +1,121 @@
+# ============================================================================
+# repair.tcl: repair timing on the new cells and legalize them
+# ============================================================================
+
+source flow/eco1/common.tcl
+
+load_checkpoint 5_place
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# New and changed nets are estimated from their global routes. The rest
+# keep the sign-off's parasitics, read after the estimate, which they
+# replace net by net.
+proc eco_parasitics {} {
+  estimate_parasitics -global_routing
+  read_signoff_parasitics
+}
+
+proc eco_report {file access} {
+  set out [open $file $access]
+  foreach mode {func flow} {
+    use_mode $mode
+    eco_parasitics
+    foreach corner $::corners {
+      puts $out [format "%-5s %-5s setup %8.3f ns   hold %8.3f ns" $mode $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+    foreach register [list $::new_register {u_return.out_data[3]*}] {
+      foreach kind {max min} {
+        set corner [expr {$kind eq "max" ? "slow" : "fast"}]
+        set paths [find_timing_paths -to [get_pins [string map {[ \\[ ] \\]} $register]/D] -path_delay $kind -scenes $corner]
+        foreach path $paths {
+          puts $out [format "%-5s %-5s %-3s to %-32s %8.3f ns" $mode $corner $kind $register [get_property $path slack]]
+        }
+      }
+    }
+  }
+  close $out
+}
+
+eco_report $build_dir/reports/repair_slack.rpt w
+
+# ----------------------------------------------------------------------------
+# Repair of the new cells only
+# ----------------------------------------------------------------------------
+
+# Start cells and nets are held, so that repair sizes and buffers only
+# what the ECO added
+set new_cells [eco_insts]
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_cells && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set new_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend new_nets [$iterm getNet]
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {$net ni $new_nets && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+use_mode func
+eco_parasitics
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+use_mode flow
+eco_parasitics
+repair_timing -hold -hold_margin $eco_hold_margin
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+
+set new_cells [eco_insts]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    lappend new_cells $inst
+  }
+}
+set locked [lock_start_cells $new_cells]
+detailed_placement -max_displacement $eco_displacement
+unlock_cells $locked
+check_placement -verbose
+
+eco_report $build_dir/reports/repair_slack.rpt a
+
+set touched {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+write_touched repair $touched
+
+global_route -end_incremental
+save_checkpoint 6_repair
