@@ -29,6 +29,9 @@ UNMATCHED_CONSTRAINT := \[WARNING STA-0(36[0-9]|471)\]
 # Levels
 # ----------------------------------------------------------------------------
 
+# Whole sign-off runs, one folder a level
+SIGNOFF_DIR := build/signoff
+
 include tools/tools.mk
 include flow/part.mk
 include flow/top.mk
@@ -44,19 +47,18 @@ include flow/eco1.mk
 # Each level's power and drop run comes ahead of its whole run, because the
 # summed IR check reads them and the top's whole run plants a fault in them.
 # The partition goes first, because the top's power and levels checks read
-# its whole run, then the project's own checks. The target fails if any of
-# them failed.
-SIGNOFF_DIR   := build/signoff
+# its whole run, then the project's own checks. A target fails if any of
+# its steps failed.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-release-1.0 signoff-part signoff-top
 signoff-part: final-part
 	signoff run signoff/hist_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_part
 
 signoff-top: final-top
 	signoff run signoff/hist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top
 
-signoff: final-part final-top
+signoff-release-1.0: final-part final-top
 	status=0; \
 	$(MAKE) ir-part || status=1; \
 	$(MAKE) signoff-part || status=1; \
@@ -64,6 +66,18 @@ signoff: final-part final-top
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# Release 1.1 is ECO 1 on the released routed top, which reads the
+# parasitics of the top's sign-off run, so it follows release 1.0.
+signoff: final-part final-top
+	status=0; \
+	$(MAKE) signoff-release-1.0 || status=1; \
+	$(MAKE) final-eco1 || status=1; \
+	$(MAKE) ir-eco1 || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) checks-eco1 || status=1; \
+	$(MAKE) handoff-eco1 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

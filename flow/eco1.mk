@@ -153,3 +153,11 @@ ir-eco1:
 
 check-ir-eco1:
 	$(MAKE) --no-print-directory check-ir IR_TOP_RUN=$(ECO1_IR_RUN) CHECK_DIR=$(ECO1_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-eco1
+signoff-eco1: final-eco1
+	signoff run signoff/hist_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top_eco1

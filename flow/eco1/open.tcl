@@ -16,17 +16,15 @@ set_dont_use $dont_use
 # ----------------------------------------------------------------------------
 
 # The flow's timer on the sign-off's own parasitics, against the flow's
-# extraction in the released final stage
-use_mode func
-read_signoff_parasitics
-report_timing_summary $build_dir/reports/open_slack.rpt func
-use_mode shift
-read_signoff_parasitics
-report_timing_summary $build_dir/reports/open_slack.rpt shift a
-use_mode func
-read_signoff_parasitics
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock \
-  > $build_dir/reports/open_hold_fast.rpt
+# extraction in the released final stage. The constraints take the port
+# budgets from the mean clock arrival when they are read, so each mode is
+# read again once the parasitics are in.
+foreach mode {func shift flow} {
+  use_mode $mode
+  read_signoff_parasitics
+  use_mode $mode
+  report_timing_summary $build_dir/reports/open_slack.rpt $mode [expr {$mode eq "func" ? "w" : "a"}]
+}
 
 # ----------------------------------------------------------------------------
 # Fill

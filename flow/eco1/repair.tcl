@@ -16,17 +16,19 @@ global_route -start_incremental
 
 # New and changed nets are estimated from their global routes. The rest
 # keep the sign-off's parasitics, read after the estimate, which they
-# replace net by net.
-proc eco_parasitics {} {
+# replace net by net. The constraints take the port budgets from the mean
+# clock arrival when they are read, so the mode is read again after both.
+proc timing_mode {mode} {
+  use_mode $mode
   estimate_parasitics -global_routing
   read_signoff_parasitics
+  use_mode $mode
 }
 
 proc eco_report {file access} {
   set out [open $file $access]
   foreach mode {func flow} {
-    use_mode $mode
-    eco_parasitics
+    timing_mode $mode
     foreach corner $::corners {
       puts $out [format "%-5s %-5s setup %8.3f ns   hold %8.3f ns" $mode $corner \
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
@@ -76,11 +78,9 @@ foreach net [$block getNets] {
   }
 }
 
-use_mode func
-eco_parasitics
+timing_mode func
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-use_mode flow
-eco_parasitics
+timing_mode flow
 repair_timing -hold -hold_margin $eco_hold_margin
 
 foreach inst $held_insts {
