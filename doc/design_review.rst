@@ -69,3 +69,52 @@ S5   A commit that meets a core reset        moderate  The top alone accepts com
      configures some partitions only.                  them in core reset, and a reset during the
                                                        passage cancels at every node.
 ==== ======================================= ========= ========================================== ==========================================
+
+
+3. Review of ECO 1
+==================
+
+ECO 1 (release 1.1) adds the sticky ring flag ``CUT`` in the top's return
+stage, on the released routed top and with the partition unchanged. Its
+plan was reviewed against the requirements, the ring sections of the
+Interface Specification and the return stage's RTL. In ordinary traffic
+the flag was found to work, because every cut reaches the return stage in
+``ring_in`` order. Each finding was fixed in the plan.
+
+The findings of the review of ECO 1 are listed below.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+E1   A packet whose start byte comes at      serious   ``CUT`` is defined by what reaches the     Test ``cut`` of the ECO's bench (run
+     R + 1 after a ring reset is lost in the           return stage. A packet that no node took   ``+test=ring_reset +cut``), with start
+     nodes and reaches no stage, so a flag             sets nothing (Interface, section 8.3).     bytes at R, R + 1 and R + 2, cut and whole
+     defined by the bytes that leave is
+     never set, and a bench written from
+     that definition fails.
+E2   ``CUT`` is added by the cone copy as a  serious   The ECO maps ``CUT`` to a scan flip-flop   Scan shift check on the ECO's top, which
+     plain flip-flop on no scan chain.                 and stitches it into chain 8 beside        expects chain 8 one flop longer and fails
+     Equivalence runs with ``scan_en`` low             ``u_return``.                              on any flip-flop on no chain
+     and the scan shift check flushes only
+     the existing chains, so nothing reports
+     it.
+E3   ``CUT`` is a new ``ring_clk`` sink and  serious   ``CUT`` hangs on a ``u_return`` leaf with  ``frozen`` of the ECO's sign-off run, and
+     the swept gates are removed cells, so             fanout to spare, or on one added leaf      its hold slack against release 1.0's
+     the frozen clock tree and placement               buffer. ``CUT``, that buffer and each
+     fail. A literal cone copy hangs ``CUT``           removed gate are listed as exceptions to
+     on the root net, one insertion delay              the frozen items with a reason.
+     early, and its path into ``out_data``
+     may miss hold.
+E4   Incremental routing also reroutes       serious   Only the changed nets are routed, with     Goals ``nets_rerouted`` and setup and hold
+     neighbours and clock trunks near                  other wiring held where the router allows. slack of the ECO's sign-off run
+     ``u_return``. Clock arrival then                  The rerouted nets are bounded from the
+     shifts, the rerouted nets exceed a                patch, and any net rerouted outside it is
+     bound taken from the patch, and hold              recorded with its cause.
+     falls below release 1.0's with no fault
+     in the patch.
+E5   Timing repair after antenna repair and  serious   The ECO reads release 1.0's parasitics,    ``placement``, ``routing``, ``antenna``
+     fill finds no free site for hold                  removes fill, edits and repairs inside     and ``lvs`` of the ECO's sign-off run
+     buffers, and the only sign-off                    incremental global routing, legalizes only
+     parasitics at hand are release 1.0's,             new and resized cells, routes, repairs
+     which lack the new nets.                          antennas and fills last.
+==== ======================================= ========= ========================================== ==========================================

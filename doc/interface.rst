@@ -232,6 +232,10 @@ later begins a packet that every node accepts. Bytes sampled earlier are
 dropped, and a node leaving reset drops every byte until the next start
 byte. Dropped bytes leave with ``ring_out_valid`` low.
 
+A packet whose start byte is sampled before ``R + 2`` is taken by no node.
+It has no effect and sets no flag, whether it is whole or cut. In
+particular it does not set ``CUT`` (section 8.6).
+
 8.4 Commit
 ----------
 
@@ -263,6 +267,10 @@ Status registers are counters and flags of the core domain. A read returns
 a copy at most 16 ring cycles old. While the core is in reset, a read of a
 core status register returns 0 with the core-in-reset bit of byte 0 set.
 
+A write to a status register writes nothing and sets done. While the core
+is in reset, it also sets the core-in-reset bit of byte 0, as a read of the
+same address would. Bytes 2 and 3 of a write pass unchanged.
+
 8.6 Cut Packets
 ---------------
 
@@ -272,7 +280,7 @@ cut as a short packet, which passes every node and leaves at ``ring_out``
 as those bytes alone. The bytes after the cut are dropped up to the next
 start byte, whatever the length of the gap. A start byte at the cut begins
 a packet of its own. The host can tell a cut packet by its length at
-``ring_out``.
+``ring_out``, and from release 1.1 by the flag ``CUT``.
 
 Each node acts on a short packet as far as its bytes reach. The outcome
 for each command is listed below.
@@ -283,7 +291,8 @@ Command Outcome of a cut packet
 read    Byte 0 returns with done set. If byte 2 was taken, it carries bits
         ``[15:8]`` of the register's value.
 write   Byte 0 returns with done set, but no register is written and no
-        flag is cleared, because a write takes effect with byte 3.
+        flag is cleared, because a write takes effect with byte 3. A cut
+        write to ``FLAG_CLEAR`` sets ``CUT`` as any cut packet does.
 commit  Full effect, because the top and the partition nodes act on byte
         0. The commit is accepted or refused, copied, applied and flagged
         as a whole one would be.
@@ -297,8 +306,21 @@ already set passes unchanged.
 A packet cut after byte 0 has no address byte. Each node then decodes the
 value that ``ring_in_data`` held in the cycle after byte 0 as the address.
 This shows only in the core-in-reset bit: while the core is in reset, a
-read returns with that bit set if the value is a status address of the
-addressed node.
+read or write returns with that bit set if the value is a status address
+of the addressed node.
+
+From release 1.1, the top's return stage records cuts in the sticky flag
+``CUT`` (``RING_FLAGS[3]``). It is set when a packet whose start byte
+reaches the return stage is followed there, before its byte 3, by a cycle
+with ``ring_in_valid`` low or by a new start byte. Every packet that a node
+took and that was cut sets it, whatever its command, node or done bit. A
+``RING_FLAGS`` read sent after a cut packet sees the flag, and so does a
+read whose start byte makes the cut.
+
+``CUT`` is cleared by a ``FLAG_CLEAR`` write with bit 3 set, which takes
+effect with its byte 3, and by the ring reset. The core reset leaves it.
+``CUT`` changes no packet. Latency, done bits and lengths are as in
+release 1.0. Release 1.0 lacks the flag, and its ``RING_FLAGS[3]`` reads 0.
 
 9. Registers
 ============
@@ -315,8 +337,10 @@ Address Name            Access   Reset      Function
 0x00    ``BG_HIGH``     staged   0x2000     upper threshold of the filtered background
 0x01    ``BG_LOW``      staged   0x0800     lower threshold of the filtered background
 0x02    ``RING_FLAGS``  read     0x0000     ``[0]`` PENDING, ``[1]`` REFUSED,
-                                            ``[2]`` CANCELLED (ring domain)
-0x03    ``FLAG_CLEAR``  write    \-         writing a 1 clears the matching sticky flag
+                                            ``[2]`` CANCELLED, ``[3]`` CUT from
+                                            release 1.1 (ring domain)
+0x03    ``FLAG_CLEAR``  write    \-         writing a 1 to bit 1, 2 or 3 clears the
+                                            matching sticky flag
 0x08    ``FRAMES_OUT``  status   0x0000     frames streamed (``hist_tlast`` beats), wraps
 0x09    ``EXP_COUNT``   status   0x0000     exposure updates sent, wraps
 0x0F    ``NODE_ID``     read     0x4800     ``0x48`` and node number 0
@@ -363,10 +387,13 @@ Reset           Effect
                 committed configuration, the holding copies, the commit
                 request and ``PENDING`` return to their reset values.
                 Status counters are cleared. The ring keeps running, and a
-                status read returns the core-in-reset answer.
+                status read returns the core-in-reset answer. The sticky
+                flags ``REFUSED``, ``CANCELLED`` and ``CUT`` are kept.
 ``ring_rst_n``  Ring nodes drop any packet in progress and
                 ``ring_out_valid`` is low. Staged registers and the flags
-                ``REFUSED`` and ``CANCELLED`` return to their reset values.
+                ``REFUSED``, ``CANCELLED`` and ``CUT`` return to their
+                reset values. A packet that the reset cuts does not set
+                ``CUT``.
                 Holding copies, the committed configuration, the
                 commit request and ``PENDING`` are kept, and core traffic
                 goes on.
@@ -407,4 +434,20 @@ Exposure update and frame strobe at the  The update applies from the next frame 
 same port cycle
 Two reports in one cycle                 Updates leave in increasing channel order, one
                                          per cycle.
+Write to a status address in core reset  Done and the core-in-reset bit are set in byte 0.
+                                         Nothing is written.
+Packet that no node took after a ring    Dropped, whether whole or cut. It sets no flag,
+reset (start byte before R + 2)          ``CUT`` included.
+Ring reset in mid-packet                 The packet is dropped and does not set ``CUT``,
+                                         which the reset clears.
+Cut ``FLAG_CLEAR`` write                 Clears no flag, and from release 1.1 sets ``CUT``.
+Cut packet followed directly by a whole  The write's start byte makes the cut, and its byte 3
+``FLAG_CLEAR`` write of bit 3            clears ``CUT`` afterwards, so ``CUT`` reads 0.
+Whole ``FLAG_CLEAR`` write of bit 3      ``CUT`` is cleared, then set, and reads 1.
+followed directly by a cut packet
+Set and clear of ``CUT`` in one cycle    ``CUT`` stays set, as ``REFUSED`` and ``CANCELLED``
+                                         do. The case does not arise at the return stage,
+                                         because a clear comes with byte 3 of a whole packet
+                                         and a cut is seen only in a cycle with valid low or
+                                         a start byte.
 ======================================== ====================================================

@@ -272,6 +272,13 @@ A cycle that carries no packet byte passes the ring unchanged with valid
 low. The Interface Specification, sections 8.2 and 8.6, gives the outcome
 of each case.
 
+From release 1.1 the top's return stage also records every cut in the
+sticky flag ``CUT`` of ``RING_FLAGS``, beside ``REFUSED`` and
+``CANCELLED``, so the host need not count the bytes at ``ring_out``. Like
+them it is cleared through ``FLAG_CLEAR`` and by the ring reset, and the
+core reset leaves it. A packet that no node took after a ring reset sets
+nothing. The flag changes no packet, and the partition is unchanged.
+
 Configuration written over the ring is first staged in the ring domain. A
 commit is a broadcast packet. The top node alone decides whether to accept
 it. An accepted commit makes every node copy its staged registers into a

@@ -85,6 +85,17 @@ PHASE           = 0x0D
 FLAG_PENDING    = 0x1
 FLAG_REFUSED    = 0x2
 FLAG_CANCELLED  = 0x4
+FLAG_CUT        = 0x8
+
+# Releases and the sticky flags that FLAG_CLEAR clears in each
+RELEASES        = ("1.0", "1.1")
+STICKY_FLAGS    = {
+    "1.0": FLAG_REFUSED | FLAG_CANCELLED,
+    "1.1": FLAG_REFUSED | FLAG_CANCELLED | FLAG_CUT,
+}
+
+# A start byte before this many ring cycles after a ring reset is dropped
+RING_RESET_DROP = 2
 
 NODE_ID_BASE    = 0x4800
 
@@ -333,7 +344,11 @@ class _Frame:
 # ----------------------------------------------------------------------------
 
 class HistTop:
-    def __init__(self):
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"release {release!r} is not one of {RELEASES}")
+        self.release = release
+        self.sticky = STICKY_FLAGS[release]
         self.staged = reset_values(TOP_STAGED)
         self.ring_flags = 0
         self.ring_time = 0.0
@@ -581,7 +596,8 @@ class HistTop:
         taken is the number of bytes before a gap or the next start byte
         cut the packet. Only those bytes travel. follow is the value at
         ring_in_data in the cycle after byte 0, which a packet cut after
-        byte 0 is decoded with as its address.
+        byte 0 is decoded with as its address. From release 1.1 a cut
+        packet sets CUT as it reaches the return stage.
 
         hooks maps a stage (0 top, 1 to 4 partitions, 5 return) to a
         callable run just before that stage handles the packet.
@@ -598,28 +614,38 @@ class HistTop:
         if hooks.get(5):
             hooks[5]()
         self._top_return(packet)
+        if self.sticky & FLAG_CUT and len(packet) < PACKET_BYTES:
+            self.ring_flags |= FLAG_CUT
         self.ring_time += len(packet)
         return packet
 
-    def ring_stream(self, cycles):
+    def ring_stream(self, cycles, after_ring_reset=False):
         """Pass ring_in cycles, each (valid, start, data), round the ring.
 
         Returns the ring_out cycle that each input cycle becomes 10 ring
         cycles later. A gap or a start byte cuts the open packet, and bytes
         outside a packet are dropped. A cycle that carries no packet byte
         leaves with valid low and its data unchanged.
+
+        With after_ring_reset, a ring reset comes first and cycles[0] is
+        sampled at edge R, the first with the reset released. A packet
+        whose start byte comes before R + 2 is taken by no node.
         """
+        if after_ring_reset:
+            self.ring_reset()
         base = self.ring_time
         out = [(False, False, data) for _, _, data in cycles]
         padded = list(cycles) + [(False, False, 0)]
         first = None
         for t, (valid, start, data) in enumerate(padded):
             if first is not None and (not valid or start or t - first == PACKET_BYTES):
-                self.ring_time = base + first
-                packet = [byte for _, _, byte in cycles[first:t]]
-                reply = self.ring_packet(packet, taken=len(packet), follow=data)
-                for index, byte in enumerate(reply):
-                    out[first + index] = (True, index == 0, byte)
+                taken = not after_ring_reset or first >= RING_RESET_DROP
+                if taken:
+                    self.ring_time = base + first
+                    packet = [byte for _, _, byte in cycles[first:t]]
+                    reply = self.ring_packet(packet, taken=len(packet), follow=data)
+                    for index, byte in enumerate(reply):
+                        out[first + index] = (True, index == 0, byte)
                 first = None
             if valid and start and t < len(cycles):
                 first = t
@@ -677,13 +703,14 @@ class HistTop:
             return
         address = packet[1] if len(packet) > 1 else follow
         packet[0] |= BYTE0_DONE
+        if address in status and self.in_reset:
+            packet[0] |= BYTE0_IN_RESET
         if packet[0] >> 6 == CMD_WRITE:
             if len(packet) == PACKET_BYTES:
                 write(address, (packet[2] << 8) | packet[3])
             return
         if address in status and self.in_reset:
             value = 0
-            packet[0] |= BYTE0_IN_RESET
         else:
             value = read(address)
         packet[2:] = [value >> 8, value & 0xFF][:max(len(packet) - 2, 0)]
@@ -701,7 +728,7 @@ class HistTop:
         if address in TOP_STAGED:
             self.staged[address] = value & TOP_STAGED[address][1]
         elif address == FLAG_CLEAR:
-            self.ring_flags &= ~(value & (FLAG_REFUSED | FLAG_CANCELLED))
+            self.ring_flags &= ~(value & self.sticky)
 
     def _part_read(self, part, address):
         if address in part.staged:

@@ -20,9 +20,9 @@ def exact_rate(n, d):
     return -math.log1p(-n / d) * 32768
 
 
-def settled_model():
+def settled_model(release="1.0"):
     """A model past CLEAR, waiting in SYNC with the reset updates applied."""
-    model = hm.HistTop()
+    model = hm.HistTop(release)
     model.run(hm.CLEAR_CYCLES + hm.CLEAR_GUARD + 1)
     return model
 
@@ -541,6 +541,21 @@ class TestRing(unittest.TestCase):
         self.assertEqual((byte0 & hm.BYTE0_IN_RESET, value), (0, 0x2000))
         self.assertFalse(model.cycle(hits={0: 1}).pix_ready)
 
+    def test_status_write_in_reset(self):
+        model = settled_model()
+        model.core_reset()
+        for node, address, in_reset in ((2, hm.HITS_SATURATED, hm.BYTE0_IN_RESET),
+                                        (0, hm.EXP_COUNT, hm.BYTE0_IN_RESET),
+                                        (4, hm.NODE_ID, 0), (1, hm.BG_FIRST, 0)):
+            write = hm.packet(hm.CMD_WRITE, node, address, 0x1234)
+            reply = ring_write(model, node, address, 0x1234)
+            self.assertEqual(reply, [write[0] | hm.BYTE0_DONE | in_reset]
+                             + write[1:], (node, address))
+        model.core_release()
+        reply = ring_write(model, 2, hm.HITS_SATURATED, 0x1234)
+        self.assertEqual(reply[0] & hm.BYTE0_IN_RESET, 0)
+        self.assertEqual(ring_read(model, 2, hm.HITS_SATURATED)[1], 0)
+
     def test_ring_reset_keeps_commit(self):
         model = settled_model()
         ring_write(model, 0, hm.SHOTS_BASE, 77)
@@ -686,6 +701,115 @@ class TestCutPackets(unittest.TestCase):
             for address in listed:
                 self.assertEqual(ring_read(model, node, address),
                                  ring_read(reference, node, address))
+
+
+# ----------------------------------------------------------------------------
+# Flag CUT
+# ----------------------------------------------------------------------------
+
+def flags(model):
+    return ring_read(model, 0, hm.RING_FLAGS)[1]
+
+
+class TestCutFlag(unittest.TestCase):
+    def test_every_command_and_position(self):
+        models = [settled_model(release) for release in hm.RELEASES]
+        packets = [hm.packet(hm.CMD_READ, 2, hm.BG_FIRST),
+                   hm.packet(hm.CMD_WRITE, 0, hm.BG_HIGH, 0x1357),
+                   hm.packet(hm.CMD_COMMIT),
+                   hm.packet(hm.CMD_NOP, 3, 0x21, 0xBEEF),
+                   hm.packet(hm.CMD_READ, 6, hm.NODE_ID)]
+        for packet in packets:
+            for taken in (1, 2, 3):
+                with self.subTest(packet=packet, taken=taken):
+                    old, new = (model.ring_packet(packet, taken=taken,
+                                                  follow=packet[1])
+                                for model in models)
+                    self.assertEqual(new, old)
+                    old, new = (flags(model) for model in models)
+                    self.assertEqual(new, old | hm.FLAG_CUT)
+                    for model in models:
+                        ring_write(model, 0, hm.FLAG_CLEAR, hm.FLAG_CUT)
+                    self.assertEqual(flags(models[1]), flags(models[0]))
+
+    def test_release_10_has_no_cut(self):
+        model = hm.HistTop()
+        self.assertEqual(model.release, "1.0")
+        model.ring_packet(hm.packet(hm.CMD_READ, 1, hm.NODE_ID), taken=2)
+        self.assertEqual(flags(model), 0)
+        with self.assertRaises(ValueError):
+            hm.HistTop(release="1.2")
+
+    def test_whole_packets_leave_it(self):
+        model = settled_model("1.1")
+        for node in range(8):
+            ring_read(model, node, hm.NODE_ID)
+            ring_write(model, node, hm.BG_FIRST, 0x0101)
+        ring_commit(model)
+        self.assertEqual(flags(model) & hm.FLAG_CUT, 0)
+
+    def test_clear_bits(self):
+        model = hm.HistTop(release="1.1")
+        ring_commit(model)
+        model.ring_packet(hm.packet(hm.CMD_NOP), taken=1)
+        for value in (0xFFF7, 0x0001):
+            ring_write(model, 0, hm.FLAG_CLEAR, value)
+        ring_write(model, 1, hm.FLAG_CLEAR, 0xFFFF)
+        self.assertEqual(flags(model), hm.FLAG_CUT)
+        ring_write(model, 0, hm.FLAG_CLEAR, 0xFFFF)
+        self.assertEqual(flags(model), 0)
+
+    def test_cut_flag_clear_sets_it(self):
+        model = hm.HistTop(release="1.1")
+        ring_commit(model)
+        clear = hm.packet(hm.CMD_WRITE, 0, hm.FLAG_CLEAR, 0xFFFF)
+        for taken in (1, 2, 3):
+            model.ring_packet(clear, taken=taken, follow=hm.FLAG_CLEAR)
+            self.assertEqual(flags(model), hm.FLAG_REFUSED | hm.FLAG_CUT)
+        model.ring_packet(clear)
+        self.assertEqual(flags(model), 0)
+
+    def test_resets(self):
+        model = settled_model("1.1")
+        model.ring_packet(hm.packet(hm.CMD_READ), taken=3)
+        model.core_reset()
+        self.assertEqual(flags(model), hm.FLAG_CUT)
+        model.core_release()
+        self.assertEqual(flags(model), hm.FLAG_CUT)
+        model.ring_reset()
+        self.assertEqual(flags(model), 0)
+
+    def test_stream_cuts_in_order(self):
+        model = hm.HistTop(release="1.1")
+        read = hm.packet(hm.CMD_READ, 0, hm.RING_FLAGS)
+        clear = hm.packet(hm.CMD_WRITE, 0, hm.FLAG_CLEAR, hm.FLAG_CUT)
+        cases = ((cycles_of(read, 2) + cycles_of(read), hm.FLAG_CUT),
+                 (cycles_of(read, 2) + idle(2) + cycles_of(read), hm.FLAG_CUT),
+                 (cycles_of(read, 3) + cycles_of(clear) + cycles_of(read), 0),
+                 (cycles_of(clear) + cycles_of(read, 1) + cycles_of(read),
+                  hm.FLAG_CUT))
+        for cycles, expected in cases:
+            with self.subTest(expected=expected):
+                out = model.ring_stream(cycles + idle(1))
+                answer = [data for valid, _, data in out if valid][-2:]
+                self.assertEqual(answer[1] & hm.FLAG_CUT, expected)
+                model.ring_reset()
+
+    def test_stream_after_ring_reset(self):
+        model = hm.HistTop(release="1.1")
+        write = hm.packet(hm.CMD_WRITE, 0, hm.BG_LOW, 0x0246)
+        for offset in range(3):
+            for taken in (1, 2, 3, 4):
+                with self.subTest(offset=offset, taken=taken):
+                    cycles = (idle(offset) + cycles_of(write, taken)
+                              + idle(1, hm.BG_LOW))
+                    out = model.ring_stream(cycles, after_ring_reset=True)
+                    kept = offset == 2
+                    self.assertEqual(any(valid for valid, _, _ in out), kept)
+                    cut = hm.FLAG_CUT if kept and taken < 4 else 0
+                    self.assertEqual(flags(model), cut)
+                    low = 0x0246 if kept and taken == 4 else 0x0800
+                    self.assertEqual(ring_read(model, 0, hm.BG_LOW)[1], low)
 
 
 # ----------------------------------------------------------------------------
