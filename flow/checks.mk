@@ -52,10 +52,16 @@ check-floorplan-part:
 # Scan shift
 # ----------------------------------------------------------------------------
 
-# $1 top module, $2 netlists, $3 work folder
+# Expected chain lengths of the top as options of the script, for example
+# "--reference build/hist_top/6_final.v --longer 8:1" for a netlist whose
+# chain 8 carries one flop more than the released one. Without them every
+# flop must still be on a chain.
+SCAN_TOP_EXPECT ?=
+
+# $1 top module, $2 netlists, $3 work folder, $4 further options
 define scan_shift
 python3 scripts/scan_shift.py --top $1 $(addprefix --netlist ,$2) --models "$(strip $(CHECK_MODELS))" \
-	--sim "$(SIM_GATES)" --out $3
+	--sim "$(SIM_GATES)" --out $3 $4
 endef
 
 .PHONY: check-scan-part check-scan-top
@@ -65,11 +71,14 @@ check-scan-part:
 
 check-scan-top:
 	$(call need_tool,SIM_GATES)
-	$(call scan_shift,hist_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(CHECK_DIR)/scan_top)
+	$(call scan_shift,hist_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(CHECK_DIR)/scan_top,$(SCAN_TOP_EXPECT))
 
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
+
+# The top runs on its RTL, which an ECO's patched copy can replace
+RESET_TOP_RTL ?= $(CHECK_RTL)
 
 # $1 simulator command, $2 bench module, $3 sources, $4 work folder. A run
 # passes only when the bench prints its pass line.
@@ -83,7 +92,7 @@ endef
 .PHONY: check-reset-top check-reset-part
 check-reset-top:
 	$(call need_tool,SIM)
-	$(call reset_xcheck,$(SIM),reset_xcheck_top,$(CHECK_RTL),$(CHECK_DIR)/reset_top)
+	$(call reset_xcheck,$(SIM),reset_xcheck_top,$(RESET_TOP_RTL),$(CHECK_DIR)/reset_top)
 
 check-reset-part:
 	$(call need_tool,SIM_GATES)

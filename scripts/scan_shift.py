@@ -522,6 +522,41 @@ def arrival(rows, outputs, chain, inverted):
     return None
 
 
+# ----------------------------------------------------------------------------
+# Expected lengths
+# ----------------------------------------------------------------------------
+
+def expected_lengths(args, modules, directions):
+    """Each chain's expected flops, the reference's count and the change, or
+    an empty list without a reference."""
+    changes = {}
+    for word in args.longer:
+        found = re.fullmatch(r"(\d+):(-?\d+)", word)
+        if not found or int(found.group(1)) >= args.chains:
+            raise ValueError(f"--longer {word} is not CHAIN:FLOPS with a chain below {args.chains}")
+        changes[int(found.group(1))] = int(found.group(2))
+    if not args.reference:
+        if changes:
+            raise ValueError("--longer needs a --reference")
+        return []
+    for path in args.reference:
+        if not Path(path).is_file():
+            raise Missing(f"missing reference {path}")
+    reference = dict(modules)
+    reference.update(read_netlists(args.reference))
+    if args.top not in reference:
+        raise Missing(f"no module {args.top} in the reference")
+    graphs = {name: Graph(module, reference, directions) for name, module in reference.items()}
+    cache = {}
+    expected = []
+    for bit in range(args.chains):
+        chain = trace(graphs, args.top, f"scan_in[{bit}]", cache)
+        if chain.end != f"scan_out[{bit}]":
+            raise ValueError(f"chain {bit} of the reference is broken: scan_in[{bit}] {chain.end}")
+        expected.append((chain.flops + changes.get(bit, 0), chain.flops, changes.get(bit, 0)))
+    return expected
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and flush them in simulation.")
     parser.add_argument("--top", required=True, help="module whose chains are checked")
@@ -532,6 +567,11 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command; files.f and --top follow")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reference", action="append", default=[],
+                        help="netlist whose chains, traced the same way, give the expected lengths; "
+                             "the modules that it lacks come from --netlist")
+    parser.add_argument("--longer", action="append", default=[], metavar="CHAIN:FLOPS",
+                        help="a chain expected that many flops longer than in the reference")
     args = parser.parse_args()
 
     started = time.time()
@@ -551,6 +591,7 @@ def main():
         if args.top not in modules:
             raise Missing(f"no module {args.top} in {' '.join(args.netlist)}")
         graphs = {name: Graph(module, modules, directions) for name, module in modules.items()}
+        expected = expected_lengths(args, modules, directions)
     except (Missing, ValueError, OSError) as error:
         print(f"scan_shift: cannot run: {error}")
         return 2
@@ -564,6 +605,13 @@ def main():
         if chain.end != f"scan_out[{bit}]":
             print(f"chain {bit}: FAIL, scan_in[{bit}] {chain.end}")
             failed = True
+    if expected:
+        for bit, chain in enumerate(chains):
+            flops, reference, extra = expected[bit]
+            if chain.flops != flops:
+                more = f" + {extra}" if extra else ""
+                print(f"chain {bit}: FAIL, {chain.flops} flops where {flops} are expected (reference {reference}{more})")
+                failed = True
     chained = sum(chain.flops for chain in chains)
     total, plain = count_flops(graphs, args.top)
     if chained != total:
@@ -612,6 +660,9 @@ def main():
         seen = "never arrived" if shifts is None else f"arrived after {shifts} shifts"
         print(f"chain {bit}: {verdict} {chain.flops} flops{layout}, {chain.latches} latches{polarity}, "
               f"{PATTERN_BITS} bits {seen}")
+    if expected:
+        changes = "".join(f", chain {bit} {extra:+d}" for bit, (_, _, extra) in enumerate(expected) if extra)
+        print(f"chain lengths: PASS, as in the reference{changes}")
     print(f"scan flops: {total}, all on the chains; {cycles} shifts simulated in {simulated:.0f} s, "
           f"{time.time() - started:.0f} s in all")
     return 1 if failed else 0

@@ -140,3 +140,27 @@ build   = "python3 tests/faults/plant.py tie-pin build/hist_part/6_final.v sg13g
 command = "make check-reset-part"
 says    = "rd_valid is X or Z"
 needs   = ["build/hist_part/6_final.v"]
+
+# Every register of the frame sequencer loses its reset
+[[fault]]
+name    = "sequencer_reset_lost"
+build   = "python3 tests/faults/plant.py unreset build/hist_part/6_final.v u_seq."
+command = "make check-reset-part"
+says    = "bg_valid is X or Z"
+needs   = ["build/hist_part/6_final.v"]
+
+# The skip flag loses its reset, which shows only when the first readout ends
+[[fault]]
+name    = "frame_skip_reset_lost"
+build   = "python3 tests/faults/plant.py unreset build/hist_part/6_final.v u_seq.skip_pending"
+command = "make check-reset-part"
+says    = "bg_valid is X or Z"
+needs   = ["build/hist_part/6_final.v"]
+
+# FRAMES_DONE loses its reset, which only a status read over the ring shows
+[[fault]]
+name    = "frames_done_reset_lost"
+build   = "python3 tests/faults/plant.py unreset build/hist_part/6_final.v u_seq.done_count"
+command = "make check-reset-part"
+says    = "ring_out_data is X or Z"
+needs   = ["build/hist_part/6_final.v"]

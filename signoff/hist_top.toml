@@ -166,6 +166,14 @@ command = "make check-scan-top"
 says    = "stops after"
 needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v"]
 
+# One scan flop of the top taken out of its chain, which it still sits beside
+[[fault]]
+name    = "scan_flop_unchained"
+build   = "python3 tests/faults/plant.py unchain build/hist_top/6_final.v"
+command = "make check-scan-top"
+says    = "scan flops: FAIL"
+needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v"]
+
 [[fault]]
 name    = "stream_reset_lost"
 patch   = "tests/faults/stream_slice_no_reset.patch"

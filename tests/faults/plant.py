@@ -51,6 +51,77 @@ def tie_pin(args):
     print(f"plant: pin {args.pin} of {len(edits)} {args.cell} tied to {args.value}, first {edits[0][2]} (was {edits[0][3]})")
 
 
+FLOP_CELL = re.compile(r"sg13g2_s?df\w*$")
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+
+
+def pin_of(match, pin):
+    """Span and net of one pin of an instance match, or None."""
+    found = re.search(r"\." + pin + r"\(([^()]*)\)", match.group(3))
+    if not found:
+        return None
+    return match.start(3) + found.start(1), match.start(3) + found.end(1), found.group(1).strip()
+
+
+def replace_spans(text, edits):
+    for start, end, value in sorted(edits, reverse=True):
+        text = text[:start] + value + text[end:]
+    return text
+
+
+def unreset(args):
+    """Tie the reset pin of every flop under the instance prefixes high, so
+    that those registers start unknown."""
+    path = Path(args.netlist)
+    text = path.read_text()
+    edits = []
+    names = []
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).lstrip("\\")
+        if not FLOP_CELL.search(match.group(1)) or not name.startswith(tuple(args.prefix)):
+            continue
+        pin = pin_of(match, "RESET_B")
+        if pin is None or pin[2].startswith("1'b"):
+            continue
+        edits.append((pin[0], pin[1], "1'b1"))
+        names.append(name)
+    if not edits:
+        fail(f"no flop under {' '.join(args.prefix)} with a driven RESET_B in {path}")
+    path.write_text(replace_spans(text, edits))
+    print(f"plant: RESET_B of {len(edits)} flops under {' '.join(args.prefix)} tied to 1'b1, first {names[0]}")
+
+
+def unchain(args):
+    """Take one scan flop out of its chain. Its successor's scan input moves
+    to the flop's own scan input net, and the flop's scan input is tied low,
+    so the chain stays whole and one flop shorter while the flop keeps its
+    function."""
+    path = Path(args.netlist)
+    text = path.read_text()
+    flops = []
+    for match in INSTANCE.finditer(text):
+        scan_data = pin_of(match, "SCD")
+        output = pin_of(match, "Q")
+        if FLOP_CELL.search(match.group(1)) and scan_data and output:
+            flops.append((match.group(2).lstrip("\\"), scan_data, output[2]))
+    successors = {}
+    for name, scan_data, _ in flops:
+        successors.setdefault(scan_data[2], []).append((name, scan_data))
+    for name, scan_data, output in flops:
+        if args.instance and name != args.instance:
+            continue
+        if scan_data[2].startswith("1'b") or len(successors.get(output, [])) != 1:
+            continue
+        successor, successor_data = successors[output][0]
+        # An escaped name ends at white space, so it keeps one before the bracket
+        net = scan_data[2] + " " if scan_data[2].startswith("\\") else scan_data[2]
+        edits = [(successor_data[0], successor_data[1], net), (scan_data[0], scan_data[1], "1'b0")]
+        path.write_text(replace_spans(text, edits))
+        print(f"plant: {name} taken out of its chain, {successor}.SCD now on {scan_data[2]}, {name}.SCD tied to 1'b0")
+        return
+    fail(f"no scan flop {args.instance or ''} whose Q drives exactly one scan input in {path}")
+
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -137,6 +208,16 @@ def main():
     command.add_argument("--instance", help="instance name without its escape")
     command.add_argument("--prefix", help="every instance whose name starts so")
     command.set_defaults(run=tie_pin)
+
+    command = commands.add_parser("unreset")
+    command.add_argument("netlist")
+    command.add_argument("prefix", nargs="+", help="instance name prefix without its escape")
+    command.set_defaults(run=unreset)
+
+    command = commands.add_parser("unchain")
+    command.add_argument("netlist")
+    command.add_argument("--instance", help="instance name without its escape, else the first that fits")
+    command.set_defaults(run=unchain)
 
     command = commands.add_parser("move-instance")
     command.add_argument("deff", metavar="def")
