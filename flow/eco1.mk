@@ -135,12 +135,24 @@ final-eco1: $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.gds
 
 # The released top's checks, on the ECO database and the patched copy
 ECO1_CHECKS := build/checks/eco1
+
+# The ring clock's chain, the last of the top's nine
+ring_chain_index := 8
 ECO1_IR_RUN := build/ir/hist_top_eco1
 ECO1_FLAT   := FLAT_TOP_NETLIST=$(ECO1_DIR)/6_final.v FLAT_TOP_SPEF=$(ECO1_DIR)/6_final.spef CHECK_DIR=$(ECO1_CHECKS)
 
-.PHONY: check-floorplan-eco1 check-flat-timing-eco1 check-clock-eco1 ir-eco1 check-ir-eco1
+.PHONY: check-floorplan-eco1 check-scan-eco1 check-reset-eco1 check-flat-timing-eco1 check-clock-eco1 \
+        ir-eco1 check-ir-eco1 checks-eco1
 check-floorplan-eco1:
 	$(TOP_CHECK_FLOORPLAN) $(ECO1_DIR)/6_final.def --routed --taps $(TOP_DIR)/taps.txt
+
+# Chain 8 carries the flag, one flop more than in the released top
+check-scan-eco1:
+	$(MAKE) --no-print-directory check-scan-top SCAN_TOP_NETLIST=$(ECO1_DIR)/6_final.v CHECK_DIR=$(ECO1_CHECKS) \
+		SCAN_TOP_EXPECT="--reference $(TOP_DIR)/6_final.v --longer $(ring_chain_index):1"
+
+check-reset-eco1: $(ECO1_SRC)/applied.txt
+	$(MAKE) --no-print-directory check-reset-top RESET_TOP_RTL="$(ECO1_RTL)" CHECK_DIR=$(ECO1_CHECKS)
 
 check-flat-timing-eco1:
 	$(MAKE) --no-print-directory check-flat-timing $(ECO1_FLAT)
@@ -153,6 +165,13 @@ ir-eco1:
 
 check-ir-eco1:
 	$(MAKE) --no-print-directory check-ir IR_TOP_RUN=$(ECO1_IR_RUN) CHECK_DIR=$(ECO1_CHECKS)
+
+checks-eco1:
+	status=0; \
+	for check in floorplan scan reset flat-timing clock ir; do \
+		$(MAKE) --no-print-directory check-$$check-eco1 || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -22,6 +22,37 @@ except = ["u_return.cut$_DFF_PN0_", "u_return._150_"]
 reason = "the flag CUT is a new ring_clk sink on an existing leaf of the return stage, and the AND gate u_return._150_ fed only the old next state of out_data[3], which the new cone replaces"
 
 # ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+
+# The patched netlist's cones hold 23 gates and the flag. A third more
+# leaves room for repair buffers, and the sweep may take a few gates of
+# the replaced cone.
+[[goal]]
+figure = "cells_added"
+max    = 32
+
+[[goal]]
+figure = "cells_removed"
+max    = 4
+
+# The edit changes the pins of 45 nets: the 24 new cells' outputs, the 17
+# nets that feed the cones, and the replaced input, clock leaf, reset and
+# scan nets. A fifth more allows for neighbours that the router moves.
+[[goal]]
+figure = "nets_rerouted"
+max    = 54
+
+# Slack at the top at least release 1.0's sign-off figures
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.088
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.040
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -169,52 +200,64 @@ extra_rules = false
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 
+# The top's faults, planted in the ECO database and the patched copy
+
 # The scan input of the top's first scan flop tied low, which cuts its chain
 [[fault]]
 name    = "scan_chain_cut"
-build   = "python3 tests/faults/plant.py tie-pin build/hist_top/6_final.v sg13g2_sdfrbpq_1 SCD 1\\'b0"
-command = "make check-scan-top"
+build   = "python3 tests/faults/plant.py tie-pin build/hist_top_eco1/6_final.v sg13g2_sdfrbpq_1 SCD 1\\'b0"
+command = "make check-scan-eco1"
 says    = "stops after"
-needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v"]
+needs   = ["build/hist_top_eco1/6_final.v", "build/hist_part/6_final.v", "build/hist_top/6_final.v"]
 
+# The new flag taken out of chain 8 and left beside it, as a cone copy
+# without stitching would leave it
+[[fault]]
+name    = "cut_flag_unchained"
+build   = "python3 tests/faults/plant.py unchain build/hist_top_eco1/6_final.v --instance u_return.cut$_DFF_PN0_"
+command = "make check-scan-eco1"
+says    = "scan flops: FAIL"
+needs   = ["build/hist_top_eco1/6_final.v", "build/hist_part/6_final.v", "build/hist_top/6_final.v"]
+
+# The patch applies to the released source, from which the copy is made
 [[fault]]
 name    = "stream_reset_lost"
 patch   = "tests/faults/stream_slice_no_reset.patch"
-command = "make check-reset-top"
+command = "make check-reset-eco1"
 says    = "hist_tvalid is X or Z"
 
 # Four times the top's wire capacitance
 [[fault]]
 name    = "top_wires_heavy"
-build   = "python3 tests/faults/plant.py scale-spef build/hist_top/6_final.spef 4"
-command = "make check-flat-timing"
+build   = "python3 tests/faults/plant.py scale-spef build/hist_top_eco1/6_final.spef 4"
+command = "make check-flat-timing-eco1"
 says    = "flat_timing: FAIL, negative slack in func"
-needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v", "build/hist_top/6_final.spef",
+needs   = ["build/hist_top_eco1/6_final.v", "build/hist_part/6_final.v", "build/hist_top_eco1/6_final.spef",
            "build/hist_part/6_final_slow.spef", "build/hist_part/6_final_fast.spef"]
 
 # Four times the partition's wire capacitance at the slow corner
 [[fault]]
 name    = "partition_clock_slow"
 build   = "python3 tests/faults/plant.py scale-spef build/hist_part/6_final_slow.spef 4"
-command = "make check-clock"
+command = "make check-clock-eco1"
 says    = "skew FAIL (0.8)"
-needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v", "build/hist_top/6_final.spef",
+needs   = ["build/hist_top_eco1/6_final.v", "build/hist_part/6_final.v", "build/hist_top_eco1/6_final.spef",
            "build/hist_part/6_final_slow.spef", "build/hist_part/6_final_fast.spef"]
 
-# Ten times the top's own drop on VDD
+# Ten times the ECO top's own drop on VDD
 [[fault]]
 name    = "top_drop_tenfold"
-build   = "python3 tests/faults/plant.py scale-drop build/ir/hist_top/ir/VDD.voltage.csv 10"
-command = "make check-ir"
+build   = "python3 tests/faults/plant.py scale-drop build/ir/hist_top_eco1/ir/VDD.voltage.csv 10"
+command = "make check-ir-eco1"
 says    = "ir_sum: FAIL"
-needs   = ["build/ir/hist_top/ir/VDD.voltage.csv", "build/ir/hist_top/ir/VSS.voltage.csv",
+needs   = ["build/ir/hist_top_eco1/ir/VDD.voltage.csv", "build/ir/hist_top_eco1/ir/VSS.voltage.csv",
            "build/ir/hist_part/ir/VDD.voltage.csv", "build/ir/hist_part/ir/VSS.voltage.csv",
-           "build/ir/hist_top/layout/final.v", "build/ir/hist_part/layout/final.v"]
+           "build/ir/hist_top_eco1/layout/final.v", "build/ir/hist_part/layout/final.v"]
 
 # u_part3 moved 5 um east, which widens its channel past 30 um
 [[fault]]
 name    = "wide_channel"
-build   = '''perl -pi -e 's/^(\s*- u_part3 hist_part \+ FIXED \( )(\d+)/$1 . ($2 + 5000)/e' build/hist_top/3_place.def build/hist_top_eco1/6_final.def'''
-command = "make check-floorplan-top"
+build   = '''perl -pi -e 's/^(\s*- u_part3 hist_part \+ FIXED \( )(\d+)/$1 . ($2 + 5000)/e' build/hist_top_eco1/6_final.def'''
+command = "make check-floorplan-eco1"
 says    = "u_part2 to u_part3 34.76 um is out of range"
-needs   = ["build/hist_top/3_place.def", "build/hist_top_eco1/6_final.def", "build/hist_part/views/hist_part.lef"]
+needs   = ["build/hist_top_eco1/6_final.def", "build/hist_top/taps.txt", "build/hist_part/views/hist_part.lef"]
