@@ -76,3 +76,119 @@ No.  Mutant                                               Outcome
 
 The surviving mutants are listed in section 4 of the README as a weakness
 of the bench that no test at the ports can remove.
+
+Partition Survivors
+===================
+
+The partition's mutant check runs the top's bench with the mutated
+partition in all four places, so every mutant acts in all four partitions
+at once. The check left seven survivors in the run ``build/h2/part_base``.
+Two of them change a correction result or a status count at the ports, and
+the bench now tests both. The check was run again after the change
+(``build/h2/part_function``), and so was the top's
+(``build/h2/top_function``). The log and the mutant list of the partition's
+second run show both mutants caught.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 169 s
+    103,control,caught,test=correct,"rtl/coates_engine.sv:418: g_engine[0].u_engine.start inverted as the condition of 'if (start) begin', in the logic of g_engine[0].u_engine.background_last"
+    109,control,caught,test=core_reset,rtl/hist_part.sv:71: frame_strobe_q is never reset
+
+The first error of each mutant's run is given below.
+
+::
+
+    ERROR 140423.0 ns core cycle 16148: exposure update: channel 0 shots 1000 code 0, expected channel 0 shots 1000 code 1 (frame 3)
+    ERROR 97507.3 ns core cycle 11212: status read node 1 address 0a returned 1, outside what the model allows
+
+The figures of the checks are compared below.
+
+============================== ================= ====================
+Check                          Drawn mutants     Control mutants
+============================== ================= ====================
+partition, before              27 of 30          16 of 20
+partition, after               27 of 30          18 of 20
+top, after                     27 of 30          18 of 20
+============================== ================= ====================
+
+Every bench run passed at both levels. The longest run (``exposure``)
+simulates 877 us in under 1 s, and the ``correct`` run grew from 106 us to
+186 us of simulated time. The top's survivors are the five listed above.
+
+The partition's survivors and their outcome are listed below.
+
+==== ==================================================== =====================================================
+No.  Mutant                                               Outcome
+==== ==================================================== =====================================================
+103  engine 0 copies ``BG_LAST`` in every cycle but the   Caught by the ``correct`` run. A commit narrows
+     start, so a commit applied during the walk changes   ``BG_LAST`` from 0x1FF to 0x1C7 and applies at a
+     the window of the frame being corrected              frame strobe 400 cycles after the closing one, while
+                                                          the engines walk near bin 390. The frame must keep
+                                                          the window committed at its closing strobe
+                                                          (Specification, section 4.3). Its sum saturates and
+                                                          raises the codes of all channels to 1. With the
+                                                          mutant, pixels 0 and 1 summed about 9,400 and kept
+                                                          code 0.
+109  the partition's frame strobe register has no reset   Caught by the ``core_reset`` run. With
+                                                          ``test_mode`` high the core reset reaches the flops
+                                                          directly (Specification, section 8.2). A reset pulse
+                                                          of 5 ns between two rising edges of ``core_clk``,
+                                                          while a frame strobe is in that register, left the
+                                                          strobe there, and each partition counted it in
+                                                          ``STROBES_IGNORED`` in CLEAR. The reset must empty
+                                                          the pipes and clear the counters (Interface
+                                                          Specification, section 10). With ``test_mode`` low
+                                                          the top's synchronizer holds the reset for two
+                                                          edges, which clear the register.
+22   engine 0's last-write flag inverted, so its busy     No effect. The sequencer uses only the OR of both
+     flag falls in the cycle after the start              engines' busy flags. The engines start on the same
+                                                          strobe and walk 1,024 bins each, so engine 1's flag
+                                                          is high in every cycle in which engine 0's should be.
+100  pixel 0's read enable of the readout stuck on        No effect. SRAM 0 is also read at every readout read
+                                                          of pixels 1 to 3, and pixel 0's corrected flag is
+                                                          cleared again at their last bins. By then engine 0
+                                                          has finished pixel 0, nothing writes SRAM 0 and no
+                                                          hit is in the lanes, so no output uses these reads.
+                                                          The flag is already clear.
+5    the partition node's core-reset synchronizer into    Only visible in a case that the specification leaves
+     the ring domain keeps its second stage out of reset, open. Rerun with tracing, the sweep of the
+     so the node sees the reset one ring edge late        ``core_reset`` run saw all four partition nodes
+                                                          switch together, at edges 2, 4, 6 and 8 instead of
+                                                          3, 5, 7 and 9, still evenly spaced. A status read
+                                                          whose header passes a partition node in the ring
+                                                          cycle in which the reset falls returns that node's
+                                                          last status copy, at most 16 ring cycles old,
+                                                          instead of the core-in-reset answer.
+                                                          The Interface Specification gives only the ring's
+                                                          total latency, not the edge at which each node
+                                                          samples the core's state, so both answers meet its
+                                                          sections 8.2 and 8.5.
+95   the same synchronizer's first stage stuck at 1, so   Only visible in a case that the specification leaves
+     the node leaves core reset one ring edge early       open. A status read in that ring cycle returns the
+                                                          cleared status copy with the core-in-reset bit clear
+                                                          instead of set, in all four partitions together. The
+                                                          value is 0 both ways, and either answer is a copy at
+                                                          most 16 ring cycles old (Interface Specification,
+                                                          section 8.5). Commits are refused until the core has
+                                                          been out of reset for 16 ring cycles (section 8.4),
+                                                          long after every node has left reset.
+16   bit 9 of ``FRAMES_DONE`` stuck at 0 at the input of  Not reached. It shows only from the 512th corrected
+     its incrementer                                      frame on. In the workload run readout ends 2,590
+                                                          cycles after the closing strobe, so 512 frames take
+                                                          at least 1.33 million cycles (11.5 ms). The bench simulates 0.7 to 1.6 ms
+                                                          per second of RTL and 0.10 to 0.18 ms per second of
+                                                          the partition's netlists, so one run would take 7 to
+                                                          16 s on RTL and over a minute on a netlist, against
+                                                          the design description's budget of 10 s per run.
+==== ==================================================== =====================================================
+
+To let the commit of mutant 103 apply while reports are due, the bench's
+model now refuses such a commit only if it changes the thresholds or the
+tables, which the exposure updates of those reports use.
+
+The changed bench also passed every run on both netlists of each level,
+from three random starts and from all ones (``build/h2/part_gatesim`` and
+``build/h2/top_gatesim``, 24 of 24 each). The ECO's patched copy of the
+bench was checked by hand with its ``correct`` and ``core_reset`` runs
+only, which passed, and its sign-off configuration was not run.
