@@ -87,6 +87,7 @@ signoff: final-part final-top
 # Views, constraints and workload activity of both levels for chip
 # integration, and their read-back
 include flow/handoff.mk
+include flow/handoff_eco1.mk
 
 # ----------------------------------------------------------------------------
 # Generated records
