@@ -96,16 +96,16 @@ $(ECO1_DIR)/$1.odb: $(ECO1_STAMPS)/$1.sha256
 		|| { echo "hist_top_eco1 $1: a constraint matches nothing"; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call eco1_stage,1_open,flow/eco1/open.tcl,$(TOP_DIR)/6_final.odb $(ECO1_SPEFS) $(TOP_PART_VIEWS)))
-$(eval $(call eco1_stage,2_cones,flow/eco1/cones.tcl,$(ECO1_DIR)/1_open.odb $(ECO1_DIR)/cones.txt))
-$(eval $(call eco1_stage,3_scan,flow/eco1/scan.tcl,$(ECO1_DIR)/2_cones.odb))
-$(eval $(call eco1_stage,4_sweep,flow/eco1/sweep.tcl,$(ECO1_DIR)/3_scan.odb))
-$(eval $(call eco1_stage,5_place,flow/eco1/place.tcl,$(ECO1_DIR)/4_sweep.odb))
-$(eval $(call eco1_stage,6_repair,flow/eco1/repair.tcl,$(ECO1_DIR)/5_place.odb $(ECO1_SPEFS)))
-$(eval $(call eco1_stage,7_route,flow/eco1/route.tcl,$(ECO1_DIR)/6_repair.odb))
-$(eval $(call eco1_stage,8_antenna,flow/eco1/antenna.tcl,$(ECO1_DIR)/7_route.odb))
-$(eval $(call eco1_stage,9_fill,flow/eco1/fill.tcl,$(ECO1_DIR)/8_antenna.odb))
-$(eval $(call eco1_stage,6_final,flow/eco1/final.tcl,$(ECO1_DIR)/9_fill.odb))
+$(eval $(call eco1_stage,eco_1_open,flow/eco1/open.tcl,$(TOP_DIR)/6_final.odb $(ECO1_SPEFS) $(TOP_PART_VIEWS)))
+$(eval $(call eco1_stage,eco_2_cones,flow/eco1/cones.tcl,$(ECO1_DIR)/eco_1_open.odb $(ECO1_DIR)/cones.txt))
+$(eval $(call eco1_stage,eco_3_scan,flow/eco1/scan.tcl,$(ECO1_DIR)/eco_2_cones.odb))
+$(eval $(call eco1_stage,eco_4_sweep,flow/eco1/sweep.tcl,$(ECO1_DIR)/eco_3_scan.odb))
+$(eval $(call eco1_stage,eco_5_place,flow/eco1/place.tcl,$(ECO1_DIR)/eco_4_sweep.odb))
+$(eval $(call eco1_stage,eco_6_repair,flow/eco1/repair.tcl,$(ECO1_DIR)/eco_5_place.odb $(ECO1_SPEFS)))
+$(eval $(call eco1_stage,eco_7_route,flow/eco1/route.tcl,$(ECO1_DIR)/eco_6_repair.odb))
+$(eval $(call eco1_stage,eco_8_antenna,flow/eco1/antenna.tcl,$(ECO1_DIR)/eco_7_route.odb))
+$(eval $(call eco1_stage,5_route,flow/eco1/fill.tcl,$(ECO1_DIR)/eco_8_antenna.odb))
+$(eval $(call eco1_stage,6_final,flow/top/final.tcl,$(ECO1_DIR)/5_route.odb))
 
 $(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v $(ECO1_DIR)/6_final.spef: $(ECO1_DIR)/6_final.odb
 

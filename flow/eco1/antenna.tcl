@@ -4,7 +4,7 @@
 
 source flow/eco1/common.tcl
 
-load_checkpoint 7_route
+load_checkpoint eco_7_route
 use_mode flow
 set block [ord::get_db_block]
 
@@ -30,4 +30,4 @@ if {$violations != 0} {
   error "antenna repair left $violations violations"
 }
 
-save_checkpoint 8_antenna
+save_checkpoint eco_8_antenna

@@ -4,7 +4,7 @@
 
 source flow/eco1/common.tcl
 
-load_checkpoint 1_open
+load_checkpoint eco_1_open
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -227,5 +227,5 @@ global_connect
 write_touched cones $touched
 
 global_route -end_incremental
-save_checkpoint 2_cones
+save_checkpoint eco_2_cones
 puts "eco: [llength $new_cells] cells added ([llength $diodes] diodes), [llength $replaced] register inputs replaced"

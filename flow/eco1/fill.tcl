@@ -4,7 +4,7 @@
 
 source flow/eco1/common.tcl
 
-load_checkpoint 8_antenna
+load_checkpoint eco_8_antenna
 use_mode flow
 set block [ord::get_db_block]
 
@@ -39,7 +39,9 @@ puts $summary [format "antenna nets    %6d" $antennas]
 puts $summary [format "wiring faults   %6d" $opens]
 close $summary
 
-save_checkpoint 9_fill
+# The top's own final stage reads the routed and filled database under this
+# name, so the ECO ends with the released script
+save_checkpoint 5_route
 
 if {$markers != 0 || $antennas != 0 || $opens != 0} {
   error "the ECO left $markers markers, $antennas antenna violations and $opens wiring faults"

@@ -31,4 +31,4 @@ foreach mode {func shift flow} {
 # ----------------------------------------------------------------------------
 
 remove_fillers
-save_checkpoint 1_open
+save_checkpoint eco_1_open

@@ -4,7 +4,7 @@
 
 source flow/eco1/common.tcl
 
-load_checkpoint 4_sweep
+load_checkpoint eco_4_sweep
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -36,4 +36,4 @@ close $out
 write_touched place $moved
 
 global_route -end_incremental
-save_checkpoint 5_place
+save_checkpoint eco_5_place

@@ -4,7 +4,7 @@
 
 source flow/eco1/common.tcl
 
-load_checkpoint 5_place
+load_checkpoint eco_5_place
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -118,4 +118,4 @@ foreach inst $new_cells {
 write_touched repair $touched
 
 global_route -end_incremental
-save_checkpoint 6_repair
+save_checkpoint eco_6_repair

@@ -4,7 +4,7 @@
 
 source flow/eco1/common.tcl
 
-load_checkpoint 6_repair
+load_checkpoint eco_6_repair
 use_mode flow
 set block [ord::get_db_block]
 
@@ -84,4 +84,4 @@ foreach net [$block getNets] {
 close $out
 puts "eco: $changed nets with new wiring, $outside of them outside the edit"
 
-save_checkpoint 7_route
+save_checkpoint eco_7_route

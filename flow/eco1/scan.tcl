@@ -4,7 +4,7 @@
 
 source flow/eco1/common.tcl
 
-load_checkpoint 2_cones
+load_checkpoint eco_2_cones
 set block [ord::get_db_block]
 
 global_route -start_incremental
@@ -52,4 +52,4 @@ puts "eco: chain $eco_chain now runs [$sibling_inst getName], [$new_inst getName
 write_touched scan [list $chain_net $flag_net]
 
 global_route -end_incremental
-save_checkpoint 3_scan
+save_checkpoint eco_3_scan

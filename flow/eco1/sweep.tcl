@@ -4,7 +4,7 @@
 
 source flow/eco1/common.tcl
 
-load_checkpoint 3_scan
+load_checkpoint eco_3_scan
 set block [ord::get_db_block]
 
 global_route -start_incremental
@@ -88,4 +88,4 @@ puts "eco: [llength $removed] gates removed"
 write_touched sweep $touched
 
 global_route -end_incremental
-save_checkpoint 4_sweep
+save_checkpoint eco_4_sweep
