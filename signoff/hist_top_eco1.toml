@@ -214,7 +214,7 @@ needs   = ["build/hist_top_eco1/6_final.v", "build/hist_part/6_final.v", "build/
 # without stitching would leave it
 [[fault]]
 name    = "cut_flag_unchained"
-build   = "python3 tests/faults/plant.py unchain build/hist_top_eco1/6_final.v --instance u_return.cut$_DFF_PN0_"
+build   = "python3 tests/faults/plant.py unchain build/hist_top_eco1/6_final.v --instance 'u_return.cut$_DFF_PN0_'"
 command = "make check-scan-eco1"
 says    = "scan flops: FAIL"
 needs   = ["build/hist_top_eco1/6_final.v", "build/hist_part/6_final.v", "build/hist_top/6_final.v"]
