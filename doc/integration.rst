@@ -240,6 +240,10 @@ Chain Clock      Top flops   Per partition  Latches Length (shifts)
 8     ring_clk   920         179            4       1,636
 ===== ========== =========== ============== ======= ===============
 
+In release 1.1 the flag ``u_return.cut`` joins chain 8 after
+``u_return.refused``, which makes the top's segment 921 flops and the
+chain 1,637 shifts long. The other chains are unchanged.
+
 6.2 Shift
 ---------
 
@@ -316,9 +320,12 @@ fill must cover the block's area and meet them.
 9. Hand-off Views
 =================
 
-The Makefile's ``handoff`` target writes the views below for each level
-into build/handoff/LEVEL/, with ``LEVEL`` standing for ``hist_part`` or
-``hist_top``.
+The Makefile's ``handoff`` target writes the views of release 1.0 below
+for each level into build/handoff/LEVEL/, with ``LEVEL`` standing for
+``hist_part`` or ``hist_top``. The ``handoff-eco1`` target writes the top's
+views of release 1.1, from the ECO database, into
+build/handoff/hist_top_eco1/ under the same names. Release 1.1 keeps the
+partition's views of release 1.0.
 
 =================== ===============================================
 View                File
@@ -347,3 +354,10 @@ scope ``hist_tb/dut``. The partition's file holds ``u_part0`` and is read
 with the scope ``hist_tb/dut/u_part0``. Read by OpenROAD at the typical
 corner, it gives 29.20 mW for the partition and 125.48 mW for the block
 (run 013), against 29.20 and 125.35 mW in the sign-off runs of run 012.
+
+Release 1.1 changes no pin, tap, outline, obstruction or clock insertion
+of the top, and its abstract is the same as release 1.0's. Of the port
+arcs that the read-back compares, only that of ``ring_out_data[3]``, which
+the new cone drives, moves (by 2 ps). The top's own power at the workload
+rises by 0.002 mW (run 018).
+

@@ -31,6 +31,11 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
                                                                                            mutants.rst
 013     both              views     \-       \-       \-      \-        \-    \-           handoff.rst
 014     both              release   +0.088   0.00     +0.040  0         0     \-           release.rst (PASS)
+015     hist_part         mutants   \-       \-       \-      \-        \-    \-           mutants.rst
+016     both              checks    \-       \-       \-      \-        \-    \-           checks.rst
+017     hist_top_eco1     ECO       +0.595   0.00     +0.052  0         0     \-           eco1.rst
+018     all three         sign-off  +0.088   0.00     +0.040  0         0     \-           eco1.rst (PASS),
+                                                                                           release11.rst
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

@@ -1,5 +1,5 @@
 ==========================================================
-Runs 010 and 012: Surviving Mutants
+Runs 010, 012 and 015: Surviving Mutants
 ==========================================================
 
 The sign-off command's mutant check of the top passed with 26 of 30 drawn
@@ -82,12 +82,11 @@ Partition Survivors
 
 The partition's mutant check runs the top's bench with the mutated
 partition in all four places, so every mutant acts in all four partitions
-at once. The check left seven survivors in the run ``build/h2/part_base``.
-Two of them change a correction result or a status count at the ports, and
-the bench now tests both. The check was run again after the change
-(``build/h2/part_function``), and so was the top's
-(``build/h2/top_function``). The log and the mutant list of the partition's
-second run show both mutants caught.
+at once. In run 015 the check first left seven survivors, as in the
+whole run of 012. Two of them change a correction result or a status count
+at the ports, and the bench now tests both. The check was run again after
+the change, and so was the top's. The log and the mutant list of the
+partition's second run show both mutants caught.
 
 ::
 
@@ -188,7 +187,6 @@ model now refuses such a commit only if it changes the thresholds or the
 tables, which the exposure updates of those reports use.
 
 The changed bench also passed every run on both netlists of each level,
-from three random starts and from all ones (``build/h2/part_gatesim`` and
-``build/h2/top_gatesim``, 24 of 24 each). The ECO's patched copy of the
-bench was checked by hand with its ``correct`` and ``core_reset`` runs
-only, which passed, and its sign-off configuration was not run.
+from three random starts and from all ones (``gatesim``, 24 of 24 each).
+The ECO's patched bench includes the changes, and its own mutant check is
+in the run record "ECO 1 on the Routed Top".

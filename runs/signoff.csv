@@ -37,3 +37,22 @@ hist_top,setup_slack_ns,0.088137
 hist_top,synth_cells,7978
 hist_top,timed_endpoints,13990
 hist_top,wire_length_um,1.0825e+06
+hist_top_eco1,bench_correct_cycles,1061
+hist_top_eco1,bench_cycles,18592
+hist_top_eco1,bench_hits_per_cycle,16
+hist_top_eco1,bench_part_hits_per_cycle,4
+hist_top_eco1,bench_workload_end_ns,130392
+hist_top_eco1,bench_workload_start_ns,5169.8
+hist_top_eco1,cell_area_um2,234021
+hist_top_eco1,core_area_um2,5.91979e+06
+hist_top_eco1,die_area_um2,5.95511e+06
+hist_top_eco1,excepted_endpoints,5202
+hist_top_eco1,exceptions,9
+hist_top_eco1,hold_slack_ns,0.040315
+hist_top_eco1,max_delays_ns,58.695
+hist_top_eco1,period_ns,8.695
+hist_top_eco1,power_mw,125.351
+hist_top_eco1,setup_slack_ns,0.088565
+hist_top_eco1,synth_cells,7950
+hist_top_eco1,timed_endpoints,13996
+hist_top_eco1,wire_length_um,1.08319e+06
