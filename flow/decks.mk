@@ -27,12 +27,15 @@ cd $3 && $(PYTHON_EXE) $(DECK_KIT)/run_drc.py --path=$(abspath $1) --topcell=$2 
 python3 scripts/drc_summary.py --deck full --kit-cells '$(DECK_KIT_CELLS)' $3 | tee $3/summary.txt
 endef
 
-.PHONY: drc-full-part drc-full-top drc-full-sram
+.PHONY: drc-full-part drc-full-top drc-full-eco1 drc-full-sram
 drc-full-part:
 	$(call drc_full,build/hist_part/6_final.gds,hist_part,$(DECK_DIR)/drc_hist_part)
 
 drc-full-top:
 	$(call drc_full,build/hist_top/6_final.gds,hist_top,$(DECK_DIR)/drc_hist_top)
+
+drc-full-eco1:
+	$(call drc_full,build/hist_top_eco1/6_final.gds,hist_top,$(DECK_DIR)/drc_hist_top_eco1)
 
 DECK_SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
 
@@ -71,7 +74,7 @@ ANTENNA_SCALE ?= 1
 ANTENNA_RUN   := $(if $(filter 1,$(ANTENNA_SCALE)),antenna,antenna_x$(ANTENNA_SCALE))
 ANTENNA_RULES := $(DECK_KIT)/rule_decks/sg13g2_tech_default.json
 
-# $1 level, $2 run folder
+# $1 level's build folder, $2 run folder, $3 top cell
 define antenna_strict
 @test -s build/$1/6_final.gds || { echo "missing input build/$1/6_final.gds"; exit 1; }
 rm -rf $2 && mkdir -p $2
@@ -79,7 +82,7 @@ python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
 	values = rules["drc_rules"]; \
 	values.update({name: float(values[name]) * float(sys.argv[2]) for name in ("Ant_a", "Ant_b", "Ant_c", "Ant_d")}); \
 	json.dump(rules, open(sys.argv[3], "w"), indent=1)' $(ANTENNA_RULES) $(ANTENNA_SCALE) $2/rules.json
-klayout -b -r $(ANTENNA_STRICT) -rd input=$(abspath build/$1/6_final.gds) -rd topcell=$1 \
+klayout -b -r $(ANTENNA_STRICT) -rd input=$(abspath build/$1/6_final.gds) -rd topcell=$3 \
 	-rd drc_json_default=$(abspath $2/rules.json) -rd report=$(abspath $2/antenna.lyrdb) > $2/antenna.log 2>&1 \
 	|| { tail -n 20 $2/antenna.log; exit 1; }
 grep -q "Loaded default DRC rules values from $(abspath $2/rules.json)" $2/antenna.log \
@@ -87,12 +90,15 @@ grep -q "Loaded default DRC rules values from $(abspath $2/rules.json)" $2/anten
 python3 scripts/drc_summary.py --deck antenna $2 | tee $2/summary.txt
 endef
 
-.PHONY: antenna-strict-part antenna-strict-top
+.PHONY: antenna-strict-part antenna-strict-top antenna-strict-eco1
 antenna-strict-part: $(ANTENNA_STRICT)
-	$(call antenna_strict,hist_part,$(DECK_DIR)/$(ANTENNA_RUN)_hist_part)
+	$(call antenna_strict,hist_part,$(DECK_DIR)/$(ANTENNA_RUN)_hist_part,hist_part)
 
 antenna-strict-top: $(ANTENNA_STRICT)
-	$(call antenna_strict,hist_top,$(DECK_DIR)/$(ANTENNA_RUN)_hist_top)
+	$(call antenna_strict,hist_top,$(DECK_DIR)/$(ANTENNA_RUN)_hist_top,hist_top)
+
+antenna-strict-eco1: $(ANTENNA_STRICT)
+	$(call antenna_strict,hist_top_eco1,$(DECK_DIR)/$(ANTENNA_RUN)_hist_top_eco1,hist_top)
 
 # The strict deck must report an inverter whose input carries 1 mm of Metal1
 .PHONY: antenna-strict-selftest
