@@ -54,14 +54,30 @@ synthesized cells, top               7,950            7,950            7,978
 die area, block                      5.955 mm2        5.955 mm2        5.955 mm2
 ==================================== ================ ================ ================
 
-3. Not Run
-==========
+3. Decks Outside Sign-off
+=========================
 
 The release run leaves out the kit's extra DRC rules, as a release of over
-10,000 cells does. They ran on release 1.0's merged top GDS (run record
-"Extra DRC Rules and Strict Antenna Deck on the Top") and were not run
-again on the ECO's GDS, which differs from it by 24 cells, 6 diodes and 49
-nets in the return stage. The strict antenna deck was not run on the ECO's
-GDS either. The partition's release run of 014 stands, since the partition
-is unchanged. No dynamic drop, electromigration or drop at the slow and fast
+10,000 cells does. ``make drc-full-eco1`` ran the whole deck, less the
+density rules, and ``make antenna-strict-eco1`` the strict antenna deck,
+on the ECO's merged GDS of run 018, in the same clone with the targets of
+commit d9bb860. Their results equal release 1.0's.
+
+::
+
+    report 6_final_hist_top_full.lyrdb                             0 markers
+    kit    M2.c1 in RM_IHPSG13_2P_ROWDEC7                          4  inside the kit's macro layout, not counted
+    drc_summary: PASS full deck, 1 reports, 0 markers
+
+The strict antenna deck found no gate over the ratio of 200. At half the
+limits (``ANTENNA_SCALE=0.5``) it marked 1,196 gates with a worst ratio of
+197.4, as on release 1.0, and none of them lies within the window of the
+ECO's new cells (x 3,150 to 3,300 um, y 1,550 to 1,615 um), so every new
+gate stays below a ratio of 100.
+
+4. Not Run
+==========
+
+The partition's release run of 014 stands, since the partition is
+unchanged. No dynamic drop, electromigration or drop at the slow and fast
 corners was analysed.
