@@ -38,6 +38,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/decks.mk
 include flow/eco1.mk
+include flow/grade.mk
 
 
 # ----------------------------------------------------------------------------
