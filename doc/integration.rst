@@ -14,6 +14,12 @@ edge. The stream, the exposure updates, the ring ports and the supply taps
 face the chip's core ring on the north edge. The ports and their transfer
 rules are given in the Interface Specification.
 
+Releases 1.0 and 1.1 run ``core_clk`` at up to 115 MHz (8.695 ns) and
+release 1.2 at up to 125 MHz (8.0 ns), at the slow corner. Release 1.2 has
+release 1.1's function, ports, pins, outline and taps. The figures of these
+notes are release 1.0's unless a section names another release, and
+section 9 lists the views of each release.
+
 1.1 Pins
 --------
 
@@ -43,6 +49,10 @@ its VDD tap, through a 32 um gap in the VDD bus. All ten taps are 20 um by
 20 um and lie between 2.00 and 22.00 um inside the north edge, so the
 chip's core ring reaches every tap on TopMetal2 from outside the edge
 without crossing the other rail.
+
+In release 1.2 neither bus is cut. Each VSS stub crosses the VDD bus on a
+TopMetal1 jumper with TopVia2 arrays of at most 20 mOhm, and the taps keep
+the positions given below.
 
 The taps and their currents are listed below. The currents are those of
 the static drop analysis of run 012 at the simulated power-virus load
@@ -92,15 +102,15 @@ and electromigration were not.
 3.1 Insertion Delay
 -------------------
 
-The block has two asynchronous clocks, ``core_clk`` (8.695 ns) and
-``ring_clk`` (50 ns). Their insertion delays from the block pins are
-listed below in ns. The mean arrival at the top's own registers is the
-sign-off figure ``clock_arrival_*`` of run 012, in which the partitions
-are timed through their views and so are not counted. The port budgets of
-section 5 count from this mean, so the chip's clock tree should clock its
-registers on the block's ports at it. The flat insertion into every
-``core_clk`` register, the partitions' included, comes from the project's
-clock check on the databases of run 012.
+The block has two asynchronous clocks, ``core_clk`` (8.695 ns, 8.0 ns in
+release 1.2) and ``ring_clk`` (50 ns). Their insertion delays from the
+block pins are listed below in ns. The mean arrival at the top's own
+registers is the sign-off figure ``clock_arrival_*`` of run 012, in which
+the partitions are timed through their views and so are not counted. The
+port budgets of section 5 count from this mean, so the chip's clock tree
+should clock its registers on the block's ports at it. The flat insertion
+into every ``core_clk`` register, the partitions' included, comes from the
+project's clock check on the databases of run 012.
 
 =============================================== ================ ================
 Figure                                          Slow             Fast
@@ -207,6 +217,12 @@ register clocked later than the mean arrival loses the difference from an
 input budget, and one clocked earlier loses it from an output budget. The
 resets carry no input delay. Each is bounded by one period of its domain
 from the port to every register, and its hold is not checked.
+
+In release 1.2 ``core_clk`` runs at 8.0 ns in ``func``. Every budget in ns
+above stays, and the core test inputs, which take half the period, get
+4.0 ns in ``func``. The shares of the period above are those of 8.695 ns.
+What 8.0 ns leaves inside the block is derived in the Specification,
+section 14.4.
 
 6. Scan and SRAM Test
 =====================
@@ -320,12 +336,29 @@ fill must cover the block's area and meet them.
 9. Hand-off Views
 =================
 
+Each release is handed off by a target of its own. The releases are listed
+below with the maximum ``core_clk`` at the slow corner and their folders
+under build/handoff/.
+
+======= ========== ================ ================ ==========================================
+Release core_clk   Target           Top's views      Partition's views
+======= ========== ================ ================ ==========================================
+1.0     115 MHz    ``handoff``      hist_top/        hist_part/
+1.1     115 MHz    ``handoff-eco1`` hist_top_eco1/   hist_part/, activity in hist_top_eco1/
+1.2     125 MHz    ``handoff-125``  hist_top_125/    hist_part/ for layout and timing,
+                                                     constraints and activity in hist_top_125/
+======= ========== ================ ================ ==========================================
+
+9.1 Releases 1.0 and 1.1
+------------------------
+
 The Makefile's ``handoff`` target writes the views of release 1.0 below
 for each level into build/handoff/LEVEL/, with ``LEVEL`` standing for
 ``hist_part`` or ``hist_top``. The ``handoff-eco1`` target writes the top's
 views of release 1.1, from the ECO database, into
 build/handoff/hist_top_eco1/ under the same names. Release 1.1 keeps the
-partition's views of release 1.0.
+partition's views of release 1.0, except its workload activity, which
+comes from the release's own run and lies beside the top's views.
 
 =================== ===============================================
 View                File
@@ -361,3 +394,28 @@ arcs that the read-back compares, only that of ``ring_out_data[3]``, which
 the new cone drives, moves (by 2 ps). The top's own power at the workload
 rises by 0.002 mW (run 018).
 
+9.2 Release 1.2
+---------------
+
+The ``handoff-125`` target writes the top's views of release 1.2 into
+build/handoff/hist_top_125/ under the names of section 9.1: the GDS, DEF,
+netlist and LEF, the Liberty views of the slow, typical and fast corners,
+the SPEF of the slow and fast corners, the SDC of ``func`` and ``shift``,
+and the workload activity. The top is synthesized and laid out again, so
+none of them is release 1.1's.
+
+The partition's views of release 1.2 are release 1.0's layout and timing
+views (GDS, DEF, netlist, LEF, Liberty and SPEF, in build/handoff/hist_part/)
+with the grade's own constraints, activity and power. Its SDC of each mode
+(``hist_part_func.sdc``, ``hist_part_shift.sdc``) has ``core_clk`` at
+8.0 ns, and its activity (``hist_part_workload.saif``) comes from the same
+workload run at 8.0 ns as the top's, so that both levels share one window.
+Both lie beside the top's views. The partition's power, and the load that
+each partition puts on the top's drop analysis, are read with that
+activity.
+
+Release 1.2 keeps the pins, outline and tap positions of release 1.0 and
+the port budgets in ns of section 5. Its top has its own grid crossings,
+clock tree, scan chains and antenna diodes, so its tap currents, drop,
+clock insertion, chain lengths and diode count are those of its own run
+(release 1.2 run), not those of sections 2, 3.1, 6 and 7.

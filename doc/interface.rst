@@ -20,7 +20,8 @@ The ports of ``hist_top`` are listed below by interface.
 ==================== ===== ===== ========== ==========================================
 Port                 Dir   Width Clock      Function
 ==================== ===== ===== ========== ==========================================
-``core_clk``         in    1     \-         core clock, 115 MHz
+``core_clk``         in    1     \-         core clock, 115 MHz (8.695 ns) in releases
+                                            1.0 and 1.1, 125 MHz (8.0 ns) in release 1.2
 ``core_rst_n``       in    1     async      core reset, active low
 ``ring_clk``         in    1     \-         ring clock, 20 MHz
 ``ring_rst_n``       in    1     async      ring reset, active low

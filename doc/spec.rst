@@ -530,3 +530,118 @@ chains. No chain ends on a synchronizer's first stage, and a chain that
 leaves a partition ends in a lockup latch. Every clock gate has ``scan_en``
 on its test enable. The scan ports stand in the RTL with the outputs tied
 low and are stitched after the first global placement.
+
+14. 125 MHz Grade
+=================
+
+14.1 Design
+-----------
+
+Release 1.2 is a speed grade of release 1.1. Its function is release 1.1's,
+cycle for cycle at the ports, and ``core_clk`` runs at 8.0 ns (125 MHz) at
+the slow corner. Every cycle count of this specification and of the
+Interface Specification holds unchanged, and only durations in time shrink
+with the period. The 2,700-cycle gap of section 2.1, for example, is
+21.6 us at 125 MHz against 23.5 us at 115 MHz.
+
+The grade is signed off as ``hist_part_125`` and ``hist_top_125``. The
+partition is release 1.0's layout, reused with its layout and timing
+views. Its constraints per mode, workload activity, power and drop are the
+grade's own, from its run at 8.0 ns. The top is synthesized again from
+release 1.1's sources and laid out again on the released outline, with the
+released partition placement, pins and taps.
+
+14.2 Clocks
+-----------
+
+The clocks of the grade are listed below.
+
+============ ======================== ========================
+Clock        Release 1.2              Releases 1.0 and 1.1
+============ ======================== ========================
+``core_clk`` 8.0 ns (125 MHz)         8.695 ns (115 MHz)
+``ring_clk`` 50 ns (20 MHz)           50 ns (20 MHz)
+scan shift   50 ns on both clocks     50 ns on both clocks
+============ ======================== ========================
+
+14.3 Figures Kept from Release 1.1
+----------------------------------
+
+The grade keeps the uncertainty (0.26 ns for setup, 50 ps for hold), the
+5% derates, the port budgets of section 8.4, the insertion-delay and skew
+limits of section 11, the channels and the outline of section 10 with the
+die-area goal locked at RTL freeze, the IR shares of section 12, and the
+throughput goals of 16 hits per cycle and at most 1,088 correction cycles.
+
+The port budgets stay in ns because they are the delays of the front ends,
+the timing generator and the peak detector outside the block, and these do
+not shrink with the block's clock. The 0.695 ns taken from the period
+therefore comes out of the block's side of each port. Only the budgets
+that are a fraction of the period, at the core test inputs and the
+partition ports, shrink with it.
+
+Neither TopMetal2 supply bus of the grade's top is cut. Each VSS tap
+crosses the VDD bus on a TopMetal1 jumper with TopVia2 arrays, and each
+crossing is at most 20 mOhm. The levels share the drop as in section 12.
+
+Every stage of the top's flow times at the sign-off's parasitics
+(capacitance 1.12 times nominal at the slow corner and 0.88 times at the
+fast, resistance unscaled, via resistances from the technology LEF).
+Repair works to the SDC's uncertainty plus a flow margin of 0.05 ns.
+
+14.4 Budgets Inside the Block
+-----------------------------
+
+Each budget outside is the external delay of the grade's constraints,
+counted from the mean clock arrival at the port registers as in section
+8.4. What is left inside is the period less that delay and the setup
+uncertainty, counted from the same mean. Where a top port leads straight
+into a partition, the partition takes its own budget behind its pin and the
+top keeps the rest for the wire between the two pins. For a partition
+port, the Top column is what the top keeps on its own side of the
+boundary. The figures of ``func`` are listed below in ns.
+
+========= ========================== ==== ======== ======= =========== ====== ========= =====
+Level     Ports                      Dir  Clock    Outside Uncertainty Inside Partition Top
+========= ========================== ==== ======== ======= =========== ====== ========= =====
+top       ``pix_valid``, ``pix_bin`` in   core_clk 3.5     0.26        4.24   3.74      0.50
+top       ``pix_ready``              out  core_clk 3.5     0.26        4.24   3.74      0.50
+top       ``shot_strobe``,           in   core_clk 4.6     0.26        3.14   \-        3.14
+          ``frame_strobe``
+top       ``hist_tready``            in   core_clk 4.3     0.26        3.44   \-        3.44
+top       ``hist_t*`` (others)       out  core_clk 4.3     0.26        3.44   \-        3.44
+top       ``exp_*``                  out  core_clk 3.9     0.26        3.84   \-        3.84
+top       ``scan_in[7:0]``           in   core_clk 4.0     0.26        3.74   \-        3.74
+top       ``scan_out[7:0]``          out  core_clk 0.5     0.26        7.24   5.74      1.50
+top       ``ring_in_*``              in   ring_clk 20.0    0.26        29.74  \-        29.74
+top       ``ring_out_*``             out  ring_clk 20.0    0.26        29.74  \-        29.74
+top       ``scan_in[8]``             in   ring_clk 25.0    0.26        24.74  \-        24.74
+top       ``scan_out[8]``            out  ring_clk 12.5    0.26        37.24  37.24     0
+partition ``core_clk`` ports other   both core_clk 4.0     0.26        3.74   3.74      4.0
+          than the scan outputs
+partition ``scan_out[7:0]``          out  core_clk 2.0     0.26        5.74   5.74      2.0
+partition ``ring_clk`` ports other   both ring_clk 25.0    0.26        24.74  24.74     25.0
+          than ``scan_out[8]``
+partition ``scan_out[8]``            out  ring_clk 12.5    0.26        37.24  37.24     12.5
+========= ========================== ==== ======== ======= =========== ====== ========= =====
+
+Against release 1.1, the inside figure of every ``core_clk`` port of the
+top is 0.695 ns smaller. The exception is ``scan_in[7:0]``, whose budget
+outside is half the period, so it loses 0.35 ns, as does each side of a
+partition port. Of the top's own paths from a port, the strobes are the
+tightest, with 3.14 ns from the south-edge pins to the strobe registers in
+the south strip. The pixel ports keep 0.50 ns in the top for the wire
+across the south strip to the partition's pins.
+
+A scan output leaves its lockup latch half a period after the edge, so the
+first 4.0 ns of its core figure, or 25 ns on ``ring_clk``, pass before the
+data moves. As in release 1.1, the partition and the block give
+``scan_out[8]`` the same quarter period outside, so the top's share of
+that path is nil on paper and only the top's own timing covers it.
+
+``scan_en`` and ``test_mode`` are held constant in both modes, so no path
+from them is timed. The resets carry no budget outside. The assertion of
+each is bounded to one period of its domain from the port to every
+register, which is 8.0 ns for ``core_rst_n``, and every crossing between
+the two clocks is bounded to one core period, also 8.0 ns. In ``shift``
+both clocks run at 50 ns, as in release 1.1, so its budgets are unchanged.
