@@ -710,7 +710,7 @@ def check_top_pins(report, design, widths, boxes, part_pins):
                  + (f", {above[0]} on {pins[above[0]]['layer']}" if above else ""))
 
 
-def check_taps(report, design, ports, settings, boxes, sources, taps_path):
+def check_taps(report, design, ports, settings, boxes, sources, taps_path, signoff=TOP_SIGNOFF):
     die = design["die"]
     band = float(settings["bus_edge"]) + 2 * float(settings["bus_width"]) + float(settings["bus_gap"])
     part_top = max(b[3] for b in boxes.values()) if boxes else die[1]
@@ -762,7 +762,8 @@ def check_taps(report, design, ports, settings, boxes, sources, taps_path):
         report.check(label, not differ, f"the DEF against {source}"
                      + (f", {len(differ)} differ, such as {differ[0]}" if differ else ", all match"))
 
-    compare("tap sources", sources, f"{TOP_SIGNOFF.relative_to(ROOT)} [power]")
+    shown = signoff.relative_to(ROOT) if signoff.is_relative_to(ROOT) else signoff
+    compare("tap sources", sources, f"{shown} [power]")
     if taps_path:
         listed = {}
         for line in Path(taps_path).read_text().splitlines():
@@ -836,8 +837,8 @@ def check_part(def_path):
     return 0 if report.failed == 0 else 1
 
 
-def check_top(def_path, routed, taps_path):
-    inputs = [Path(def_path), SETTINGS["hist_top"], TECH_LEF, PART_LEF, TOP_RTL, TOP_SIGNOFF]
+def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF):
+    inputs = [Path(def_path), SETTINGS["hist_top"], TECH_LEF, PART_LEF, TOP_RTL, signoff]
     missing = [str(p) for p in inputs + ([Path(taps_path)] if taps_path else []) if not p.exists()]
     if missing:
         print(f"FAIL  cannot run, missing {', '.join(missing)}")
@@ -847,12 +848,12 @@ def check_top(def_path, routed, taps_path):
     widths = read_rtl_ports(TOP_RTL)
     size = read_lef_macros([PART_LEF]).get(PART_CELL, {}).get("size")
     part_pins = read_block_pins(PART_LEF, PART_CELL)
-    sources = tomllib.loads(TOP_SIGNOFF.read_text()).get("power", {}).get("sources", {})
+    sources = tomllib.loads(signoff.read_text()).get("power", {}).get("sources", {})
     problems = [text for text, bad in [
         (f"no size of {PART_CELL} in {PART_LEF}", size is None),
         (f"no pins of {PART_CELL} in {PART_LEF}", not part_pins),
         (f"no ports read from {TOP_RTL}", not widths),
-        (f"no [power] sources in {TOP_SIGNOFF}", not sources),
+        (f"no [power] sources in {signoff}", not sources),
     ] if bad]
     text = Path(def_path).read_text()
     sections = ["UNITS", "DIEAREA", "COMPONENTS", "PINS", "END DESIGN"] + (["NETS", "SPECIALNETS"] if routed else [])
@@ -873,7 +874,7 @@ def check_top(def_path, routed, taps_path):
     boxes = check_partitions(report, design, size)
     if boxes:
         check_top_pins(report, design, widths, boxes, part_pins)
-    check_taps(report, design, ports, settings, boxes or {}, sources, taps_path)
+    check_taps(report, design, ports, settings, boxes or {}, sources, taps_path, signoff)
     if routed:
         vias = read_via_layers(TECH_LEF, text)
         nets, unparsed = read_routes(text, "NETS", vias)
@@ -890,6 +891,8 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--routed", action="store_true", help="check the signal wires as well (hist_top)")
     parser.add_argument("--taps", help="tap list of the power grid stage to compare with (hist_top)")
+    parser.add_argument("--signoff", type=Path, default=TOP_SIGNOFF,
+                        help="sign-off configuration whose [power] sources the taps must match (hist_top)")
     args = parser.parse_args()
     if args.level not in SETTINGS:
         print(f"FAIL  no floorplan targets for {args.level}")
@@ -898,8 +901,11 @@ def main():
         if args.routed or args.taps:
             print("FAIL  --routed and --taps apply to hist_top only")
             return 1
+        if args.signoff != TOP_SIGNOFF:
+            print("FAIL  --signoff applies to hist_top only")
+            return 1
         return check_part(args.def_file)
-    return check_top(args.def_file, args.routed, args.taps)
+    return check_top(args.def_file, args.routed, args.taps, args.signoff.resolve())
 
 
 if __name__ == "__main__":

@@ -297,6 +297,10 @@ class Graph:
         return self.find(pins[pin][bits.index(pin_bit)])
 
 
+def plain_name(name):
+    return name.lstrip("\\")
+
+
 def is_scan_flop(pins):
     return "SCD" in pins and "SCE" in pins
 
@@ -312,6 +316,7 @@ def is_latch(cell, pins):
 class Chain:
     def __init__(self):
         self.flops = 0
+        self.members = []
         self.latches = 0
         self.inverted = False
         self.segments = []
@@ -379,6 +384,7 @@ def trace(graphs, module_name, bit, cache):
                 chain.end = f"{name}: {inner.end}"
                 break
             chain.flops += inner.flops
+            chain.members += [f"{plain_name(name)}/{member}" for member in inner.members]
             chain.latches += inner.latches
             chain.inverted ^= inner.inverted
             chain.segments.append((name, inner.flops))
@@ -391,6 +397,7 @@ def trace(graphs, module_name, bit, cache):
         visited.add(target)
         if kind == "flop":
             chain.flops += 1
+            chain.members.append(plain_name(graph.module.instances[target][1]))
         else:
             chain.latches += 1
         net = graph.net_of(target, "Q")
@@ -421,6 +428,122 @@ def count_flops(graphs, module_name):
         elif PLAIN_FLOP.search(cell):
             plain += 1
     return scan, plain
+
+
+# ----------------------------------------------------------------------------
+# Chain contents
+# ----------------------------------------------------------------------------
+
+def clocked_flops(graphs, module_name, bit, cache):
+    """Scan flops whose clock pin a port bit reaches through buffers,
+    inverters, clock gates and blocks, by hierarchical name."""
+    key = (module_name, bit)
+    if key in cache:
+        return cache[key]
+    graph = graphs[module_name]
+    found = set()
+    seen = set()
+    stack = [graph.port_nets[bit]]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for index, pin_bit in graph.loads.get(net, []):
+            cell, name, pins = graph.module.instances[index]
+            name = plain_name(name)
+            if cell in graph.modules:
+                found |= {f"{name}/{flop}" for flop in clocked_flops(graphs, cell, pin_bit, cache)}
+            elif is_scan_flop(pins):
+                if pin_bit == "CLK":
+                    found.add(name)
+            elif "GCLK" in pins and pin_bit == "CLK":
+                stack.append(graph.net_of(index, "GCLK"))
+            elif PASS_THROUGH.search(cell) and len(pins) == 2:
+                output = [pin for pin in pins if pin != pin_bit][0]
+                stack.append(graph.net_of(index, output))
+    cache[key] = found
+    return found
+
+
+def chain_range(word, chains):
+    """Chain indices of 'N' or 'FIRST-LAST'."""
+    found = re.fullmatch(r"(\d+)(?:-(\d+))?", word)
+    if not found:
+        raise ValueError(f"'{word}' is not a chain or a range of chains")
+    first = int(found.group(1))
+    last = int(found.group(2) or first)
+    if not first <= last < chains:
+        raise ValueError(f"chains {word} are not within 0-{chains - 1}")
+    return list(range(first, last + 1))
+
+
+def chain_label(bits):
+    return f"chain {bits[0]}" if len(bits) == 1 else f"chains {bits[0]}-{bits[-1]}"
+
+
+def register_of(instance):
+    """Instance name without the synthesis suffix of its cell."""
+    return instance.split("$")[0]
+
+
+def check_contents(args, graphs, chains):
+    """Clock, register and balance rules of the chains. Returns the failure
+    lines and the pass lines."""
+    failures = []
+    passes = []
+    owner = {member: bit for bit, chain in enumerate(chains) for member in chain.members}
+    cache = {}
+    for word in args.clock_chain:
+        found = re.fullmatch(r"([\d-]+):(\w+)", word)
+        if not found:
+            raise ValueError(f"--clock-chain {word} is not CHAINS:CLOCK")
+        bits = chain_range(found.group(1), args.chains)
+        clock = found.group(2)
+        if clock not in graphs[args.top].port_nets:
+            raise ValueError(f"--clock-chain {word}: {args.top} has no port {clock}")
+        clocked = clocked_flops(graphs, args.top, clock, cache)
+        if not clocked:
+            raise ValueError(f"--clock-chain {word}: {clock} reaches no scan flop")
+        held = {member for bit in bits for member in chains[bit].members}
+        label = chain_label(bits)
+        off = sorted(clocked - held)
+        foreign = sorted(held - clocked)
+        if off:
+            failures.append(f"{label}: FAIL, {len(off)} of the {len(clocked)} {clock} scan flops not on "
+                            f"{'it' if len(bits) == 1 else 'them'}, such as {off[0]}")
+        if foreign:
+            failures.append(f"{label}: FAIL, {len(foreign)} flops not clocked by {clock}, such as {foreign[0]}")
+        passes.append(f"{label}: PASS, exactly the {len(clocked)} {clock} scan flops")
+
+    for word in args.on_chain:
+        found = re.fullmatch(r"(\d+):(\S+)", word)
+        if not found or int(found.group(1)) >= args.chains:
+            raise ValueError(f"--on-chain {word} is not CHAIN:REGISTER with a chain below {args.chains}")
+        bit = int(found.group(1))
+        register = found.group(2)
+        places = sorted({index for member, index in owner.items() if register in (member, register_of(member))})
+        if places == [bit]:
+            passes.append(f"chain {bit}: PASS, {register} on it")
+        elif places:
+            failures.append(f"chain {bit}: FAIL, {register} on chain {', '.join(map(str, places))} instead")
+        else:
+            failures.append(f"chain {bit}: FAIL, {register} not on it")
+
+    for word in args.spread:
+        found = re.fullmatch(r"([\d-]+):(\d+)", word)
+        if not found:
+            raise ValueError(f"--spread {word} is not CHAINS:FLOPS")
+        bits = chain_range(found.group(1), args.chains)
+        limit = int(found.group(2))
+        lengths = [chains[bit].flops for bit in bits]
+        spread = max(lengths) - min(lengths)
+        text = f"{min(lengths)} to {max(lengths)} flops, spread {spread}, at most {limit}"
+        if spread > limit:
+            failures.append(f"{chain_label(bits)}: FAIL, {text}")
+        else:
+            passes.append(f"{chain_label(bits)}: PASS, {text}")
+    return failures, passes
 
 
 # ----------------------------------------------------------------------------
@@ -572,6 +695,12 @@ def main():
                              "the modules that it lacks come from --netlist")
     parser.add_argument("--longer", action="append", default=[], metavar="CHAIN:FLOPS",
                         help="a chain expected that many flops longer than in the reference")
+    parser.add_argument("--clock-chain", action="append", default=[], metavar="CHAINS:CLOCK",
+                        help="chains (N or FIRST-LAST) that hold exactly the scan flops clocked from that port")
+    parser.add_argument("--on-chain", action="append", default=[], metavar="CHAIN:REGISTER",
+                        help="a register, named without the synthesis suffix, that must be on the chain")
+    parser.add_argument("--spread", action="append", default=[], metavar="CHAINS:FLOPS",
+                        help="most by which the lengths of the chains FIRST-LAST may differ")
     args = parser.parse_args()
 
     started = time.time()
@@ -612,6 +741,16 @@ def main():
                 more = f" + {extra}" if extra else ""
                 print(f"chain {bit}: FAIL, {chain.flops} flops where {flops} are expected (reference {reference}{more})")
                 failed = True
+    contents = []
+    if args.clock_chain or args.on_chain or args.spread:
+        try:
+            failures, contents = check_contents(args, graphs, chains)
+        except ValueError as error:
+            print(f"scan_shift: cannot run: {error}")
+            return 2
+        for line in failures:
+            print(line)
+            failed = True
     chained = sum(chain.flops for chain in chains)
     total, plain = count_flops(graphs, args.top)
     if chained != total:
@@ -663,6 +802,8 @@ def main():
     if expected:
         changes = "".join(f", chain {bit} {extra:+d}" for bit, (_, _, extra) in enumerate(expected) if extra)
         print(f"chain lengths: PASS, as in the reference{changes}")
+    for line in contents:
+        print(line)
     print(f"scan flops: {total}, all on the chains; {cycles} shifts simulated in {simulated:.0f} s, "
           f"{time.time() - started:.0f} s in all")
     return 1 if failed else 0
