@@ -402,13 +402,69 @@ def slack_lines(path):
     return totals[0], ports, text
 
 
+# "core_clk:8.0,ring_clk:50.0" -> {"core_clk": 8.0, "ring_clk": 50.0}
+def clock_periods(text, where):
+    periods = {}
+    for item in text.split(","):
+        name, _, value = item.partition(":")
+        try:
+            periods[name] = float(value)
+        except ValueError:
+            raise Failure(f"{where}: unreadable clock period '{item}'")
+    return periods
+
+
+def written_periods(path):
+    periods = {}
+    for line in need(path).read_text().splitlines():
+        if not line.startswith("create_clock"):
+            continue
+        words = line.split()
+        if "-name" not in words or "-period" not in words:
+            raise Failure(f"{path}: unread clock '{line}'")
+        name = words[words.index("-name") + 1]
+        periods[name] = float(words[words.index("-period") + 1])
+    return periods
+
+
+def period_mismatch(found, expected):
+    if sorted(found) != sorted(expected):
+        return True
+    return any(not math.isclose(found[name], expected[name], abs_tol=1e-4) for name in expected)
+
+
 def check_sdc(args):
     failures = []
     rows = []
-    for source, resolved in zip(args.source_log, args.resolved_log):
+    pairs = len(args.source_log)
+    if len(args.resolved_log) != pairs or (args.clocks and len(args.clocks) != pairs) or \
+            (args.resolved_sdc and len(args.resolved_sdc) != pairs):
+        raise Failure("the source logs, resolved logs, clocks and resolved files do not pair up")
+    for at, (source, resolved) in enumerate(zip(args.source_log, args.resolved_log)):
         expected, expected_ports, _ = slack_lines(source)
         written, written_ports, text = slack_lines(resolved)
         name = Path(resolved).stem
+        row = f"{name}: setup {written[1]} ns, hold {written[4]} ns, {len(written_ports)} port slacks"
+
+        # Clock periods in the timer's reading of both files and in the
+        # resolved file's own text
+        if args.clocks:
+            periods = clock_periods(args.clocks[at], "--clocks")
+            for label, log_words in (("source", expected), ("resolved", written)):
+                if len(log_words) < 2 or log_words[-2] != "clocks":
+                    raise Failure(f"the {label} log of {name} gives no clock periods")
+                timed = clock_periods(log_words[-1], f"{label} log of {name}")
+                if period_mismatch(timed, periods):
+                    failures.append(f"{name}: the {label} constraints time the clocks at {log_words[-1]}, "
+                                    f"not {args.clocks[at]}")
+            if args.resolved_sdc:
+                drawn = written_periods(args.resolved_sdc[at])
+                if period_mismatch(drawn, periods):
+                    failures.append(f"{args.resolved_sdc[at]} creates the clocks "
+                                    f"{','.join(f'{key}:{value:g}' for key, value in sorted(drawn.items()))}, "
+                                    f"not {args.clocks[at]}")
+            row += ", clocks " + ", ".join(f"{key} {value:g} ns" for key, value in timed.items())
+
         unmatched = re.findall(args.unmatched, text, re.M) if args.unmatched else []
         if unmatched:
             failures.append(f"{resolved}: {len(unmatched)} constraints match nothing")
@@ -418,10 +474,92 @@ def check_sdc(args):
             if expected_ports.get(port) != written_ports.get(port):
                 failures.append(f"{name}: port {port} slack {written_ports.get(port)} against "
                                 f"{expected_ports.get(port)} from the source")
-        rows.append(f"{name}: setup {written[1]} ns, hold {written[4]} ns, {len(written_ports)} port slacks")
-    if not rows or len(args.source_log) != len(args.resolved_log):
-        raise Failure("the source and resolved logs do not pair up")
+        rows.append(row)
+    if not rows:
+        raise Failure("no source and resolved logs")
     return report("sdc", failures, "; ".join(rows))
+
+
+# ----------------------------------------------------------------------------
+# Workload activity
+# ----------------------------------------------------------------------------
+
+# The clock nets of a SAIF's outer scope: the header, the scope's path and
+# {net: {state: count}}. Only the lines up to that scope's nets are read.
+def saif_clocks(path):
+    header = {}
+    scope = []
+    nets = {}
+    with open(need(path)) as saif:
+        lines = iter(saif)
+        for line in lines:
+            line = line.strip()
+            found = re.match(r"^\((DURATION|TIMESCALE) ([^)]*?)\s*\)$", line)
+            if found:
+                header[found.group(1)] = found.group(2)
+            elif line.startswith("(INSTANCE "):
+                scope.append(line.split(None, 1)[1])
+            elif line == "(NET":
+                break
+        else:
+            raise Failure(f"{path} has no nets")
+        for line in lines:
+            line = line.strip()
+            if line == ")":
+                break
+            found = re.match(r"^\((\S+) ((?:\((?:T0|T1|TX|TZ|TB|TC|IG) \d+\) ?)+)\)$", line)
+            if not found:
+                raise Failure(f"{path}: unread net '{line[:80]}'")
+            nets[found.group(1)] = {state: int(value) for state, value in
+                                    re.findall(r"\((\w+) (\d+)\)", found.group(2))}
+    scale = re.fullmatch(r"(\d+)\s*(s|ms|us|ns|ps|fs)", header.get("TIMESCALE", ""))
+    if not scale or not header.get("DURATION", "").isdigit():
+        raise Failure(f"{path}: unread TIMESCALE or DURATION {header}")
+    units = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+    tick_ns = int(scale.group(1)) * units[scale.group(2)]
+    return int(header["DURATION"]) * tick_ns, "/".join(scope), nets
+
+
+def check_activity(args):
+    failures = []
+    rows = []
+    clocks = {}
+    for item in args.clock:
+        name, _, value = item.partition("=")
+        clocks[name] = float(value)
+    windows = set()
+
+    # A clock net toggles twice a period, so its period is twice the window
+    # over its toggle count
+    for path in args.saif:
+        window_ns, scope, nets = saif_clocks(path)
+        windows.add(window_ns)
+        found = []
+        for name, period in clocks.items():
+            toggles = nets.get(name, {}).get("TC", 0)
+            if toggles == 0:
+                failures.append(f"{path}: clock {name} does not toggle at {scope}")
+                continue
+            measured = 2 * window_ns / toggles
+            found.append(f"{name} {measured:.3f} ns")
+            if not math.isclose(measured, period, rel_tol=args.tolerance):
+                failures.append(f"{path}: {name} runs at {measured:.3f} ns ({toggles} toggles in "
+                                f"{window_ns:.1f} ns), not {period:g} ns")
+        rows.append(f"{Path(path).name} at {scope}, window {window_ns:.1f} ns, {', '.join(found)}")
+    if len(windows) > 1:
+        spans = " ".join(f"{value:.1f}" for value in sorted(windows))
+        failures.append(f"the files cover different windows: {spans} ns")
+
+    # Every run of the bench was given the first clock's period
+    first, period = next(iter(clocks.items()))
+    for path in args.command:
+        given = re.findall(r"\+period_ns=(\S+)", need(path).read_text())
+        if len(given) != 1 or not math.isclose(float(given[0]), period, rel_tol=1e-9):
+            failures.append(f"{path}: the bench ran with +period_ns {' '.join(given) or 'unset'}, "
+                            f"not {period:g} for {first}")
+    if args.command:
+        rows.append(f"{len(args.command)} bench runs at +period_ns={period:g}")
+    return report("activity", failures, "; ".join(rows))
 
 
 def check_power(args):
@@ -479,6 +617,17 @@ def main():
     sdc.add_argument("--source-log", action="append", required=True)
     sdc.add_argument("--resolved-log", action="append", required=True)
     sdc.add_argument("--unmatched", help="regular expression of the timer's unmatched-constraint warnings")
+    sdc.add_argument("--clocks", action="append", default=[],
+                     help="periods that each pair must carry, as CLOCK:NS,CLOCK:NS in the order of the logs")
+    sdc.add_argument("--resolved-sdc", action="append", default=[],
+                     help="resolved constraints of each pair, whose create_clock lines must carry --clocks")
+
+    activity = checks.add_parser("activity", help="clock periods of the workload activity")
+    activity.add_argument("--saif", action="append", required=True)
+    activity.add_argument("--clock", action="append", required=True, metavar="NET=NS",
+                          help="clock net of each file's outer scope and its period; the first is the bench's")
+    activity.add_argument("--command", action="append", default=[], help="simulator command of each run")
+    activity.add_argument("--tolerance", type=float, default=0.005, help="relative tolerance on a period")
 
     power = checks.add_parser("power", help="annotation and total of the power reports")
     power.add_argument("--label", action="append", required=True)
@@ -487,7 +636,8 @@ def main():
     power.add_argument("--min-coverage", type=float, default=0.95)
 
     args = parser.parse_args()
-    run = {"views": check_views, "gds": check_gds, "sdc": check_sdc, "power": check_power}[args.check]
+    run = {"views": check_views, "gds": check_gds, "sdc": check_sdc, "activity": check_activity,
+           "power": check_power}[args.check]
     try:
         return run(args)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:

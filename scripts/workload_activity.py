@@ -292,6 +292,8 @@ def main():
     parser.add_argument("--netlist", required=True, action="append", help="gate netlist, repeated for each level")
     parser.add_argument("--design", required=True, help="design file that names the bench and the clocks")
     parser.add_argument("--test", default="workload", help="value of the bench's +test")
+    parser.add_argument("--bench-file", action="append", default=[],
+                        help="bench source in place of the design file's, repeated for each file")
     parser.add_argument("--from-figure", default="workload_start_ns")
     parser.add_argument("--to-figure", default="workload_end_ns")
     parser.add_argument("--saif", required=True, action="append", metavar="SCOPE=FILE",
@@ -304,7 +306,8 @@ def main():
     try:
         design = json.loads(Path(args.design).read_text())
         args.bench_top = design["bench"]["top"]
-        args.bench_files = [path for path in design["bench"]["files"] if path.endswith((".v", ".sv"))]
+        args.bench_files = args.bench_file or \
+            [path for path in design["bench"]["files"] if path.endswith((".v", ".sv"))]
         args.period_ns = design["clocks"][0]["period_ns"]
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"workload_activity: cannot read the bench from {args.design}: {error}")
