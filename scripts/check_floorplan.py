@@ -799,6 +799,64 @@ def check_wires(report, nets, special, unparsed):
                     if wrong else ""))
 
 
+SPECIAL_PATH = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+(?:\+\s*SHAPE\s+\S+\s+)?"
+                          r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
+
+
+def read_bus_wires(text, units, layer):
+    """Horizontal special wires of each supply net on one layer, as
+    (y0, y1, x0, x1) in um. Special wires end flush at their points."""
+    wires = {}
+    for statement in def_statements(text, "SPECIALNETS"):
+        use = re.search(r"\+ USE (\S+)", statement)
+        if not use or use.group(1) not in SUPPLY_USES:
+            continue
+        name = unescape(statement.split()[1])
+        for found, width, x0, y0, x1, y1 in SPECIAL_PATH.findall(statement):
+            x1, y1 = (x0 if x1 == "*" else x1), (y0 if y1 == "*" else y1)
+            if found != layer or y0 != y1:
+                continue
+            half = int(width) / 2
+            wires.setdefault(name, []).append(((int(y0) - half) / units, (int(y0) + half) / units,
+                                               min(int(x0), int(x1)) / units, max(int(x0), int(x1)) / units))
+    return wires
+
+
+def check_buses(report, design, wires, settings):
+    """Each supply net has one whole bus on the tap layer, from the bus edge
+    margin at the west to that at the east, in one piece or in pieces that
+    overlap or abut on one line."""
+    die = design["die"]
+    edge = float(settings["bus_edge"])
+    west, east = die[0] + edge, die[2] - edge
+    found, wrong = [], []
+    for net in ("VDD", "VSS"):
+        lines = {}
+        for y0, y1, x0, x1 in wires.get(net, []):
+            lines.setdefault((round(y0, 3), round(y1, 3)), []).append((x0, x1))
+        best = None
+        for (y0, y1), spans in lines.items():
+            pieces = []
+            for x0, x1 in sorted(spans):
+                if pieces and x0 <= pieces[-1][1] + 1e-3:
+                    pieces[-1][1] = max(pieces[-1][1], x1)
+                else:
+                    pieces.append([x0, x1])
+            length = sum(x1 - x0 for x0, x1 in pieces)
+            whole = any(x0 <= west + 1e-3 and x1 >= east - 1e-3 for x0, x1 in pieces)
+            if best is None or (whole, length) > (best[0], best[1]):
+                best = (whole, length, len(pieces), y0, y1)
+        if best is None:
+            wrong.append(f"{net} has no horizontal wire on {TAP_LAYER}")
+        elif not best[0]:
+            wrong.append(f"the {net} bus at y {best[3]:.2f} to {best[4]:.2f} is cut into {best[2]} pieces")
+        else:
+            found.append(f"{net} at y {best[3]:.2f} to {best[4]:.2f}")
+    report.check("whole buses", not wrong,
+                 f"{', '.join(found)}, from {west:.2f} to {east:.2f} um" if not wrong
+                 else f"{len(wrong)} of 2 cut, such as {wrong[0]}")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -837,7 +895,7 @@ def check_part(def_path):
     return 0 if report.failed == 0 else 1
 
 
-def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF):
+def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF, whole_buses=False):
     inputs = [Path(def_path), SETTINGS["hist_top"], TECH_LEF, PART_LEF, TOP_RTL, signoff]
     missing = [str(p) for p in inputs + ([Path(taps_path)] if taps_path else []) if not p.exists()]
     if missing:
@@ -856,7 +914,8 @@ def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF):
         (f"no [power] sources in {signoff}", not sources),
     ] if bad]
     text = Path(def_path).read_text()
-    sections = ["UNITS", "DIEAREA", "COMPONENTS", "PINS", "END DESIGN"] + (["NETS", "SPECIALNETS"] if routed else [])
+    sections = ["UNITS", "DIEAREA", "COMPONENTS", "PINS", "END DESIGN"] + (["NETS"] if routed else []) \
+        + (["SPECIALNETS"] if routed or whole_buses else [])
     absent = [name for name in sections if not re.search(rf"^{name}\b", text, re.M)]
     if absent:
         problems.append(f"the DEF has no {absent[0]} line")
@@ -864,6 +923,7 @@ def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF):
         design = read_def(def_path, text)
         units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         ports = read_supply_ports(text, units)
+        buses = read_bus_wires(text, units, TAP_LAYER) if whole_buses else {}
     except (AttributeError, IndexError, KeyError, ValueError) as error:
         problems.append(f"the DEF cannot be read ({type(error).__name__}: {error})")
     if problems:
@@ -875,6 +935,8 @@ def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF):
     if boxes:
         check_top_pins(report, design, widths, boxes, part_pins)
     check_taps(report, design, ports, settings, boxes or {}, sources, taps_path, signoff)
+    if whole_buses:
+        check_buses(report, design, buses, settings)
     if routed:
         vias = read_via_layers(TECH_LEF, text)
         nets, unparsed = read_routes(text, "NETS", vias)
@@ -893,6 +955,8 @@ def main():
     parser.add_argument("--taps", help="tap list of the power grid stage to compare with (hist_top)")
     parser.add_argument("--signoff", type=Path, default=TOP_SIGNOFF,
                         help="sign-off configuration whose [power] sources the taps must match (hist_top)")
+    parser.add_argument("--whole-buses", action="store_true",
+                        help="each supply net needs one uncut TopMetal2 bus across the die (hist_top)")
     args = parser.parse_args()
     if args.level not in SETTINGS:
         print(f"FAIL  no floorplan targets for {args.level}")
@@ -901,11 +965,11 @@ def main():
         if args.routed or args.taps:
             print("FAIL  --routed and --taps apply to hist_top only")
             return 1
-        if args.signoff != TOP_SIGNOFF:
-            print("FAIL  --signoff applies to hist_top only")
+        if args.signoff != TOP_SIGNOFF or args.whole_buses:
+            print("FAIL  --signoff and --whole-buses apply to hist_top only")
             return 1
         return check_part(args.def_file)
-    return check_top(args.def_file, args.routed, args.taps, args.signoff.resolve())
+    return check_top(args.def_file, args.routed, args.taps, args.signoff.resolve(), args.whole_buses)
 
 
 if __name__ == "__main__":
