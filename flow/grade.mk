@@ -84,7 +84,7 @@ $(G_DIR)/$1.odb: $(G_STAMPS)/$1.sha256
 endef
 
 $(eval $(call grade_stage,2_1_floorplan,flow/top/floorplan.tcl,$(G_NETLIST) $(TOP_PART_VIEWS)))
-$(eval $(call grade_stage,2_2_pdn,$(G_PDN),$(G_DIR)/2_1_floorplan.odb))
+$(eval $(call grade_stage,2_2_pdn,$(G_PDN),flow/top/pdn.tcl $(G_DIR)/2_1_floorplan.odb))
 $(eval $(call grade_stage,2_floorplan,flow/top/scan_swap.tcl,$(G_DIR)/2_2_pdn.odb))
 $(eval $(call grade_stage,3_1_global_place,flow/top/global_place.tcl,$(G_DIR)/2_floorplan.odb))
 $(eval $(call grade_stage,3_2_scan_stitch,flow/top/scan_stitch.tcl,$(G_DIR)/3_1_global_place.odb))

@@ -1,0 +1,391 @@
+# ============================================================================
+# pdn.tcl: grade's grid with both TopMetal2 buses whole
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# Tap pads fill a band at the north edge, each VDD pad reaching west of its
+# tap. The VDD bus, then the VSS bus, lie south of the band, a bus gap apart
+# and of the released bus width.
+set pad_height       40.0
+set vdd_pad_width    65.0
+
+# VSS crossings under the VDD bus: TopMetal1 jumper, its distance from the
+# VDD straps beside it, and the TopMetal2 landing below the VSS bus. The
+# jumper takes about all of the 69.76 um between those straps. The pads are
+# 40 um tall, so that the narrowest VSS pad, 45 um wide beside the westmost
+# VDD tap, still holds 440 cuts over its jumper.
+set jumper_width     65.0
+set jumper_space     2.0
+set landing_depth    20.0
+
+# Largest resistance of a crossing, jumper and both arrays, in mOhm
+set crossing_limit   20.0
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+
+source flow/top/common.tcl
+
+load_checkpoint 2_1_floorplan
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set tm1   [$tech findLayer TopMetal1]
+set tm2   [$tech findLayer TopMetal2]
+set tv2   [$tech findLayer TopVia2]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set die    [$block getDieArea]
+set core   [$block getCoreArea]
+set die_w  [$die xMax]
+set die_h  [$die yMax]
+
+# ----------------------------------------------------------------------------
+# Released grid script
+# ----------------------------------------------------------------------------
+
+# Its procs, and those of its ruled sections that this grid shares, run
+# from flow/top/pdn.tcl as they stand
+set channel [open flow/top/pdn.tcl r]
+set released [read $channel]
+close $channel
+
+set command ""
+foreach line [split $released \n] {
+  append command $line \n
+  if {[info complete $command]} {
+    if {[regexp {^\s*proc\s} $command]} {
+      eval $command
+    }
+    set command ""
+  }
+}
+
+proc released_section {title} {
+  set lines [split $::released \n]
+  set rule  {^# -{40,}$}
+  set found {}
+  for {set at 0} {$at + 2 < [llength $lines]} {incr at} {
+    if {[regexp $rule [lindex $lines $at]] && [lindex $lines $at+1] eq "# $title"
+        && [regexp $rule [lindex $lines $at+2]]} {
+      lappend found [expr {$at + 3}]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "flow/top/pdn.tcl holds no single section \"$title\""
+  }
+  set first [lindex $found 0]
+  set last  [lsearch -start $first -regexp $lines $rule]
+  if {$last < 0} {
+    set last [llength $lines]
+  }
+  return [join [lrange $lines $first [expr {$last - 1}]] \n]
+}
+
+eval [released_section "Strap positions"]
+
+# ----------------------------------------------------------------------------
+# Tap band and buses
+# ----------------------------------------------------------------------------
+
+set gap        [to_dbu $bus_gap]
+set pin_y1     [expr {$die_h - [to_dbu $bus_edge]}]
+set pin_y0     [expr {$pin_y1 - [to_dbu $tap_size]}]
+set pad_y0     [expr {$pin_y1 - [to_dbu $pad_height]}]
+set vdd_bus_y1 [expr {$pad_y0 - $gap}]
+set vdd_bus_y0 [expr {$vdd_bus_y1 - [to_dbu $bus_width]}]
+set vss_bus_y1 [expr {$vdd_bus_y0 - $gap}]
+set vss_bus_y0 [expr {$vss_bus_y1 - [to_dbu $bus_width]}]
+set jumper_y0  [expr {$vss_bus_y0 - [to_dbu $landing_depth]}]
+set bus_x0     [to_dbu $bus_edge]
+set bus_x1     [expr {$die_w - [to_dbu $bus_edge]}]
+
+if {$pad_y0 > $pin_y0 || [to_dbu $vdd_pad_width] < [to_dbu $tap_size]} {
+  error "the tap pads must hold the tap squares of $tap_size um"
+}
+
+eval [released_section "Strip and channel mesh"]
+
+# ----------------------------------------------------------------------------
+# Jumpers
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  set wire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
+}
+
+# Tap centres of both rails, at the released points
+set tap_x(VDD) {}
+set tap_x(VSS) {}
+for {set index 0} {$index < $tap_count} {incr index} {
+  set x [expr {round($die_w * (2 * $index + 1) / (2.0 * $tap_count) / $dbu) * $dbu}]
+  lappend tap_x(VDD) $x
+  lappend tap_x(VSS) [expr {$x + [to_dbu $vss_tap_offset]}]
+}
+set tap_half [expr {[to_dbu $tap_size] / 2}]
+
+# A jumper and its landing keep the larger spacing of both top metals
+set space [to_dbu $jumper_space]
+foreach layer [list $tm1 $tm2] {
+  if {$space < [$layer getSpacing]} {
+    error [format "jumper_space %.2f um is below the spacing of %s" $jumper_space [$layer getName]]
+  }
+}
+
+# Each jumper is centred between the VDD straps on either side of its tap,
+# which run on TopMetal1 under both buses to the VDD bus. Edges stay on
+# twice the manufacturing grid, so that every array centre is on it.
+set step        [expr {2 * [$tech getManufacturingGrid]}]
+set half_jumper [expr {[to_dbu $jumper_width] / 2 / $step * $step}]
+set vdd_straps  [shapes_on VDD $tm1]
+set jumpers     {}
+foreach x $tap_x(VSS) {
+  set west 0
+  set east $die_w
+  foreach shape $vdd_straps {
+    lassign $shape x0 y0 x1 y1
+    if {$y1 <= $jumper_y0 || $y0 >= $pin_y1} {
+      continue
+    }
+    if {$x1 <= $x} {
+      set west [expr {max($west, $x1)}]
+    } elseif {$x0 >= $x} {
+      set east [expr {min($east, $x0)}]
+    } else {
+      error [format "a VDD strap runs under the centre of the VSS tap at %.2f um" [to_um $x]]
+    }
+  }
+  set centre [expr {($west + $east) / 2 / $step * $step}]
+  set x0     [expr {$centre - $half_jumper}]
+  set x1     [expr {$centre + $half_jumper}]
+  if {$x0 - $west < $space || $east - $x1 < $space} {
+    error [format "the VSS tap at %.2f um has %.2f um between VDD straps, too little for a jumper of %.2f um" \
+      [to_um $x] [to_um [expr {$east - $west}]] $jumper_width]
+  }
+  lappend jumpers [list $x $x0 $x1]
+}
+
+# The strip's VSS straps under a jumper end at its south edge, so that no
+# two VSS shapes on TopMetal1 overlap, and every overlap of the two top
+# metals gets one via array
+set trimmed {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box yMax] <= $jumper_y0 || [$box yMin] >= $pin_y1} {
+      continue
+    }
+    foreach jumper $jumpers {
+      lassign $jumper x x0 x1
+      if {[$box xMax] <= $x0 - $space || [$box xMin] >= $x1 + $space} {
+        continue
+      }
+      if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMax] > $pin_y1} {
+        error [format "the VSS strap at %.2f um does not fit under the jumper of the tap at %.2f um" \
+          [to_um [$box xCenter]] [to_um $x]]
+      }
+      lappend trimmed [list $swire $box]
+    }
+  }
+}
+foreach item $trimmed {
+  lassign $item swire box
+  if {[$box yMin] < $jumper_y0} {
+    odb::dbSBox_create $swire $tm1 [$box xMin] [$box yMin] [$box xMax] $jumper_y0 STRIPE
+  }
+  odb::dbSBox_destroy $box
+}
+puts "[llength $trimmed] VSS straps end at a jumper"
+
+# ----------------------------------------------------------------------------
+# TopMetal2 pads, buses and straps
+# ----------------------------------------------------------------------------
+
+# The tap square is a shape of its own at the pad's north edge. Sign-off
+# feeds a tap over a square of the shape under its point, as wide as that
+# shape's narrower side, so it feeds the tap square alone, as released.
+proc draw_pad {net x0 y0 x1 x} {
+  global tm2 wire tap_half pin_y0 pin_y1
+  set tap_x0 [expr {$x - $tap_half}]
+  set tap_x1 [expr {$x + $tap_half}]
+  if {$x0 > $tap_x0 || $x1 < $tap_x1 || $y0 > $pin_y0} {
+    error [format "the pad at %.2f um does not hold its tap square" [to_um $x]]
+  }
+  foreach box [list [list $tap_x0 $pin_y0 $tap_x1 $pin_y1] [list $tap_x0 $y0 $tap_x1 $pin_y0] \
+                    [list $x0 $y0 $tap_x0 $pin_y1] [list $tap_x1 $y0 $x1 $pin_y1]] {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$box_x1 > $box_x0 && $box_y1 > $box_y0} {
+      odb::dbSBox_create $wire($net) $tm2 $box_x0 $box_y0 $box_x1 $box_y1 STRIPE
+    }
+  }
+}
+
+# A VDD pad reaches down onto the VDD bus. A VSS pad stops a bus gap short
+# of it and covers its jumper, which lands on a tab under the VSS bus.
+set pads {}
+foreach x $tap_x(VDD) {
+  set x1 [expr {$x + $tap_half}]
+  set x0 [expr {$x1 - [to_dbu $vdd_pad_width]}]
+  draw_pad VDD $x0 $vdd_bus_y1 $x1 $x
+  lappend pads [list $x0 $x1]
+}
+foreach jumper $jumpers vdd_x $tap_x(VDD) {
+  lassign $jumper x jumper_x0 jumper_x1
+  set x0 [expr {min($x - $tap_half, max($jumper_x0, $vdd_x + $tap_half + $gap))}]
+  set x1 [expr {max($x + $tap_half, $jumper_x1)}]
+  draw_pad VSS $x0 $pad_y0 $x1 $x
+  odb::dbSBox_create $wire(VSS) $tm1 $jumper_x0 $jumper_y0 $jumper_x1 $pin_y1 STRIPE
+  odb::dbSBox_create $wire(VSS) $tm2 $jumper_x0 $jumper_y0 $jumper_x1 $vss_bus_y0 STRIPE
+  lappend pads [list $x0 $x1]
+}
+set pads [lsort -integer -index 0 $pads]
+foreach left [lrange $pads 0 end-1] right [lrange $pads 1 end] {
+  if {[lindex $right 0] - [lindex $left 1] < $gap} {
+    error [format "the tap pads at %.2f and %.2f um are less than a bus gap apart" \
+      [to_um [lindex $left 0]] [to_um [lindex $right 0]]]
+  }
+}
+
+odb::dbSBox_create $wire(VDD) $tm2 $bus_x0 $vdd_bus_y0 $bus_x1 $vdd_bus_y1 STRIPE
+odb::dbSBox_create $wire(VSS) $tm2 $bus_x0 $vss_bus_y0 $bus_x1 $vss_bus_y1 STRIPE
+
+# The VDD straps stop short of the VSS bus and cross it on the strip's
+# TopMetal1 straps, as released. A VSS strap ends at the VSS bus, or at
+# the landing that covers it.
+set strap_y0 [$core yMin]
+set strap_y1 [expr {$vss_bus_y0 - $gap}]
+foreach strap $straps {
+  lassign $strap net x0 x1
+  set y1 [expr {$net eq "VDD" ? $strap_y1 : $vss_bus_y0}]
+  foreach jumper $jumpers {
+    lassign $jumper x jumper_x0 jumper_x1
+    if {$x1 <= $jumper_x0 - $space || $x0 >= $jumper_x1 + $space} {
+      continue
+    }
+    if {$net eq "VDD" || $x0 < $jumper_x0 || $x1 > $jumper_x1} {
+      error [format "the %s strap at %.2f um comes within %.2f um of the landing at %.2f um" \
+        $net [to_um [expr {($x0 + $x1) / 2}]] $jumper_space [to_um $x]]
+    }
+    set y1 $jumper_y0
+  }
+  odb::dbSBox_create $wire($net) $tm2 $x0 $strap_y0 $x1 $y1 STRIPE
+}
+
+eval [released_section "Metal5 stripes across the strips"]
+
+eval [released_section "Via arrays wherever two layers of one net overlap"]
+
+# ----------------------------------------------------------------------------
+# Crossing resistance
+# ----------------------------------------------------------------------------
+
+# Ohms a square of a routing layer in the technology LEF
+proc lef_sheet_ohms {name} {
+  set channel [open $::tech_lef r]
+  set layer ""
+  set ohms  ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> found]} {
+      set layer $found
+    } elseif {$layer eq $name && [regexp {^\s*RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      set ohms $value
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> found] && $found eq $layer} {
+      set layer ""
+    }
+  }
+  close $channel
+  if {$ohms eq ""} {
+    error "no sheet resistance of $name in $::tech_lef"
+  }
+  return $ohms
+}
+
+proc cuts_within {net layer x0 y0 x1 y1} {
+  set count 0
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || ![$via hasParams]} {
+        continue
+      }
+      set params [$via getViaParams]
+      set x [$box xCenter]
+      set y [$box yCenter]
+      if {[$params getCutLayer] eq $layer && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        incr count [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
+      }
+    }
+  }
+  return $count
+}
+
+# The jumper counts between the arrays' facing edges, the pad's south edge
+# and the VSS bus's north edge. Over each array it runs in parallel with
+# the TopMetal2 above it.
+set sheet  [lef_sheet_ohms TopMetal1]
+set cut    [dict get [lef_cut_ohms] TopVia2]
+set length [expr {$pad_y0 - $vss_bus_y1}]
+set lines  [list "VSS taps crossing the VDD bus on TopMetal1 jumpers" \
+  [format "TopMetal1 %g ohm a square and TopVia2 %g ohm a cut, from %s" $sheet $cut $tech_lef] \
+  [format "limit %.1f mOhm for a jumper and its two arrays" $crossing_limit] "" \
+  [format "%-9s %-19s %7s %7s %8s %8s %7s %7s %7s  %s" "tap x" "jumper x" "width" "length" \
+    "cuts at" "cuts at" "jumper" "arrays" "total" "verdict"] \
+  [format "%-9s %-19s %7s %7s %8s %8s %7s %7s %7s" "um" "um" "um" "um" "tap" "bus" "mOhm" "mOhm" "mOhm"]]
+set failed 0
+foreach jumper $jumpers {
+  lassign $jumper x x0 x1
+  set tap_cuts [cuts_within VSS $tv2 $x0 $pad_y0 $x1 $pin_y1]
+  set bus_cuts [cuts_within VSS $tv2 $x0 $jumper_y0 $x1 $vss_bus_y1]
+  if {$tap_cuts == 0 || $bus_cuts == 0} {
+    error [format "the jumper of the VSS tap at %.2f um has no TopVia2 array at one end" [to_um $x]]
+  }
+  set metal   [expr {1000 * $sheet * $length / ($x1 - $x0)}]
+  set arrays  [expr {1000 * $cut * (1.0 / $tap_cuts + 1.0 / $bus_cuts)}]
+  set total   [expr {$metal + $arrays}]
+  set verdict [expr {$total <= $crossing_limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+  lappend lines [format "%-9.2f %-19s %7.2f %7.2f %8d %8d %7.2f %7.2f %7.2f  %s" [to_um $x] \
+    [format "%.2f - %.2f" [to_um $x0] [to_um $x1]] [to_um [expr {$x1 - $x0}]] [to_um $length] \
+    $tap_cuts $bus_cuts $metal $arrays $total $verdict]
+}
+set report [open $build_dir/reports/pdn_crossings.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {$failed} {
+  error "$failed of [llength $jumpers] VSS crossings exceed $crossing_limit mOhm"
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_file [open $build_dir/taps.txt w]
+set y [expr {($pin_y0 + $pin_y1) / 2}]
+foreach net {VDD VSS} {
+  set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  $bterm setIoType INOUT
+  $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+  foreach x $tap_x($net) {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tm2 [expr {$x - $tap_half}] $pin_y0 [expr {$x + $tap_half}] $pin_y1
+    $bpin setPlacementStatus FIRM
+    puts $tap_file [format "%s TopMetal2 %.3f %.3f" $net [to_um $x] [to_um $y]]
+  }
+}
+close $tap_file
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $build_dir/reports/grid_$net.rpt
+}
+
+save_checkpoint 2_2_pdn
