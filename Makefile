@@ -39,6 +39,8 @@ include flow/checks.mk
 include flow/decks.mk
 include flow/eco1.mk
 include flow/grade.mk
+include flow/grade_ir.mk
+include flow/grade_checks.mk
 
 
 # ----------------------------------------------------------------------------
@@ -69,8 +71,29 @@ signoff-release-1.0: final-part final-top
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
+# Release 1.2 is the 125 MHz grade. Its partition is the released layout,
+# whose whole run at 8.0 ns the top's levels and power checks read.
+.PHONY: signoff-part-125 signoff-top-125 signoff-release-1.2
+signoff-part-125: final-part
+	signoff run signoff/hist_part_125.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_part_125
+
+signoff-top-125: final-125
+	signoff run signoff/hist_top_125.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top_125
+
+signoff-release-1.2: final-part final-125
+	status=0; \
+	$(MAKE) timing-part-125 || status=1; \
+	$(MAKE) ir-part-125 || status=1; \
+	$(MAKE) signoff-part-125 || status=1; \
+	$(MAKE) ir-top-125 || status=1; \
+	$(MAKE) signoff-top-125 || status=1; \
+	$(MAKE) checks-125 || status=1; \
+	$(MAKE) handoff-125 || status=1; \
+	exit $$status
+
 # Release 1.1 is ECO 1 on the released routed top, which reads the
-# parasitics of the top's sign-off run, so it follows release 1.0.
+# parasitics of the top's sign-off run, so it follows release 1.0. The
+# correlation of the grade's timing reads release 1.1's sign-off runs.
 signoff: final-part final-top
 	status=0; \
 	$(MAKE) signoff-release-1.0 || status=1; \
@@ -79,6 +102,8 @@ signoff: final-part final-top
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) checks-eco1 || status=1; \
 	$(MAKE) handoff-eco1 || status=1; \
+	$(MAKE) correlation || status=1; \
+	$(MAKE) signoff-release-1.2 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -89,6 +114,7 @@ signoff: final-part final-top
 # integration, and their read-back
 include flow/handoff.mk
 include flow/handoff_eco1.mk
+include flow/handoff_125.mk
 
 # ----------------------------------------------------------------------------
 # Generated records
