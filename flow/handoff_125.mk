@@ -92,10 +92,12 @@ $(G_HANDOFF_DIR)/$1/$2_func.sdc: $(G_HANDOFF_STAMPS)/$1_sdc.sha256
 $(G_HANDOFF_DIR)/$1/$2_shift.sdc: $(G_HANDOFF_DIR)/$1/$2_func.sdc
 endef
 
-$(eval $(call grade_mode_sdcs,hist_part_125,hist_part,$(PART_DIR)/6_final.odb,$(G_PART_SDC),\
-	$(PART_DIR)/6_final_CORNER.spef,))
-$(eval $(call grade_mode_sdcs,hist_top_125,hist_top,$(G_DIR)/6_final.odb,$(G_SDC),\
-	$(G_DIR)/6_final_CORNER.spef,$(PART_VIEWS)/hist_part_CORNER.lib))
+G_PART_SPEF_CORNERS := $(PART_DIR)/6_final_CORNER.spef
+G_TOP_SPEF_CORNERS  := $(G_DIR)/6_final_CORNER.spef
+G_PART_LIB_CORNERS  := $(PART_VIEWS)/hist_part_CORNER.lib
+
+$(eval $(call grade_mode_sdcs,hist_part_125,hist_part,$(PART_DIR)/6_final.odb,$(G_PART_SDC),$(G_PART_SPEF_CORNERS),))
+$(eval $(call grade_mode_sdcs,hist_top_125,hist_top,$(G_DIR)/6_final.odb,$(G_SDC),$(G_TOP_SPEF_CORNERS),$(G_PART_LIB_CORNERS)))
 
 # ----------------------------------------------------------------------------
 # Workload activity
