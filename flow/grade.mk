@@ -243,3 +243,20 @@ correlation:
 	python3 scripts/correlation.py --level hist_top_eco1 --signoff $(SIGNOFF_DIR)/hist_top_eco1/report.json \
 		--flow $(CORR_DIR)/top --released-top $(ECO1_DIR)/reports/final_slack.rpt | tee $(CORR_DIR)/top.txt || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The routed top, and the first VSS tap's crossing under the VDD bus
+G_IMAGE_ENV = QT_QPA_PLATFORM=offscreen TOP_BUILD=$(G_DIR) PART_VIEWS=$(PART_VIEWS)
+
+.PHONY: image-125
+image-125: $(G_DIR)/6_final.odb
+	@mkdir -p $(G_LOGS)
+	$(G_IMAGE_ENV) IMAGE_DEF=$(G_DIR)/6_final.def IMAGE_PNG=doc/img/hist_top_125_placed.png \
+		openroad -exit -no_splash -no_init flow/top/image.tcl > $(G_LOGS)/image.log 2>&1 \
+		|| { tail -n 20 $(G_LOGS)/image.log; exit 1; }
+	$(G_IMAGE_ENV) IMAGE_DEF=$(G_DIR)/6_final.def IMAGE_PNG=doc/img/hist_top_125_edge.png \
+		openroad -exit -no_splash -no_init flow/grade/image_edge.tcl > $(G_LOGS)/image_edge.log 2>&1 \
+		|| { tail -n 20 $(G_LOGS)/image_edge.log; exit 1; }
