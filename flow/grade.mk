@@ -260,3 +260,14 @@ image-125: $(G_DIR)/6_final.odb
 	$(G_IMAGE_ENV) IMAGE_DEF=$(G_DIR)/6_final.def IMAGE_PNG=doc/img/hist_top_125_edge.png \
 		openroad -exit -no_splash -no_init flow/grade/image_edge.tcl > $(G_LOGS)/image_edge.log 2>&1 \
 		|| { tail -n 20 $(G_LOGS)/image_edge.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Whole DRC deck and strict antenna deck on the merged GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: drc-full-125 antenna-strict-125
+drc-full-125:
+	$(call drc_full,$(G_DIR)/6_final.gds,hist_top,$(DECK_DIR)/drc_hist_top_125)
+
+antenna-strict-125: $(ANTENNA_STRICT)
+	$(call antenna_strict,hist_top_125,$(DECK_DIR)/$(ANTENNA_RUN)_hist_top_125,hist_top)
