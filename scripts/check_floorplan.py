@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import fnmatch
 import os
 import re
@@ -57,6 +58,11 @@ TOP_SIGNAL_LAYER = "TopMetal1"
 CUT_ABOVE = {"Via1": "Metal2", "Via2": "Metal3", "Via3": "Metal4", "Via4": "Metal5",
              "TopVia1": "TopMetal1", "TopVia2": "TopMetal2"}
 SUPPLY_USES = ("POWER", "GROUND")
+
+# The kit's slit rule (Slt.c) wants a slit in top metal wider than 30 um both
+# ways. The top draws no slit layer, so no such square of its metal is solid.
+SLIT_LAYERS = ("TopMetal1", "TopMetal2")
+SLIT_WIDTH = 30.0
 
 # Edge and place of every top port. The pixel ports of channel c lie
 # straight under the pins of partition c / 4, so channel 0 is westmost.
@@ -857,6 +863,99 @@ def check_buses(report, design, wires, settings):
                  else f"{len(wrong)} of 2 cut, such as {wrong[0]}")
 
 
+def read_supply_boxes(text, layers):
+    """Supply special wires on the given layers as boxes in DEF units, and
+    the wires that are neither horizontal nor vertical."""
+    boxes, unparsed = {layer: [] for layer in layers}, []
+    for statement in def_statements(text, "SPECIALNETS"):
+        use = re.search(r"\+ USE (\S+)", statement)
+        if not use or use.group(1) not in SUPPLY_USES:
+            continue
+        for found, width, x0, y0, x1, y1 in SPECIAL_PATH.findall(statement):
+            if found not in boxes:
+                continue
+            x0, y0 = int(x0), int(y0)
+            x1, y1 = (x0 if x1 == "*" else int(x1)), (y0 if y1 == "*" else int(y1))
+            half = int(width) // 2
+            if y0 == y1:
+                boxes[found].append((min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+            elif x0 == x1:
+                boxes[found].append((x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+            else:
+                unparsed.append(f"{found} ({x0} {y0}) ({x1} {y1})")
+    return boxes, unparsed
+
+
+def solid_squares(boxes, side):
+    """Places where a square wider than side fits inside the union of the
+    boxes, one (x, y) corner for each connected group of such places."""
+    if not boxes:
+        return []
+    xs = sorted({v for b in boxes for v in (b[0], b[2])})
+    ys = sorted({v for b in boxes for v in (b[1], b[3])})
+    column = {x: i for i, x in enumerate(xs)}
+    row = {y: j for j, y in enumerate(ys)}
+    covered = [[False] * (len(ys) - 1) for _ in range(len(xs) - 1)]
+    for x0, y0, x1, y1 in boxes:
+        for i in range(column[x0], column[x1]):
+            cells = covered[i]
+            for j in range(row[y0], row[y1]):
+                cells[j] = True
+
+    # Uncovered cells below and left of each grid point
+    holes = [[0] * len(ys) for _ in range(len(xs))]
+    for i in range(1, len(xs)):
+        for j in range(1, len(ys)):
+            holes[i][j] = (holes[i - 1][j] + holes[i][j - 1] - holes[i - 1][j - 1]
+                           + (not covered[i - 1][j - 1]))
+
+    # A square that fits can slide west and south onto grid lines and still fit
+    fits = set()
+    for i, x in enumerate(xs[:-1]):
+        east = bisect.bisect_left(xs, x + side)
+        if east >= len(xs):
+            break
+        for j, y in enumerate(ys[:-1]):
+            north = bisect.bisect_left(ys, y + side)
+            if north >= len(ys):
+                break
+            if covered[i][j] and holes[east][north] - holes[i][north] - holes[east][j] + holes[i][j] == 0:
+                fits.add((i, j))
+
+    corners, seen = [], set()
+    for start in sorted(fits):
+        if start in seen:
+            continue
+        seen.add(start)
+        corners.append((xs[start[0]], ys[start[1]]))
+        stack = [start]
+        while stack:
+            i, j = stack.pop()
+            for step in ((i + 1, j), (i - 1, j), (i, j + 1), (i, j - 1)):
+                if step in fits and step not in seen:
+                    seen.add(step)
+                    stack.append(step)
+    return corners
+
+
+def check_slits(report, boxes, unparsed, units):
+    report.check("slit wires", not unparsed,
+                 f"{sum(len(b) for b in boxes.values())} supply wires on {', '.join(SLIT_LAYERS)}"
+                 + (f", {len(unparsed)} not understood, such as {unparsed[0]}" if unparsed else ""))
+    side = round(SLIT_WIDTH * units) + 1
+    for layer in SLIT_LAYERS:
+        corners = solid_squares(boxes[layer], side)
+        if not boxes[layer]:
+            detail = f"no supply wire on {layer}"
+        elif corners:
+            x, y = corners[0]
+            detail = (f"{len(corners)} places wider than {SLIT_WIDTH:g} um both ways, "
+                      f"such as the square at ({x / units:.2f}, {y / units:.2f})")
+        else:
+            detail = f"no supply metal wider than {SLIT_WIDTH:g} um both ways in {len(boxes[layer])} wires"
+        report.check(f"slits {layer}", bool(boxes[layer]) and not corners, detail)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -895,7 +994,7 @@ def check_part(def_path):
     return 0 if report.failed == 0 else 1
 
 
-def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF, whole_buses=False):
+def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF, whole_buses=False, slits=False):
     inputs = [Path(def_path), SETTINGS["hist_top"], TECH_LEF, PART_LEF, TOP_RTL, signoff]
     missing = [str(p) for p in inputs + ([Path(taps_path)] if taps_path else []) if not p.exists()]
     if missing:
@@ -915,7 +1014,7 @@ def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF, whole_buses=Fals
     ] if bad]
     text = Path(def_path).read_text()
     sections = ["UNITS", "DIEAREA", "COMPONENTS", "PINS", "END DESIGN"] + (["NETS"] if routed else []) \
-        + (["SPECIALNETS"] if routed or whole_buses else [])
+        + (["SPECIALNETS"] if routed or whole_buses or slits else [])
     absent = [name for name in sections if not re.search(rf"^{name}\b", text, re.M)]
     if absent:
         problems.append(f"the DEF has no {absent[0]} line")
@@ -924,6 +1023,7 @@ def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF, whole_buses=Fals
         units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         ports = read_supply_ports(text, units)
         buses = read_bus_wires(text, units, TAP_LAYER) if whole_buses else {}
+        slit_boxes, slit_unparsed = read_supply_boxes(text, SLIT_LAYERS) if slits else ({}, [])
     except (AttributeError, IndexError, KeyError, ValueError) as error:
         problems.append(f"the DEF cannot be read ({type(error).__name__}: {error})")
     if problems:
@@ -937,6 +1037,8 @@ def check_top(def_path, routed, taps_path, signoff=TOP_SIGNOFF, whole_buses=Fals
     check_taps(report, design, ports, settings, boxes or {}, sources, taps_path, signoff)
     if whole_buses:
         check_buses(report, design, buses, settings)
+    if slits:
+        check_slits(report, slit_boxes, slit_unparsed, units)
     if routed:
         vias = read_via_layers(TECH_LEF, text)
         nets, unparsed = read_routes(text, "NETS", vias)
@@ -957,6 +1059,8 @@ def main():
                         help="sign-off configuration whose [power] sources the taps must match (hist_top)")
     parser.add_argument("--whole-buses", action="store_true",
                         help="each supply net needs one uncut TopMetal2 bus across the die (hist_top)")
+    parser.add_argument("--slits", action="store_true",
+                        help="no supply metal on the top metals wider than 30 um both ways (hist_top)")
     args = parser.parse_args()
     if args.level not in SETTINGS:
         print(f"FAIL  no floorplan targets for {args.level}")
@@ -965,11 +1069,11 @@ def main():
         if args.routed or args.taps:
             print("FAIL  --routed and --taps apply to hist_top only")
             return 1
-        if args.signoff != TOP_SIGNOFF or args.whole_buses:
-            print("FAIL  --signoff and --whole-buses apply to hist_top only")
+        if args.signoff != TOP_SIGNOFF or args.whole_buses or args.slits:
+            print("FAIL  --signoff, --whole-buses and --slits apply to hist_top only")
             return 1
         return check_part(args.def_file)
-    return check_top(args.def_file, args.routed, args.taps, args.signoff.resolve(), args.whole_buses)
+    return check_top(args.def_file, args.routed, args.taps, args.signoff.resolve(), args.whole_buses, args.slits)
 
 
 if __name__ == "__main__":
