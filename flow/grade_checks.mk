@@ -28,8 +28,8 @@ G_SCAN_EXPECT   = --clock-chain $(G_CORE_CHAINS):core_clk --clock-chain $(ring_c
 .PHONY: check-floorplan-125 check-scan-125 check-reset-125 check-flat-timing-125 check-clock-125 checks-125
 check-floorplan-125:
 	@status=0; \
-	$(TOP_CHECK_FLOORPLAN) $(G_DIR)/3_place.def --taps $(G_DIR)/taps.txt --signoff $(G_SIGNOFF) --whole-buses || status=1; \
-	$(TOP_CHECK_FLOORPLAN) $(G_DIR)/6_final.def --routed --taps $(G_DIR)/taps.txt --signoff $(G_SIGNOFF) --whole-buses || status=1; \
+	$(TOP_CHECK_FLOORPLAN) $(G_DIR)/3_place.def --taps $(G_DIR)/taps.txt --signoff $(G_SIGNOFF) --whole-buses --slits || status=1; \
+	$(TOP_CHECK_FLOORPLAN) $(G_DIR)/6_final.def --routed --taps $(G_DIR)/taps.txt --signoff $(G_SIGNOFF) --whole-buses --slits || status=1; \
 	exit $$status
 
 check-scan-125:

@@ -12,16 +12,22 @@
 set pad_height       40.0
 set vdd_pad_width    65.0
 
-# VSS crossings under the VDD bus: TopMetal1 jumper, its distance from the
-# VDD straps beside it, and the TopMetal2 landing below the VSS bus. The
-# jumper takes about all of the 69.76 um between those straps. The pads are
-# 40 um tall, so that the narrowest VSS pad, 45 um wide beside the westmost
-# VDD tap, still holds 440 cuts over its jumper.
-set jumper_width     65.0
+# VSS crossings under the VDD bus: TopMetal1 jumpers in as many gaps
+# between VDD straps, from the gap around the tap eastward, their distance
+# from those straps and between their strips, and the TopMetal2 landing
+# below the VSS bus. One gap is not enough where the VDD tap's pad covers
+# part of it.
+set jumper_lanes     2
 set jumper_space     2.0
 set landing_depth    20.0
 
-# Largest resistance of a crossing, jumper and both arrays, in mOhm
+# Widest solid top metal. The kit wants a slit in top metal that is wider
+# than 30 um both ways, and the LEF has no slit layers, so jumpers, pads
+# and landings are drawn as strips at most this wide, jumper_space apart.
+set strip_width      28.0
+
+# Largest resistance of a crossing, its strips with their arrays taken in
+# parallel, in mOhm
 set crossing_limit   20.0
 
 # ----------------------------------------------------------------------------
@@ -109,8 +115,11 @@ set jumper_y0  [expr {$vss_bus_y0 - [to_dbu $landing_depth]}]
 set bus_x0     [to_dbu $bus_edge]
 set bus_x1     [expr {$die_w - [to_dbu $bus_edge]}]
 
-if {$pad_y0 > $pin_y0 || [to_dbu $vdd_pad_width] < [to_dbu $tap_size]} {
-  error "the tap pads must hold the tap squares of $tap_size um"
+if {$pad_y0 >= $pin_y0 || [to_dbu $vdd_pad_width] < [to_dbu $tap_size]} {
+  error "the tap pads must hold the tap squares of $tap_size um and reach below them"
+}
+if {$tap_size > $strip_width || $bus_width > $strip_width} {
+  error "the tap row and the buses must be no wider than strip_width $strip_width um"
 }
 
 eval [released_section "Strip and channel mesh"]
@@ -133,45 +142,86 @@ for {set index 0} {$index < $tap_count} {incr index} {
 }
 set tap_half [expr {[to_dbu $tap_size] / 2}]
 
-# A jumper and its landing keep the larger spacing of both top metals
+# Strips and landings keep the larger spacing of both top metals. Edges
+# stay on twice the manufacturing grid, so that every array centre is on it.
 set space [to_dbu $jumper_space]
 foreach layer [list $tm1 $tm2] {
   if {$space < [$layer getSpacing]} {
     error [format "jumper_space %.2f um is below the spacing of %s" $jumper_space [$layer getName]]
   }
 }
+set step   [expr {2 * [$tech getManufacturingGrid]}]
+set widest [expr {[to_dbu $strip_width] / $step * $step}]
 
-# Each jumper is centred between the VDD straps on either side of its tap,
-# which run on TopMetal1 under both buses to the VDD bus. Edges stay on
-# twice the manufacturing grid, so that every array centre is on it.
-set step        [expr {2 * [$tech getManufacturingGrid]}]
-set half_jumper [expr {[to_dbu $jumper_width] / 2 / $step * $step}]
-set vdd_straps  [shapes_on VDD $tm1]
-set jumpers     {}
-foreach x $tap_x(VSS) {
+# VDD straps on TopMetal1 that run under both buses into the band
+set vdd_straps {}
+foreach shape [shapes_on VDD $tm1] {
+  lassign $shape x0 y0 x1 y1
+  if {$y1 > $jumper_y0 && $y0 < $pin_y1} {
+    lappend vdd_straps [list $x0 $x1]
+  }
+}
+
+proc strap_gap {x} {
+  global vdd_straps die_w
   set west 0
   set east $die_w
-  foreach shape $vdd_straps {
-    lassign $shape x0 y0 x1 y1
-    if {$y1 <= $jumper_y0 || $y0 >= $pin_y1} {
-      continue
-    }
+  foreach strap $vdd_straps {
+    lassign $strap x0 x1
     if {$x1 <= $x} {
       set west [expr {max($west, $x1)}]
     } elseif {$x0 >= $x} {
       set east [expr {min($east, $x0)}]
     } else {
-      error [format "a VDD strap runs under the centre of the VSS tap at %.2f um" [to_um $x]]
+      error [format "a VDD strap runs under %.2f um, inside a jumper lane" [to_um $x]]
     }
   }
-  set centre [expr {($west + $east) / 2 / $step * $step}]
-  set x0     [expr {$centre - $half_jumper}]
-  set x1     [expr {$centre + $half_jumper}]
-  if {$x0 - $west < $space || $east - $x1 < $space} {
-    error [format "the VSS tap at %.2f um has %.2f um between VDD straps, too little for a jumper of %.2f um" \
-      [to_um $x] [to_um [expr {$east - $west}]] $jumper_width]
+  if {$west == 0 || $east == $die_w} {
+    error [format "the jumper gap at %.2f um has no VDD strap on one side" [to_um $x]]
   }
-  lappend jumpers [list $x $x0 $x1]
+  return [list $west $east]
+}
+
+# As few strips of equal width as fill a span, none wider than the widest
+proc span_strips {x0 x1} {
+  global widest space step
+  set pitch [expr {$widest + $space}]
+  set count [expr {($x1 - $x0 + $space + $pitch - 1) / $pitch}]
+  set width [expr {($x1 - $x0 - ($count - 1) * $space) / $count / $step * $step}]
+  if {$x1 <= $x0 || $width <= 0} {
+    error [format "no strip fits between %.2f and %.2f um" [to_um $x0] [to_um $x1]]
+  }
+  set strips {}
+  for {set index 0} {$index < $count} {incr index} {
+    set left [expr {$x0 + $index * ($width + $space)}]
+    lappend strips [list $left [expr {$left + $width}]]
+  }
+  return $strips
+}
+
+# Each lane keeps jumper_space from the VDD straps beside it. The first
+# lane starts a bus gap east of the VDD tap at the earliest, where the VSS
+# pad may begin, since its strips need arrays under that pad.
+set crossings {}
+foreach x $tap_x(VSS) vdd_x $tap_x(VDD) {
+  set strips {}
+  set point  $x
+  for {set lane 0} {$lane < $jumper_lanes} {incr lane} {
+    lassign [strap_gap $point] west east
+    set x0 [expr {($west + $space + $step - 1) / $step * $step}]
+    set x1 [expr {($east - $space) / $step * $step}]
+    if {$lane == 0} {
+      set x0 [expr {max($x0, $vdd_x + $tap_half + $gap)}]
+    }
+    set strips [concat $strips [span_strips $x0 $x1]]
+    foreach strap $vdd_straps {
+      lassign $strap strap_x0 strap_x1
+      if {$strap_x0 <= $east && $strap_x1 > $east} {
+        set point [expr {max($point, $strap_x1)}]
+      }
+    }
+  }
+  lappend crossings [list $x $strips]
 }
 
 # The strip's VSS straps under a jumper end at its south edge, so that no
@@ -183,16 +233,19 @@ foreach swire [[$block findNet VSS] getSWires] {
     if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box yMax] <= $jumper_y0 || [$box yMin] >= $pin_y1} {
       continue
     }
-    foreach jumper $jumpers {
-      lassign $jumper x x0 x1
-      if {[$box xMax] <= $x0 - $space || [$box xMin] >= $x1 + $space} {
-        continue
+    foreach crossing $crossings {
+      lassign $crossing x strips
+      foreach strip $strips {
+        lassign $strip x0 x1
+        if {[$box xMax] <= $x0 - $space || [$box xMin] >= $x1 + $space} {
+          continue
+        }
+        if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMax] > $pin_y1} {
+          error [format "the VSS strap at %.2f um does not fit under a jumper strip of the tap at %.2f um" \
+            [to_um [$box xCenter]] [to_um $x]]
+        }
+        lappend trimmed [list $swire $box]
       }
-      if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMax] > $pin_y1} {
-        error [format "the VSS strap at %.2f um does not fit under the jumper of the tap at %.2f um" \
-          [to_um [$box xCenter]] [to_um $x]]
-      }
-      lappend trimmed [list $swire $box]
     }
   }
 }
@@ -209,41 +262,58 @@ puts "[llength $trimmed] VSS straps end at a jumper"
 # TopMetal2 pads, buses and straps
 # ----------------------------------------------------------------------------
 
-# The tap square is a shape of its own at the pad's north edge. Sign-off
-# feeds a tap over a square of the shape under its point, as wide as that
-# shape's narrower side, so it feeds the tap square alone, as released.
-proc draw_pad {net x0 y0 x1 x} {
+# Each pad is a row along the north edge, no taller than a strip, on bars
+# no wider, so no 30 um square of it is solid. The tap square is a shape of
+# its own in the row. Sign-off feeds a tap over a square of the shape under
+# its point, as wide as that shape's narrower side, so it feeds the tap
+# square alone, as released.
+proc draw_row {net x0 x1 x y0} {
   global tm2 wire tap_half pin_y0 pin_y1
   set tap_x0 [expr {$x - $tap_half}]
   set tap_x1 [expr {$x + $tap_half}]
-  if {$x0 > $tap_x0 || $x1 < $tap_x1 || $y0 > $pin_y0} {
+  if {$x0 > $tap_x0 || $x1 < $tap_x1} {
     error [format "the pad at %.2f um does not hold its tap square" [to_um $x]]
   }
-  foreach box [list [list $tap_x0 $pin_y0 $tap_x1 $pin_y1] [list $tap_x0 $y0 $tap_x1 $pin_y0] \
-                    [list $x0 $y0 $tap_x0 $pin_y1] [list $tap_x1 $y0 $x1 $pin_y1]] {
-    lassign $box box_x0 box_y0 box_x1 box_y1
-    if {$box_x1 > $box_x0 && $box_y1 > $box_y0} {
-      odb::dbSBox_create $wire($net) $tm2 $box_x0 $box_y0 $box_x1 $box_y1 STRIPE
+  odb::dbSBox_create $wire($net) $tm2 $tap_x0 $pin_y0 $tap_x1 $pin_y1 STRIPE
+  foreach {box_x0 box_x1} [list $x0 $tap_x0 $tap_x1 $x1] {
+    if {$box_x1 > $box_x0} {
+      odb::dbSBox_create $wire($net) $tm2 $box_x0 $y0 $box_x1 $pin_y1 STRIPE
     }
   }
 }
 
-# A VDD pad reaches down onto the VDD bus. A VSS pad stops a bus gap short
-# of it and covers its jumper, which lands on a tab under the VSS bus.
+# A VDD pad's row is as tall as a strip, and its bars reach down onto the
+# VDD bus, the east one under the tap and as wide as a strip
 set pads {}
+set row_y0 [expr {max($pin_y1 - $widest, $vdd_bus_y1)}]
 foreach x $tap_x(VDD) {
-  set x1 [expr {$x + $tap_half}]
-  set x0 [expr {$x1 - [to_dbu $vdd_pad_width]}]
-  draw_pad VDD $x0 $vdd_bus_y1 $x1 $x
-  lappend pads [list $x0 $x1]
+  set tap_x1 [expr {$x + $tap_half}]
+  set x0     [expr {$tap_x1 - [to_dbu $vdd_pad_width]}]
+  set neck   [expr {max($x0, $tap_x1 - $widest)}]
+  draw_row VDD $x0 $tap_x1 $x $row_y0
+  odb::dbSBox_create $wire(VDD) $tm2 $neck $vdd_bus_y1 $tap_x1 $pin_y0 STRIPE
+  if {$neck - $space > $x0 && $row_y0 > $vdd_bus_y1} {
+    foreach bar [span_strips $x0 [expr {$neck - $space}]] {
+      lassign $bar bar_x0 bar_x1
+      odb::dbSBox_create $wire(VDD) $tm2 $bar_x0 $vdd_bus_y1 $bar_x1 $row_y0 STRIPE
+    }
+  }
+  lappend pads [list $x0 $tap_x1]
 }
-foreach jumper $jumpers vdd_x $tap_x(VDD) {
-  lassign $jumper x jumper_x0 jumper_x1
-  set x0 [expr {min($x - $tap_half, max($jumper_x0, $vdd_x + $tap_half + $gap))}]
-  set x1 [expr {max($x + $tap_half, $jumper_x1)}]
-  draw_pad VSS $x0 $pad_y0 $x1 $x
-  odb::dbSBox_create $wire(VSS) $tm1 $jumper_x0 $jumper_y0 $jumper_x1 $pin_y1 STRIPE
-  odb::dbSBox_create $wire(VSS) $tm2 $jumper_x0 $jumper_y0 $jumper_x1 $vss_bus_y0 STRIPE
+
+# A VSS pad stops a bus gap short of the VDD bus, with a bar over each
+# jumper strip. Under the VSS bus each strip lands on a bar of its own.
+foreach crossing $crossings {
+  lassign $crossing x strips
+  set x0 [expr {min($x - $tap_half, [lindex $strips 0 0])}]
+  set x1 [expr {max($x + $tap_half, [lindex $strips end 1])}]
+  draw_row VSS $x0 $x1 $x $pin_y0
+  foreach strip $strips {
+    lassign $strip strip_x0 strip_x1
+    odb::dbSBox_create $wire(VSS) $tm2 $strip_x0 $pad_y0 $strip_x1 $pin_y0 STRIPE
+    odb::dbSBox_create $wire(VSS) $tm1 $strip_x0 $jumper_y0 $strip_x1 $pin_y1 STRIPE
+    odb::dbSBox_create $wire(VSS) $tm2 $strip_x0 $jumper_y0 $strip_x1 $vss_bus_y0 STRIPE
+  }
   lappend pads [list $x0 $x1]
 }
 set pads [lsort -integer -index 0 $pads]
@@ -259,22 +329,25 @@ odb::dbSBox_create $wire(VSS) $tm2 $bus_x0 $vss_bus_y0 $bus_x1 $vss_bus_y1 STRIP
 
 # The VDD straps stop short of the VSS bus and cross it on the strip's
 # TopMetal1 straps, as released. A VSS strap ends at the VSS bus, or at
-# the landing that covers it.
+# the landing bar that covers it.
 set strap_y0 [$core yMin]
 set strap_y1 [expr {$vss_bus_y0 - $gap}]
 foreach strap $straps {
   lassign $strap net x0 x1
   set y1 [expr {$net eq "VDD" ? $strap_y1 : $vss_bus_y0}]
-  foreach jumper $jumpers {
-    lassign $jumper x jumper_x0 jumper_x1
-    if {$x1 <= $jumper_x0 - $space || $x0 >= $jumper_x1 + $space} {
-      continue
+  foreach crossing $crossings {
+    lassign $crossing x strips
+    foreach strip $strips {
+      lassign $strip strip_x0 strip_x1
+      if {$x1 <= $strip_x0 - $space || $x0 >= $strip_x1 + $space} {
+        continue
+      }
+      if {$net eq "VDD" || $x0 < $strip_x0 || $x1 > $strip_x1} {
+        error [format "the %s strap at %.2f um comes within %.2f um of a landing of the tap at %.2f um" \
+          $net [to_um [expr {($x0 + $x1) / 2}]] $jumper_space [to_um $x]]
+      }
+      set y1 $jumper_y0
     }
-    if {$net eq "VDD" || $x0 < $jumper_x0 || $x1 > $jumper_x1} {
-      error [format "the %s strap at %.2f um comes within %.2f um of the landing at %.2f um" \
-        $net [to_um [expr {($x0 + $x1) / 2}]] $jumper_space [to_um $x]]
-    }
-    set y1 $jumper_y0
   }
   odb::dbSBox_create $wire($net) $tm2 $x0 $strap_y0 $x1 $y1 STRIPE
 }
@@ -326,43 +399,62 @@ proc cuts_within {net layer x0 y0 x1 y1} {
   return $count
 }
 
-# The jumper counts between the arrays' facing edges, the pad's south edge
-# and the VSS bus's north edge. Over each array it runs in parallel with
-# the TopMetal2 above it.
+# A strip counts between the arrays' facing edges, the pad's south edge
+# and the VSS bus's north edge, in series with its arrays at both ends.
+# Over each array it runs in parallel with the TopMetal2 above it. The
+# crossing takes its strips in parallel, which is never less than its
+# jumper and its arrays taken whole.
 set sheet  [lef_sheet_ohms TopMetal1]
 set cut    [dict get [lef_cut_ohms] TopVia2]
 set length [expr {$pad_y0 - $vss_bus_y1}]
 set lines  [list "VSS taps crossing the VDD bus on TopMetal1 jumpers" \
   [format "TopMetal1 %g ohm a square and TopVia2 %g ohm a cut, from %s" $sheet $cut $tech_lef] \
-  [format "limit %.1f mOhm for a jumper and its two arrays" $crossing_limit] "" \
-  [format "%-9s %-19s %7s %7s %8s %8s %7s %7s %7s  %s" "tap x" "jumper x" "width" "length" \
+  [format "limit %.1f mOhm for a crossing, each strip in series with its two arrays, the strips in parallel" \
+    $crossing_limit] "" \
+  [format "%-9s %6s %7s %7s %8s %8s %7s %7s %7s  %s" "tap x" "strips" "width" "length" \
     "cuts at" "cuts at" "jumper" "arrays" "total" "verdict"] \
-  [format "%-9s %-19s %7s %7s %8s %8s %7s %7s %7s" "um" "um" "um" "um" "tap" "bus" "mOhm" "mOhm" "mOhm"]]
+  [format "%-9s %6s %7s %7s %8s %8s %7s %7s %7s" "um" "" "um" "um" "tap" "bus" "mOhm" "mOhm" "mOhm"]]
+set details [list "" [format "%-9s %-19s %7s %8s %8s %7s" "tap x" "strip x" "width" "cuts at" "cuts at" "strip"] \
+  [format "%-9s %-19s %7s %8s %8s %7s" "um" "um" "um" "tap" "bus" "mOhm"]]
 set failed 0
-foreach jumper $jumpers {
-  lassign $jumper x x0 x1
-  set tap_cuts [cuts_within VSS $tv2 $x0 $pad_y0 $x1 $pin_y1]
-  set bus_cuts [cuts_within VSS $tv2 $x0 $jumper_y0 $x1 $vss_bus_y1]
-  if {$tap_cuts == 0 || $bus_cuts == 0} {
-    error [format "the jumper of the VSS tap at %.2f um has no TopVia2 array at one end" [to_um $x]]
+foreach crossing $crossings {
+  lassign $crossing x strips
+  set width       0
+  set tap_cuts    0
+  set bus_cuts    0
+  set conductance 0.0
+  foreach strip $strips {
+    lassign $strip x0 x1
+    set strip_tap [cuts_within VSS $tv2 $x0 $pad_y0 $x1 $pin_y1]
+    set strip_bus [cuts_within VSS $tv2 $x0 $jumper_y0 $x1 $vss_bus_y1]
+    if {$strip_tap == 0 || $strip_bus == 0} {
+      error [format "the jumper strip at %.2f um of the VSS tap at %.2f um has no TopVia2 array at one end" \
+        [to_um $x0] [to_um $x]]
+    }
+    set ohms [expr {1000 * ($sheet * $length / ($x1 - $x0) + $cut * (1.0 / $strip_tap + 1.0 / $strip_bus))}]
+    set conductance [expr {$conductance + 1.0 / $ohms}]
+    incr width [expr {$x1 - $x0}]
+    incr tap_cuts $strip_tap
+    incr bus_cuts $strip_bus
+    lappend details [format "%-9.2f %-19s %7.2f %8d %8d %7.2f" [to_um $x] \
+      [format "%.2f - %.2f" [to_um $x0] [to_um $x1]] [to_um [expr {$x1 - $x0}]] $strip_tap $strip_bus $ohms]
   }
-  set metal   [expr {1000 * $sheet * $length / ($x1 - $x0)}]
+  set metal   [expr {1000 * $sheet * $length / $width}]
   set arrays  [expr {1000 * $cut * (1.0 / $tap_cuts + 1.0 / $bus_cuts)}]
-  set total   [expr {$metal + $arrays}]
+  set total   [expr {1.0 / $conductance}]
   set verdict [expr {$total <= $crossing_limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failed
   }
-  lappend lines [format "%-9.2f %-19s %7.2f %7.2f %8d %8d %7.2f %7.2f %7.2f  %s" [to_um $x] \
-    [format "%.2f - %.2f" [to_um $x0] [to_um $x1]] [to_um [expr {$x1 - $x0}]] [to_um $length] \
-    $tap_cuts $bus_cuts $metal $arrays $total $verdict]
+  lappend lines [format "%-9.2f %6d %7.2f %7.2f %8d %8d %7.2f %7.2f %7.2f  %s" [to_um $x] [llength $strips] \
+    [to_um $width] [to_um $length] $tap_cuts $bus_cuts $metal $arrays $total $verdict]
 }
 set report [open $build_dir/reports/pdn_crossings.rpt w]
-puts $report [join $lines \n]
+puts $report [join [concat $lines $details] \n]
 close $report
-puts [join $lines \n]
+puts [join [concat $lines $details] \n]
 if {$failed} {
-  error "$failed of [llength $jumpers] VSS crossings exceed $crossing_limit mOhm"
+  error "$failed of [llength $crossings] VSS crossings exceed $crossing_limit mOhm"
 }
 
 # ----------------------------------------------------------------------------
