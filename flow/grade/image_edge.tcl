@@ -7,7 +7,7 @@ source flow/top/settings.tcl
 
 set def_file [setting_from_env IMAGE_DEF $build_dir/6_final.def]
 set png_file [setting_from_env IMAGE_PNG doc/img/hist_top_125_edge.png]
-set area     [setting_from_env IMAGE_AREA {330 1490 450 1636.74}]
+set area     [setting_from_env IMAGE_AREA {300 1500 510 1636.74}]
 
 read_lef $tech_lef
 read_lef $cell_lef
