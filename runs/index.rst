@@ -36,6 +36,11 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 017     hist_top_eco1     ECO       +0.595   0.00     +0.052  0         0     \-           eco1.rst
 018     all three         sign-off  +0.088   0.00     +0.040  0         0     \-           eco1.rst (PASS),
                                                                                            release11.rst
+019     hist_top_eco1,    timing    +0.089   0.00     +0.040  \-        \-    \-           correlation.rst
+        hist_part
+020     hist_part_125     sign-off  +0.285   0.00     +0.077  0         0     682,863      grade.rst (PASS)
+021     hist_top_125      routed    +0.838   0.00     +0.041  0         0     \-           grade.rst
+022     all five          sign-off  +0.285   0.00     +0.041  0         0     \-           release12.rst (PASS)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

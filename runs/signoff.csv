@@ -18,6 +18,25 @@ hist_part,setup_slack_ns,0.98023
 hist_part,synth_cells,15442
 hist_part,timed_endpoints,13400
 hist_part,wire_length_um,801937
+hist_part_125,bench_correct_cycles,1061
+hist_part_125,bench_cycles,18672
+hist_part_125,bench_hits_per_cycle,16
+hist_part_125,bench_part_hits_per_cycle,4
+hist_part_125,bench_workload_end_ns,119988
+hist_part_125,bench_workload_start_ns,4788
+hist_part_125,cell_area_um2,328936
+hist_part_125,core_area_um2,1.28446e+06
+hist_part_125,die_area_um2,1.29393e+06
+hist_part_125,excepted_endpoints,712
+hist_part_125,exceptions,6
+hist_part_125,hold_slack_ns,0.077197
+hist_part_125,max_delays_ns,58
+hist_part_125,period_ns,8
+hist_part_125,power_mw,31.7235
+hist_part_125,setup_slack_ns,0.285231
+hist_part_125,synth_cells,15442
+hist_part_125,timed_endpoints,13400
+hist_part_125,wire_length_um,801937
 hist_top,bench_correct_cycles,1061
 hist_top,bench_cycles,18592
 hist_top,bench_hits_per_cycle,16
@@ -37,6 +56,25 @@ hist_top,setup_slack_ns,0.088137
 hist_top,synth_cells,7978
 hist_top,timed_endpoints,13990
 hist_top,wire_length_um,1.0825e+06
+hist_top_125,bench_correct_cycles,1061
+hist_top_125,bench_cycles,18672
+hist_top_125,bench_hits_per_cycle,16
+hist_top_125,bench_part_hits_per_cycle,4
+hist_top_125,bench_workload_end_ns,119988
+hist_top_125,bench_workload_start_ns,4788
+hist_top_125,cell_area_um2,238523
+hist_top_125,core_area_um2,5.91979e+06
+hist_top_125,die_area_um2,5.95511e+06
+hist_top_125,excepted_endpoints,5202
+hist_top_125,exceptions,9
+hist_top_125,hold_slack_ns,0.04563
+hist_top_125,max_delays_ns,58
+hist_top_125,period_ns,8
+hist_top_125,power_mw,136.207
+hist_top_125,setup_slack_ns,0.795612
+hist_top_125,synth_cells,7936
+hist_top_125,timed_endpoints,13996
+hist_top_125,wire_length_um,1.0821e+06
 hist_top_eco1,bench_correct_cycles,1061
 hist_top_eco1,bench_cycles,18592
 hist_top_eco1,bench_hits_per_cycle,16
