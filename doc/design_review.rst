@@ -139,28 +139,28 @@ S1   The reused partition is handed off with serious   Only the layout and timin
      the constraints, activity and power of            activity, the power and the drop per rail  check-ir-125``, with the partition's power
      the wrong clock, and the top's drop run           come from the ``hist_part_125`` run at 8.0 read from the grade's run, and ``make
      loads the partitions with that power.             ns, and the top's drop run loads the       handoff-check-125`` on the views of
-                                                       partitions with that power.                release 1.2 (release 1.2 run)
+                                                       partitions with that power.                release 1.2 (run 022)
 S2   The first RTL candidate, a one-hot      moderate  The one-hot is loaded from the sources'    ``equiv`` of the ``hist_top_125`` sign-off
      channel select in the exposure                    next-state values with their enable and    run, which compares the grade's netlist
      controller, shifts the read select by             reset, and an assertion checks in every    with its sources, release 1.1's RTL with
-     one cycle if the one-hot is decoded               cycle that it equals the decode. The       no patch beyond ECO 1 (release 1.2 run).
+     one cycle if the one-hot is decoded               cycle that it equals the decode. The       no patch beyond ECO 1 (run 022).
      from the sources' outputs.                        candidate was not needed, because the top  The bench at 8.0 ns with the assertion
                                                        met 8.0 ns by layout alone (+0.67 ns setup armed and the comparison with a patched
                                                        slack in the flow's timing at the          copy were not run, because no patch was
-                                                       sign-off's RC, release 1.2 run), and the   made.
+                                                       sign-off's RC, run 021), and the           made.
                                                        RTL is unchanged.
 S3   A VDD bus left whole moves the penalty  moderate  Each crossing, a TopMetal1 jumper with     ``ir`` of the ``hist_top_125`` sign-off
      of the tap crossings from VDD to VSS,             TopVia2 arrays, is sized to at most 20     run and ``make check-ir-125`` on both
      whose stubs must then cross the VDD               mOhm. The project's drop script reports    rails, and the crossing-resistance check
-     bus.                                              the drop at the partition pins for both    of the grid stage (release 1.2 run)
+     bus.                                              the drop at the partition pins for both    of the grid stage (run 022)
                                                        rails.
 S4   The scan shift check expects fixed      low       The expected lengths come from the grade's ``make check-scan-125`` on the grade's top
-     chain lengths, so it fails a correct              netlist: every scan flop on exactly one    (release 1.2 run), shown once to fail on a
+     chain lengths, so it fails a correct              netlist: every scan flop on exactly one    (run 022), shown once to fail on a
      netlist of the new top, whose chains              chain, chain 8 exactly the ``ring_clk``    flop left off its chain by a fault of the
      are stitched again.                               flops with ``CUT``, and chains 0 to 7 as   ``hist_top_125`` sign-off
                                                        balanced as in release 1.1.
 S5   The plan's goal for the correction      low       The goal is the one at RTL freeze, 1,088   ``goals`` of the ``hist_top_125`` sign-off
      cycles is the figure of one engine,               cycles. The grade's locked limits keep     run, from the bench's workload run at 8.0
-     which two engines meet with room to               ``bench_correct_cycles`` at most 1,088.    ns (release 1.2 run)
+     which two engines meet with room to               ``bench_correct_cycles`` at most 1,088.    ns (run 022)
      spare, so a lost engine would pass.
 ==== ======================================= ========= ========================================== ==========================================

@@ -418,4 +418,4 @@ Release 1.2 keeps the pins, outline and tap positions of release 1.0 and
 the port budgets in ns of section 5. Its top has its own grid crossings,
 clock tree, scan chains and antenna diodes, so its tap currents, drop,
 clock insertion, chain lengths and diode count are those of its own run
-(release 1.2 run), not those of sections 2, 3.1, 6 and 7.
+(run 022), not those of sections 2, 3.1, 6 and 7.
