@@ -50,9 +50,9 @@ its VDD tap, through a 32 um gap in the VDD bus. All ten taps are 20 um by
 chip's core ring reaches every tap on TopMetal2 from outside the edge
 without crossing the other rail.
 
-In release 1.2 neither bus is cut. Each VSS stub crosses the VDD bus on a
-TopMetal1 jumper with TopVia2 arrays of at most 20 mOhm, and the taps keep
-the positions given below.
+In release 1.2 neither bus is cut. Each VSS tap crosses the VDD bus on
+TopMetal1 jumpers with TopVia2 arrays, at most 20 mOhm a tap, and the taps
+keep the positions given below, in a band north of both buses.
 
 The taps and their currents are listed below. The currents are those of
 the static drop analysis of run 012 at the simulated power-virus load

@@ -581,8 +581,10 @@ that are a fraction of the period, at the core test inputs and the
 partition ports, shrink with it.
 
 Neither TopMetal2 supply bus of the grade's top is cut. Each VSS tap
-crosses the VDD bus on a TopMetal1 jumper with TopVia2 arrays, and each
-crossing is at most 20 mOhm. The levels share the drop as in section 12.
+crosses the VDD bus on TopMetal1 jumpers with TopVia2 arrays, and each
+crossing is at most 20 mOhm. The jumpers, pads and landings are strips of
+at most 28 um, so that no top metal wider than 30 um needs a slit. The
+levels share the drop as in section 12.
 
 Every stage of the top's flow times at the sign-off's parasitics
 (capacitance 1.12 times nominal at the slow corner and 0.88 times at the
