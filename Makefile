@@ -41,6 +41,7 @@ include flow/eco1.mk
 include flow/grade.mk
 include flow/grade_ir.mk
 include flow/grade_checks.mk
+include flow/lp.mk
 
 
 # ----------------------------------------------------------------------------
