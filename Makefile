@@ -42,6 +42,9 @@ include flow/grade.mk
 include flow/grade_ir.mk
 include flow/grade_checks.mk
 include flow/lp.mk
+include flow/lp_top.mk
+include flow/lp_checks.mk
+include flow/lp_ir.mk
 
 
 # ----------------------------------------------------------------------------
@@ -92,6 +95,29 @@ signoff-release-1.2: final-part final-125
 	$(MAKE) handoff-125 || status=1; \
 	exit $$status
 
+# Release 1.3 is release 1.2's function with the clocks of idle registers
+# stopped. Its partition is laid out again, and the top reads that
+# partition's views and whole run. The lock-step run against release 1.2's
+# sources comes first, with its fault.
+.PHONY: signoff-part-lp signoff-top-lp signoff-release-1.3
+signoff-part-lp: final-part-lp
+	signoff run signoff/hist_part_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_part_lp
+
+signoff-top-lp: final-top-lp
+	signoff run signoff/hist_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top_lp
+
+signoff-release-1.3: final-part-lp final-top-lp
+	status=0; \
+	$(MAKE) lockstep || status=1; \
+	$(MAKE) lockstep-fault || status=1; \
+	$(MAKE) ir-part-lp || status=1; \
+	$(MAKE) signoff-part-lp || status=1; \
+	$(MAKE) ir-top-lp || status=1; \
+	$(MAKE) signoff-top-lp || status=1; \
+	$(MAKE) checks-lp || status=1; \
+	$(MAKE) handoff-lp || status=1; \
+	exit $$status
+
 # Release 1.1 is ECO 1 on the released routed top, which reads the
 # parasitics of the top's sign-off run, so it follows release 1.0. The
 # correlation of the grade's timing reads release 1.1's sign-off runs.
@@ -105,6 +131,7 @@ signoff: final-part final-top
 	$(MAKE) handoff-eco1 || status=1; \
 	$(MAKE) correlation || status=1; \
 	$(MAKE) signoff-release-1.2 || status=1; \
+	$(MAKE) signoff-release-1.3 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -116,6 +143,7 @@ signoff: final-part final-top
 include flow/handoff.mk
 include flow/handoff_eco1.mk
 include flow/handoff_125.mk
+include flow/handoff_lp.mk
 
 # ----------------------------------------------------------------------------
 # Generated records
