@@ -162,3 +162,11 @@ records:
 .PHONY: records-125
 records-125:
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/hist_part_125 $(SIGNOFF_DIR)/hist_top_125 --out runs/paths_125_tables.rst
+
+# Release 1.2's power by class, unit, gate and register group, from which
+# release 1.3's gating plan follows, and release 1.3's worst paths
+.PHONY: records-lp
+records-lp:
+	python3 scripts/power_table.py --part $(SIGNOFF_DIR)/hist_part_125 --top $(SIGNOFF_DIR)/hist_top_125 \
+		--groups scripts/power_groups.tsv --out runs/power_tables.rst
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/hist_part_lp $(SIGNOFF_DIR)/hist_top_lp --out runs/paths_lp_tables.rst
