@@ -164,3 +164,44 @@ S5   The plan's goal for the correction      low       The goal is the one at RT
      which two engines meet with room to               ``bench_correct_cycles`` at most 1,088.    ns (run 022)
      spare, so a lost engine would pass.
 ==== ======================================= ========= ========================================== ==========================================
+
+5. Review of the Power Recovery
+===============================
+
+Release 1.3 is release 1.2's function with the clocks of idle registers
+stopped (Specification, section 15). The partition is laid out again on the
+released floorplan, and the top is synthesized from the low-power sources
+and laid out again. The plan of the release was reviewed, and every finding
+was fixed in the plan. The numbers P1 to P5 of this section are not those
+of the earlier sections.
+
+The findings of the review of the power recovery are listed below.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+P1   A root gate opened from the data it     serious   Registers that capture from another unit   The locked bench's twelve runs on the
+     gates drops the first report of a                 or level stay on the ungated clock with    low-power sources (``bench`` of the
+     frame and the first beat of a                     load enables on the arriving valid. The    ``hist_part_lp`` and ``hist_top_lp``
+     readout, and a core reset's 16                    root gate opens from that valid, and       sign-off runs), and ``make lockstep``,
+     updates fall outside the controller's             ``clock_open`` is set by the reset and     which compares every output port of both
+     open window.                                      held until ``init_active`` and its frame   levels with release 1.2's sources in
+                                                       parameter writes are out.                  every cycle it defines, with ``make
+                                                                                                  lockstep-fault`` seen to fail
+P2   The power estimate took the             serious   The estimate is made phase by phase over   ``goals`` of the ``hist_part_lp`` and
+     accumulation phase, which is not                  sign-off's window (run 023), and the       ``hist_top_lp`` sign-off runs, and the
+     sign-off's window.                                lanes' stages behind the port register     project's own power run over a window
+                                                       are gated too.                             that holds only a correction phase
+P3   A forced-true enable is not             moderate  The data registers at each level's ports   ``mutants`` of the ``hist_part_lp`` and
+     equivalent at the partition's ports,              (``bg_*``, ``hist_t*``) load only with     ``hist_top_lp`` sign-off runs, with every
+     because the idle pipeline recomputes              their valid and hold between transfers.    survivor listed with its reason
+     ``bg_rate`` while ``bg_valid`` is low.
+P4   A readout gate closed on the            low       A root gate's enable falls only when the   The locked bench's workload and stall
+     sequencer's phase strands the last                unit's own state shows it empty, never on  cases on the low-power sources, and ``make
+     beats of a frame.                                 a phase of the sequencer. The readout has  lockstep``
+                                                       no root gate.
+P5   CI keeps placing the partition that     low       CI's flow through global placement, its    ``bash .ci/run`` in a clean clone
+     does not change.                                  equivalence proof, its floorplan and scan
+                                                       check and its mutant runs move to the
+                                                       low-power partition.
+==== ======================================= ========= ========================================== ==========================================

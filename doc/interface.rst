@@ -21,7 +21,8 @@ The ports of ``hist_top`` are listed below by interface.
 Port                 Dir   Width Clock      Function
 ==================== ===== ===== ========== ==========================================
 ``core_clk``         in    1     \-         core clock, 115 MHz (8.695 ns) in releases
-                                            1.0 and 1.1, 125 MHz (8.0 ns) in release 1.2
+                                            1.0 and 1.1, 125 MHz (8.0 ns) in releases
+                                            1.2 and 1.3
 ``core_rst_n``       in    1     async      core reset, active low
 ``ring_clk``         in    1     \-         ring clock, 20 MHz
 ``ring_rst_n``       in    1     async      ring reset, active low
@@ -96,6 +97,12 @@ Port                 Dir   Width Clock      Function
 ``scan_out``         out   9     \-         scan chain outputs
 ==================== ===== ===== ========== ==========================================
 
+``rd_data``, ``rd_pixel`` and ``rd_bin`` are defined while ``rd_valid`` is
+high, and ``bg_pixel`` and ``bg_rate`` in the cycle of ``bg_valid``. In
+release 1.3 ``bg_pixel`` and ``bg_rate`` keep the last report's values while
+``bg_valid`` is low, and are undefined before the first report after a core
+reset. In earlier releases they are undefined while ``bg_valid`` is low.
+
 4. Pixel Ports
 ==============
 
@@ -134,6 +141,11 @@ a pixel. Lane ``k`` of ``hist_tdata`` holds the rate of partition ``k``, so
 channel ``4k + j`` for the pixel ``j`` in ``hist_tuser[10:9]``. The rate is
 the corrected value of the Specification, section 4.2. ``hist_tlast`` is
 high on the beat of pixel 3, bin 511.
+
+While ``hist_tvalid`` is low, ``hist_tdata``, ``hist_tuser`` and
+``hist_tlast`` keep the last beat's values in release 1.3, and are undefined
+before the first beat after a core reset. In earlier releases they are
+undefined while ``hist_tvalid`` is low.
 
 A low ``hist_tready`` may be held for any number of cycles. The stream then
 waits and no data is lost or reordered. Correction goes on while the stream

@@ -647,3 +647,129 @@ each is bounded to one period of its domain from the port to every
 register, which is 8.0 ns for ``core_rst_n``, and every crossing between
 the two clocks is bounded to one core period, also 8.0 ns. In ``shift``
 both clocks run at 50 ns, as in release 1.1, so its budgets are unchanged.
+
+15. Low-Power Release
+=====================
+
+15.1 Design
+-----------
+
+Release 1.3 is release 1.2 with the clocks of idle registers stopped. Its
+function is release 1.2's, cycle for cycle at the ports, at 8.0 ns, and
+every figure of section 14 holds. Only the data outputs of section 15.4
+change, and only in cycles in which their valid is low. The release is
+signed off as ``hist_part_lp`` and ``hist_top_lp``. The partition is laid
+out again on the released floorplan, and the top again on the released
+outline, partition placement, pins and taps, with the grid of section 14.3.
+
+A register group that is clocked while its data holds, or while what it
+loads is never used, loads only in the cycles in which it takes data that
+will be used. Where a whole unit idles for long stretches, one clock gate at
+the unit's clock root stops the rest of it. Every gate is an
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so scan shift clocks
+every register. The ring domain and the SRAM clocks keep their clocking.
+
+15.2 Root Gates
+---------------
+
+The units below idle for long stretches and have a gate at their clock
+root. Each gate is placed at the root of the subtree that it drives, one
+tree level or so below the partition pin or the top's trunk, and the tree
+below it is built through it.
+
+=================== ================ ============================================ ===============================
+Unit                Gated clock      Enable register ``clock_open`` loads         Registers outside the gate
+=================== ================ ============================================ ===============================
+each engine         ``engine_clk``   start, ``issue_valid`` or any stage valid    ``issue_*``, ``busy``,
+                                                                                  ``background_first``,
+                                                                                  ``background_last``,
+                                                                                  ``count``, ``used_*``
+exposure controller ``exposure_clk`` any ``bg_valid``, a pending report or        report and second entries
+                                     second, any stage valid, ``init_active``,
+                                     ``exp_valid`` or any ``fp_valid``
+merge               ``merge_clk``    any ``rd_valid``, any input slice valid,     the four input slices
+                                     ``hist_tvalid`` or the port slice's skid
+=================== ================ ============================================ ===============================
+
+Three rules hold for every root gate.
+
+1. A register that captures from another unit or level is never behind
+   it. The engine's issue registers take the sequencer's start, its
+   ``count`` the lanes' read data and its ``used_*`` the sequencer's frame
+   parameters. The controller's report entries take the partitions'
+   reports, and the merge's input slices their beats. Each has a load
+   enable on the arriving valid instead.
+2. The enable is a register (``clock_open``) that rises in the cycle after
+   the arriving event, which is one cycle ahead of the first edge that the
+   gated registers need, and falls only in the cycle after the unit's own
+   state shows it empty: every stage valid low, no report pending, no beat
+   held for ``hist_tready``. It never follows a phase of the sequencer.
+3. ``clock_open`` is set by the reset of its domain, so the gate is open
+   through each reset, and it stays open until the unit's reset-time work is
+   out. For the exposure controller that is the 16 reset updates on
+   ``exp_*`` while ``init_active`` is high, and the frame parameter writes
+   that follow them.
+
+The enable reaches the gate's latch from a register on the ungated clock,
+so its setup is timed against the gate's own clock arrival, early by about
+one tree level, with no exception.
+
+15.3 Gated Register Groups
+--------------------------
+
+The groups below load only with their enable. Synthesis turns each enable
+into a gate in front of the group. The top's report entries and stream
+slice data have gates of their own in the RTL, because synthesis keeps a
+multiplexer on an enable that starts at a partition's port.
+
+============ =========================================== =====================================
+Unit         Registers                                   Enable
+============ =========================================== =====================================
+lane         ``hit_bin_2``                               a hit read in an accumulation
+lane         ``hit_bin_3``                               a hit inside the shot window
+lane         ``read_data``                               an SRAM read at the edge before
+lane         ``result_*``, ``older_*``, ``oldest_*``      the entry's valid
+engine       ``count``                                   ``wait_valid[1]``
+engine       ``used_shots``, ``used_spads``              ``issue_valid``
+readout      ``flight_pixel``, ``flight_bin``            the read issue and flight valid
+partition    ``held_pixel``, ``held_rate``               both engines reporting together
+partition    ``bg_pixel``, ``bg_rate``                   the next ``bg_valid``
+exposure     report entry of each partition              a report into the empty or freed head
+exposure     second entry of each partition              a report behind a busy head
+merge        ``out_data`` of every slice                 a beat leaving the slice
+merge        ``skid_data`` of every slice                a beat arriving at an empty skid
+============ =========================================== =====================================
+
+15.4 Data Held at the Ports
+---------------------------
+
+The data registers at each level's ports load only with their valid and
+hold between transfers, so they stop toggling into the next level. The
+ports are ``bg_pixel`` and ``bg_rate`` of each partition, and
+``hist_tdata``, ``hist_tuser`` and ``hist_tlast`` of the top. ``rd_*`` and
+``exp_*`` already held between transfers. With its valid low a data output
+keeps the value of the last transfer, or an undefined value before the
+first one after reset.
+
+15.5 Power
+----------
+
+The power-virus window of 14,400 cycles holds three accumulation phases and
+two gaps. The engines' stages are busy in 14.2% of its cycles, the lanes'
+stages 3 and 4 in 62.5%, the partitions' streams in 28.4% and the exposure
+controller in under 0.2%. A gated register keeps its clock power only in
+the cycles in which its gate is open, which gives the estimate below from
+release 1.2's power at 8.0 ns.
+
+============================================== =========== ==========
+Item                                           Release 1.2 Estimate
+============================================== =========== ==========
+partition, engines' flip-flops                 7.40 mW     1.1 mW
+partition, tree behind the engines' gates      3.1 mW      1.8 mW
+partition, lanes' stages 2 to 4                3.12 mW     2.0 mW
+partition, other cells and SRAMs               18.1 mW     18.0 mW
+partition, total (goal 25.0 mW)                31.72 mW    22.9 mW
+top, own flip-flops (goal 2.5 mW)              5.83 mW     1.1 mW
+top, own cells                                 9.32 mW     3.6 mW
+block (goal 104.0 mW)                          136.2 mW    95 mW
+============================================== =========== ==========
