@@ -45,6 +45,7 @@ include flow/lp.mk
 include flow/lp_top.mk
 include flow/lp_checks.mk
 include flow/lp_ir.mk
+include tools/lp.mk
 
 
 # ----------------------------------------------------------------------------
