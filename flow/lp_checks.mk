@@ -30,8 +30,11 @@ LP_SCAN_EXPECT = --clock-chain $(G_CORE_CHAINS):core_clk --clock-chain $(ring_ch
 check-floorplan-part-lp:
 	$(MAKE) --no-print-directory check-floorplan-part FLOORPLAN_PART_DEF=$(LPP_DIR)/3_place.def
 
+# The routed netlist by default, the placed one in CI
+LPP_SCAN_NETLIST ?= $(LPP_DIR)/6_final.v
+
 check-scan-part-lp:
-	$(MAKE) --no-print-directory check-scan-part SCAN_PART_NETLIST=$(LPP_DIR)/6_final.v CHECK_DIR=$(LPP_CHECKS)
+	$(MAKE) --no-print-directory check-scan-part SCAN_PART_NETLIST=$(LPP_SCAN_NETLIST) CHECK_DIR=$(LPP_CHECKS)
 
 check-reset-part-lp:
 	$(MAKE) --no-print-directory check-reset-part RESET_PART_NETLIST=$(LPP_DIR)/6_final.v CHECK_DIR=$(LPP_CHECKS)
