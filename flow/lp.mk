@@ -62,3 +62,6 @@ $(LP_SYNTH)/hist_top.v: $(LP_SYNTH)/inputs.sha256
 .PHONY: synth-part-lp synth-top-lp
 synth-part-lp: $(LPP_SYNTH)/hist_part.v
 synth-top-lp: $(LP_SYNTH)/hist_top.v
+
+include flow/lp_part.mk
+include flow/lockstep.mk
