@@ -116,6 +116,8 @@ signoff-release-1.3: final-part-lp final-top-lp
 	$(MAKE) ir-top-lp || status=1; \
 	$(MAKE) signoff-top-lp || status=1; \
 	$(MAKE) checks-lp || status=1; \
+	$(MAKE) power-correct-lp || status=1; \
+	$(MAKE) check-ir-correct-lp || status=1; \
 	$(MAKE) handoff-lp || status=1; \
 	exit $$status
 

@@ -15,8 +15,9 @@ face the chip's core ring on the north edge. The ports and their transfer
 rules are given in the Interface Specification.
 
 Releases 1.0 and 1.1 run ``core_clk`` at up to 115 MHz (8.695 ns) and
-release 1.2 at up to 125 MHz (8.0 ns), at the slow corner. Release 1.2 has
-release 1.1's function, ports, pins, outline and taps. The figures of these
+releases 1.2 and 1.3 at up to 125 MHz (8.0 ns), at the slow corner. Release
+1.2 has release 1.1's function, ports, pins, outline and taps, and release
+1.3 has release 1.2's with the clocks of idle registers stopped. The figures of these
 notes are release 1.0's unless a section names another release, and
 section 9 lists the views of each release.
 
@@ -347,6 +348,7 @@ Release core_clk   Target           Top's views      Partition's views
 1.1     115 MHz    ``handoff-eco1`` hist_top_eco1/   hist_part/, activity in hist_top_eco1/
 1.2     125 MHz    ``handoff-125``  hist_top_125/    hist_part/ for layout and timing,
                                                      constraints and activity in hist_top_125/
+1.3     125 MHz    ``handoff-lp``   hist_top_lp/     hist_part_lp/
 ======= ========== ================ ================ ==========================================
 
 9.1 Releases 1.0 and 1.1
@@ -419,3 +421,23 @@ the port budgets in ns of section 5. Its top has its own grid crossings,
 clock tree, scan chains and antenna diodes, so its tap currents, drop,
 clock insertion, chain lengths and diode count are those of its own run
 (run 022), not those of sections 2, 3.1, 6 and 7.
+
+9.3 Release 1.3
+---------------
+
+The ``handoff-lp`` target writes the views of release 1.3 for both levels,
+under the names of section 9.1, into build/handoff/hist_part_lp/ and
+build/handoff/hist_top_lp/. Both levels are laid out again, so every view
+comes from the release's own databases, and both levels' activity comes
+from one workload run at 8.0 ns on the two routed netlists. The SDC of each
+mode is release 1.2's, since the gated clocks need no constraint of their
+own.
+
+Release 1.3 keeps the pins, outline and tap positions of release 1.0, the
+partition's pins and SRAM placement, and the port budgets in ns of section
+5. Outputs that carry data hold the last transfer's values while their valid
+is low (Interface Specification, sections 3 and 6), so a chip that reads
+them only with their valid sees no change. The partition's clock tree runs
+through the engines' root gates, which puts its registers about 0.2 ns
+later than in release 1.2's partition (mean 1.39 ns against 1.19 ns at the
+slow corner), and the top's tree is balanced to that latency (run 024).

@@ -37,6 +37,25 @@ hist_part_125,setup_slack_ns,0.285231
 hist_part_125,synth_cells,15442
 hist_part_125,timed_endpoints,13400
 hist_part_125,wire_length_um,801937
+hist_part_lp,bench_correct_cycles,1061
+hist_part_lp,bench_cycles,18672
+hist_part_lp,bench_hits_per_cycle,16
+hist_part_lp,bench_part_hits_per_cycle,4
+hist_part_lp,bench_workload_end_ns,119988
+hist_part_lp,bench_workload_start_ns,4788
+hist_part_lp,cell_area_um2,336800
+hist_part_lp,core_area_um2,1.28446e+06
+hist_part_lp,die_area_um2,1.29393e+06
+hist_part_lp,excepted_endpoints,712
+hist_part_lp,exceptions,6
+hist_part_lp,hold_slack_ns,0.081106
+hist_part_lp,max_delays_ns,58
+hist_part_lp,period_ns,8
+hist_part_lp,power_mw,22.1048
+hist_part_lp,setup_slack_ns,0.632453
+hist_part_lp,synth_cells,15789
+hist_part_lp,timed_endpoints,13660
+hist_part_lp,wire_length_um,872064
 hist_top,bench_correct_cycles,1061
 hist_top,bench_cycles,18592
 hist_top,bench_hits_per_cycle,16
@@ -94,3 +113,22 @@ hist_top_eco1,setup_slack_ns,0.088565
 hist_top_eco1,synth_cells,7950
 hist_top_eco1,timed_endpoints,13996
 hist_top_eco1,wire_length_um,1.08319e+06
+hist_top_lp,bench_correct_cycles,1061
+hist_top_lp,bench_cycles,18672
+hist_top_lp,bench_hits_per_cycle,16
+hist_top_lp,bench_part_hits_per_cycle,4
+hist_top_lp,bench_workload_end_ns,119988
+hist_top_lp,bench_workload_start_ns,4788
+hist_top_lp,cell_area_um2,239183
+hist_top_lp,core_area_um2,5.91979e+06
+hist_top_lp,die_area_um2,5.95511e+06
+hist_top_lp,excepted_endpoints,5206
+hist_top_lp,exceptions,9
+hist_top_lp,hold_slack_ns,0.066184
+hist_top_lp,max_delays_ns,58
+hist_top_lp,period_ns,8
+hist_top_lp,power_mw,91.6961
+hist_top_lp,setup_slack_ns,0.67136
+hist_top_lp,synth_cells,7630
+hist_top_lp,timed_endpoints,14044
+hist_top_lp,wire_length_um,1.09275e+06

@@ -223,4 +223,4 @@ build   = '''perl -pi -e 's/^(\s*- u_part3 hist_part \+ FIXED \( )(\d+)/$1 . ($2
 command = "make check-floorplan-lp"
 says    = "u_part2 to u_part3 34.76 um is out of range"
 needs   = ["build/hist_top_lp/3_place.def", "build/hist_top_lp/6_final.def", "build/hist_top_lp/taps.txt",
-           "build/hist_part_lp/views/hist_part.lef"]
+           "build/hist_part_lp/views/hist_part.lef", "build/hist_part_lp/3_place.def"]
