@@ -33,9 +33,10 @@ check-ir-lp:
 # second gap's CORRECT phase alone, from the cycle after the drain to the
 # cycle in which the engines go idle (74,460 to 82,788 ns, 1,041 cycles, as
 # the sequencer's phase shows in the workload run). Each level's
-# configuration is copied with that window, and the top's with the
-# partition's power of the same window, and both runs take the drop as
-# well.
+# configuration is copied with that window. Sign-off takes a block's power
+# only from a whole run that passed, so the top's copy loads each partition
+# with the power of the partition's run over the same window instead. Both
+# runs take the drop as well.
 LP_CORRECT_FROM_NS := 74460.0
 LP_CORRECT_TO_NS   := 82788.0
 LP_CORRECT_DIR     := build/ir/correct
@@ -55,10 +56,13 @@ endef
 power-correct-lp:
 	$(call lp_window_config,signoff/hist_part_lp.toml,$(LP_CORRECT_DIR)/hist_part_lp.toml,)
 	$(call ir_run,$(LP_CORRECT_DIR)/hist_part_lp.toml,$(IR_PART_LP_CORRECT))
-	$(call lp_window_config,signoff/hist_top_lp.toml,$(LP_CORRECT_DIR)/hist_top_lp.toml,\
-		-e 's|^report = "$(IR_PART_LP_REPORT)"|report = "$(IR_PART_LP_CORRECT)/run/report.json"|')
-	grep -q '^report = "$(IR_PART_LP_CORRECT)/run/report.json"$$' $(LP_CORRECT_DIR)/hist_top_lp.toml \
-		|| { echo "hist_top_lp.toml: the partition's report was not replaced"; exit 1; }
+	part_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(IR_PART_LP_CORRECT)/run/report.json) && \
+	sed -e '\|^report = "$(IR_PART_LP_REPORT)"$$|d' -e "s|^\[power\]$$|[power]\nmacro_mw.hist_part = $$part_mw|" \
+		signoff/hist_top_lp.toml > $(LP_CORRECT_DIR)/hist_top_part.toml
+	$(call lp_window_config,$(LP_CORRECT_DIR)/hist_top_part.toml,$(LP_CORRECT_DIR)/hist_top_lp.toml,)
+	! grep -q '^report = ' $(LP_CORRECT_DIR)/hist_top_lp.toml && grep -q '^macro_mw.hist_part = [0-9]' $(LP_CORRECT_DIR)/hist_top_lp.toml \
+		|| { echo "hist_top_lp.toml: the partition's power was not replaced"; exit 1; }
 	$(call ir_run,$(LP_CORRECT_DIR)/hist_top_lp.toml,$(IR_TOP_LP_CORRECT))
 	python3 scripts/window_power.py --label virus --run $(SIGNOFF_DIR)/hist_part_lp --run $(SIGNOFF_DIR)/hist_top_lp \
 		--label correct --run $(IR_PART_LP_CORRECT)/run --run $(IR_TOP_LP_CORRECT)/run
