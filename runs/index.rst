@@ -41,6 +41,10 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 020     hist_part_125     sign-off  +0.285   0.00     +0.077  0         0     682,863      grade.rst (PASS)
 021     hist_top_125      routed    +0.838   0.00     +0.041  0         0     \-           grade.rst
 022     all five          sign-off  +0.285   0.00     +0.041  0         0     \-           release12.rst (PASS)
+023     hist_part_125,    power     \-       \-       \-      \-        \-    \-           power.rst, power_tables.rst
+        hist_top_125
+024     hist_part_lp,     sign-off  +0.633   0.00     +0.066  0         0     690,726      lp.rst (PASS), mutants.rst,
+        hist_top_lp                                                                        paths_lp_tables.rst
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

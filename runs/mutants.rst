@@ -190,3 +190,54 @@ The changed bench also passed every run on both netlists of each level,
 from three random starts and from all ones (``gatesim``, 24 of 24 each).
 The ECO's patched bench includes the changes, and its own mutant check is
 in the run record "ECO 1 on the Routed Top".
+
+Release 1.3 Survivors
+=====================
+
+The mutant checks of ``hist_part_lp`` and ``hist_top_lp`` (run 024) passed
+with 7 and 4 survivors among the drawn and control mutants. The locked bench
+stays unchanged in release 1.3, so no survivor could be answered by a new
+test of it. Those that release 1.2's checks also left are given the number
+of this run and the outcome found before. No mutant of a root gate's enable
+or of a held port register survived.
+
+==== ==================================================== =====================================================
+No.  Mutant                                               Outcome
+==== ==================================================== =====================================================
+P5   the partition node's core-reset synchronizer keeps   As mutant 5 of run 015. Only visible in a case that
+     its second stage out of reset                        the specification leaves open.
+P16  bit 9 of ``FRAMES_DONE`` stuck at 0                  As mutant 16 of run 015. Not reached within the
+                                                          bench's budget of 10 s a run.
+P21  engine 0's last-write flag inverted                  As mutant 22 of run 015. The sequencer uses only the
+                                                          OR of both engines' busy flags, and engine 1's is
+                                                          high in every cycle in which engine 0's should be.
+                                                          ``busy`` does not enter the root gate's enable.
+P23  engine 0's SRAM wait valids never reset              No effect. The root gate is held open through reset
+                                                          (Specification, section 15.2, rule 3), so the stage
+                                                          clears from ``issue_valid``, which is reset, at the
+                                                          first two edges of the reset, long before it ends.
+P94  the partition node's core-reset synchronizer's       As mutant 95 of run 015. Only visible in a case that
+     first stage stuck at 1                               the specification leaves open.
+P99  pixel 0's read enable of the readout stuck on        As mutant 100 of run 015. No output uses the extra
+                                                          reads.
+P108 engine 0's last divider stage valid never reset      No effect, as mutant P23. The stage clears from the
+                                                          stages before it while reset holds the gate open.
+T20  bit 3 of the top node's FLAG_CLEAR address compare   As mutant 19 of run 012. No effect at the ports.
+     stuck at 0
+T32  bit 0 of the in-flight pixel inverted in partition   As mutant 30 of run 012. An even pixel's clears move
+     3's clear-behind compare                             into the next pixel's readout, which clears the same
+                                                          bins before accumulation resumes.
+T103 the readout end qualified by the READOUT phase       As mutant 103 of run 012. Readout of pixel 3 can only
+     stuck at 1                                           end after CORRECT has ended.
+T110 the top accepts a commit while an accepted one is    A weakness of the bench. The Interface Specification,
+     still on the ring                                    section 8.4, refuses such a commit, but no run sends a
+                                                          second commit packet within the ring's latency of the
+                                                          first. It was not among the survivors of earlier
+                                                          releases.
+                                                          A test for it needs a new bench run, which the locked
+                                                          bench of this release does not allow.
+==== ==================================================== =====================================================
+
+Mutants P23 and P108 are new with release 1.3. In release 1.2 the same
+registers are on the free-running clock, and their reset mutants were not
+among its survivors.
