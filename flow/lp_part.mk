@@ -24,11 +24,10 @@ LPP_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 # ----------------------------------------------------------------------------
 
 # $1 checkpoint, $2 stage script, $3 further inputs, $4 further environment,
-# $5 inputs that are stamped but are no prerequisites: the netlist, which
-# make synth-part-lp writes, and the files of the released partition. No lp
-# layout target therefore runs synthesis or rebuilds the released layout.
-# Every stage runs under flow/lp/part.tcl, writes $1.odb and logs to
-# logs/$1.log, with its wall time in logs/$1.time.
+# $5 inputs that are stamped but are no prerequisites. Every stage runs under
+# flow/lp/part.tcl, writes $1.odb and logs to logs/$1.log, with its wall
+# time in logs/$1.time. The netlist and the released partition's DEF are
+# prerequisites of the first stages, so a clean checkout builds them first.
 define lpp_stage
 $(LPP_STAMPS)/$1.sha256: $2 $3 $(LPP_COMMON) layout-inputs
 	@$$(call layout_stamp,$$@,$2 $3 $5 $(LPP_COMMON),$$(PNR) $4)
@@ -43,8 +42,8 @@ $(LPP_DIR)/$1.odb: $(LPP_STAMPS)/$1.sha256
 		|| { echo "hist_part_lp $1: a constraint matches nothing"; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call lpp_stage,2_1_floorplan,flow/part/floorplan.tcl,,,$(LPP_NETLIST)))
-$(eval $(call lpp_stage,2_1_pins,flow/lp/pins.tcl,$(LPP_DIR)/2_1_floorplan.odb,LP_RELEASED_DEF=$(LPP_RELEASED),$(LPP_RELEASED)))
+$(eval $(call lpp_stage,2_1_floorplan,flow/part/floorplan.tcl,$(LPP_NETLIST)))
+$(eval $(call lpp_stage,2_1_pins,flow/lp/pins.tcl,$(LPP_DIR)/2_1_floorplan.odb $(LPP_RELEASED),LP_RELEASED_DEF=$(LPP_RELEASED)))
 $(eval $(call lpp_stage,2_2_scan_swap,flow/part/scan_swap.tcl,flow/common/scan.tcl $(LPP_DIR)/2_1_pins.odb,LP_READ_DB=$(LPP_DIR)/2_1_pins.odb))
 $(eval $(call lpp_stage,2_floorplan,flow/part/pdn.tcl,$(LPP_DIR)/2_2_scan_swap.odb))
 $(eval $(call lpp_stage,3_1_global,flow/lp/global_place.tcl,flow/part/global_place.tcl $(LPP_DIR)/2_floorplan.odb))
