@@ -441,3 +441,10 @@ them only with their valid sees no change. The partition's clock tree runs
 through the engines' root gates, which puts its registers about 0.2 ns
 later than in release 1.2's partition (mean 1.39 ns against 1.19 ns at the
 slow corner), and the top's tree is balanced to that latency (run 024).
+
+With the idle engines stopped, the virus window is no longer the heaviest
+stretch of the workload. Over the 1,041 cycles of a correction phase the
+block draws 112.1 mW and a partition 27.0 mW at the typical corner, against
+91.7 and 22.1 mW over the virus window, and the drop at the partition pins
+rises from 0.180% to 0.220% on VDD (run 024). A chip that budgets the
+block's supply should take the correction phase's figures for its length.
