@@ -205,3 +205,7 @@ P5   CI keeps placing the partition that     low       CI's flow through global 
                                                        check and its mutant runs move to the
                                                        low-power partition.
 ==== ======================================= ========= ========================================== ==========================================
+
+Every test of this table ran in run 024 in the working tree and again in
+run 025 from a clean clone of commit 0137be8, where ``bash .ci/run`` also
+passed 19 of 19 steps (P5).

@@ -45,6 +45,7 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
         hist_top_125
 024     hist_part_lp,     sign-off  +0.633   0.00     +0.066  0         0     690,726      lp.rst (PASS), mutants.rst,
         hist_top_lp                                                                        paths_lp_tables.rst
+025     all seven         sign-off  +0.633   0.00     +0.066  0         0     \-           release13.rst (PASS)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and
