@@ -29,6 +29,7 @@ need_tool = $(if $($1),,$(error $1 is not set: the tool commands are defined in 
 SCAN_PART_NETLIST  ?= build/hist_part/6_final.v
 SCAN_TOP_NETLIST   ?= build/hist_top/6_final.v
 RESET_PART_NETLIST ?= build/hist_part/6_final.v
+RESET_TOP_NETLIST  ?= build/hist_top/6_final.v
 FLAT_PART_NETLIST  ?= build/hist_part/6_final.v
 FLAT_TOP_NETLIST   ?= build/hist_top/6_final.v
 FLAT_PART_SPEF     ?= build/hist_part/6_final_CORNER.spef
@@ -77,7 +78,8 @@ check-scan-top:
 # Four-state reset
 # ----------------------------------------------------------------------------
 
-# The top runs on its RTL, which an ECO's patched copy can replace
+# The top runs on its RTL, which an ECO's patched copy can replace, and on
+# its routed netlist with four copies of the routed partition
 RESET_TOP_RTL ?= $(CHECK_RTL)
 
 # $1 simulator command, $2 bench module, $3 sources, $4 work folder. A run
@@ -89,10 +91,17 @@ $1 -f $4/files.f --top $2 > $4/sim.log 2>&1 || { grep -v warning $4/sim.log | ta
 grep -h 'reset_xcheck: PASS' $4/sim.log || { tail -n 20 $4/sim.log; exit 1; }
 endef
 
-.PHONY: check-reset-top check-reset-part
+.PHONY: check-reset-top check-reset-top-netlist check-reset-part
 check-reset-top:
 	$(call need_tool,SIM)
 	$(call reset_xcheck,$(SIM),reset_xcheck_top,$(RESET_TOP_RTL),$(CHECK_DIR)/reset_top)
+
+check-reset-top-netlist:
+	$(call need_tool,SIM_GATES)
+	@for netlist in $(RESET_TOP_NETLIST) $(RESET_PART_NETLIST); do \
+		test -f $$netlist || { echo "missing input $$netlist"; exit 1; }; \
+	done
+	$(call reset_xcheck,$(SIM_GATES),reset_xcheck_top,$(RESET_TOP_NETLIST) $(RESET_PART_NETLIST),$(CHECK_DIR)/reset_top_netlist)
 
 check-reset-part:
 	$(call need_tool,SIM_GATES)
@@ -158,8 +167,8 @@ check-ir:
 # ----------------------------------------------------------------------------
 
 .PHONY: checks
-checks: check-floorplan-part check-floorplan-top check-scan-part check-scan-top check-reset-top check-reset-part check-flat-timing \
-        check-clock check-ir
+checks: check-floorplan-part check-floorplan-top check-scan-part check-scan-top check-reset-top check-reset-top-netlist \
+        check-reset-part check-flat-timing check-clock check-ir
 
 # ----------------------------------------------------------------------------
 # IR report

@@ -43,7 +43,8 @@ check-reset-part-lp:
 # Top and both levels
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan-lp check-scan-lp check-reset-lp check-flat-timing-lp check-clock-lp checks-lp
+.PHONY: check-floorplan-lp check-scan-lp check-reset-lp check-reset-top-netlist-lp check-flat-timing-lp check-clock-lp \
+        checks-lp
 check-floorplan-lp:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan-part-lp || status=1; \
@@ -68,6 +69,15 @@ check-reset-lp: $(LP_SRC)/applied.txt
 	$(MAKE) --no-print-directory check-reset-top RESET_TOP_RTL="$(LP_RTL)" CHECK_DIR=$(LP_CHECKS) || status=1; \
 	exit $$status
 
+# The routed top with four copies of the routed partition. The bench keeps
+# release 1.0's core clock of 8.695 ns, which does not matter to a netlist
+# that runs without delays.
+LP_RESET_TOP_NETLIST ?= $(LP_DIR)/6_final.v
+
+check-reset-top-netlist-lp:
+	$(MAKE) --no-print-directory check-reset-top-netlist RESET_TOP_NETLIST=$(LP_RESET_TOP_NETLIST) \
+		RESET_PART_NETLIST=$(LPP_DIR)/6_final.v CHECK_DIR=$(LP_CHECKS)
+
 check-flat-timing-lp:
 	FLAT_SDC=$(LP_SDC) $(MAKE) --no-print-directory check-flat-timing $(LP_FLAT)
 
@@ -76,7 +86,7 @@ check-clock-lp:
 
 checks-lp:
 	status=0; \
-	for check in floorplan scan reset flat-timing clock ir; do \
+	for check in floorplan scan reset reset-top-netlist flat-timing clock ir; do \
 		$(MAKE) --no-print-directory check-$$check-lp || status=1; \
 	done; \
 	exit $$status

@@ -180,6 +180,14 @@ patch   = "tests/faults/stream_slice_no_reset.patch"
 command = "make check-reset-top"
 says    = "hist_tvalid is X or Z"
 
+# The valid flop of the routed top's output slice loses its reset
+[[fault]]
+name    = "netlist_stream_reset_lost"
+build   = "python3 tests/faults/plant.py unreset build/hist_top/6_final.v u_merge.u_port.out_valid"
+command = "make check-reset-top-netlist"
+says    = "reset_xcheck: hist_tvalid is X or Z at 30.000 ns"
+needs   = ["build/hist_top/6_final.v", "build/hist_part/6_final.v"]
+
 # Four times the top's wire capacitance
 [[fault]]
 name    = "top_wires_heavy"
