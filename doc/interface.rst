@@ -254,8 +254,19 @@ particular it does not set ``CUT`` (section 8.6).
 
 A commit packet passes the top first. The top accepts it, and sets done in
 byte 0, only if no commit is pending, no accepted commit is still on the
-ring, and the core has been out of reset for at least 16 ring cycles. Otherwise it leaves done clear and sets the sticky
-flag ``REFUSED``. Each partition node copies its staged registers into its
+ring, and the core has been out of reset for at least 16 ring cycles.
+Otherwise it leaves done clear and sets the sticky flag ``REFUSED``.
+
+The top decides on byte 0. For a commit whose start byte is sampled at
+edge ``C``, an accepted commit sampled at edge ``C'`` is still on the ring
+for ``C - C'`` from 1 to 9, and also at 10 if it returns with done set,
+since the top then loads its holding copy in that cycle. From ``C' + 11``
+on, ``PENDING`` refuses the commit until the apply. A second commit is
+refused at every one of these distances, whether the first commit is whole
+or cut short (section 8.6). It returns with done clear, sets ``REFUSED``,
+and copies nothing at the partitions, so the first commit applies with its
+own values at the next frame strobe. Section 8.7 gives the edges at which
+the core reset's release allows commits again. Each partition node copies its staged registers into its
 holding copy when a commit passes with done set. A partition node whose
 holding copy is in reset clears done instead. When the packet returns, the
 top copies its own staged registers and raises the commit request if done
@@ -279,6 +290,8 @@ alone, so the commit still applies.
 Status registers are counters and flags of the core domain. A read returns
 a copy at most 16 ring cycles old. While the core is in reset, a read of a
 core status register returns 0 with the core-in-reset bit of byte 0 set.
+Each node decides the bit from its own view of the core reset, at the edge
+given in section 8.7.
 
 A write to a status register writes nothing and sets done. While the core
 is in reset, it also sets the core-in-reset bit of byte 0, as a read of the
@@ -334,6 +347,79 @@ read whose start byte makes the cut.
 effect with its byte 3, and by the ring reset. The core reset leaves it.
 ``CUT`` changes no packet. Latency, done bits and lengths are as in
 release 1.0. Release 1.0 lacks the flag, and its ``RING_FLAGS[3]`` reads 0.
+
+8.7 Flag and Reset Edges
+------------------------
+
+Edges of ``ring_clk`` are counted as they sample ``ring_in``. A
+``RING_FLAGS`` read whose start byte is sampled at edge ``e`` carries in
+its byte 3 the flags as they stand just before edge ``e + 13``, the read's
+capture edge, and that byte leaves ``ring_out`` after the same edge. A
+change whose first capture edge is ``Q`` is therefore seen by every read
+with ``e >= Q - 13`` and by none before.
+
+Changes caused in the ring domain have exact edges, which are listed
+below. ``C`` is the edge that samples a commit's start byte, ``M = C + 10``
+the edge after which its byte 0 leaves ``ring_out``, ``X`` the edge that
+samples the cycle that cuts a packet (valid low or a new start byte), and
+``W`` the edge that samples a ``FLAG_CLEAR`` write's start byte.
+
+=================================== ============================ ==================
+Change                              Cause                        First capture edge
+=================================== ============================ ==================
+``REFUSED`` set                     commit refused by the top    ``C + 3``
+``CANCELLED`` set                   commit returns cancelled     ``M + 1``
+``PENDING`` set                     commit returns with done     ``M + 2``
+``CUT`` set                         cut packet                   ``X + 11``
+``REFUSED``, ``CANCELLED``, ``CUT`` ``FLAG_CLEAR`` write         ``W + 14``
+cleared
+=================================== ============================ ==================
+
+A read sent up to ten edges ahead of a refused commit thus already sees
+``REFUSED``. Every read that follows a commit on the ring sees the
+``PENDING`` or ``CANCELLED`` that the commit sets, and no read ahead of it
+does.
+
+Changes that cross from the core domain pass a two-stage synchronizer, or
+two in series, and are exact except where the changing signal meets the
+capturing edge within a flop's setup and hold window. The capture then
+moves one edge of the capturing clock later, which is the window given
+below. The windows follow from the depth of two stages and from the
+clocks: ``ring_clk`` has a period of 50 ns and ``core_clk`` one of
+8.695 ns (8.0 ns from release 1.2).
+
+- ``PENDING`` cleared by the apply. The acknowledge toggles at the
+  ``core_clk`` edge ``A`` that samples the applying frame strobe at
+  ``frame_strobe``. With ``r`` the first ``ring_clk`` edge after ``A``,
+  ``PENDING`` reads clear from capture edge ``r + 2``. Where a ``ring_clk``
+  edge meets ``A``, that edge may take the change or miss it, so the clear
+  comes from capture edge ``r + 2`` or ``r + 3``, ``r`` being that edge.
+- ``PENDING`` cleared by the core reset. The reset is asserted through both
+  synchronizers at once, so every capture edge after the fall of
+  ``core_rst_n`` sees ``PENDING`` clear. An edge at the fall itself may see
+  either value.
+- Core-in-reset answers. Node ``n`` (0 for the top, ``k + 1`` for
+  partition ``k``) decodes byte 0 of a packet whose start byte is sampled at
+  ``e`` at edge ``e + 2n``, and sets the core-in-reset bit if its view of
+  the core reset is asserted just before edge ``e + 2n + 1``. That view is
+  asserted at the fall of ``core_rst_n``. After the rise, the core's
+  synchronizer releases at the second ``core_clk`` edge, and each node's
+  ring synchronizer takes that release at the first ``ring_clk`` edge ``r``
+  after it. The node answers core-in-reset while ``e + 2n + 1 <= r + 2``,
+  and normally from ``e + 2n + 1 >= r + 3``. Where that ``core_clk`` edge
+  meets ``r``, the normal answers start one edge later. The same holds
+  for a rise of ``core_rst_n`` at a ``core_clk`` edge, one ``core_clk``
+  cycle later.
+- Commits after the core reset. The top counts 16 ring cycles from the same
+  release, and accepts a commit sampled at ``C >= r + 17``, refusing it at
+  ``C <= r + 16``, with the same window of one edge.
+- In test mode both synchronizers are bypassed. The views are released at
+  the first ``ring_clk`` edge ``r`` after the rise, answers are normal from
+  ``e + 2n + 1 >= r + 1``, and commits are accepted from ``C >= r + 15``.
+
+A ring reset clears ``REFUSED``, ``CANCELLED`` and ``CUT`` while
+``ring_rst_n`` is low, leaves ``PENDING`` as it is, and drops every read on
+the ring, so no read captures across it.
 
 9. Registers
 ============
@@ -433,6 +519,10 @@ Lane and engine or readout on one SRAM   Never together: lanes write only in ACC
 Ring write during a pending commit       Changes the staged copy only; the commit applies
                                          the values it copied.
 Commit during a pending commit           Refused, ``REFUSED`` set.
+Commit while an accepted commit is on    Refused at every distance, also behind a commit cut
+the ring (section 8.4)                   after byte 0: done clear in its returning byte 0,
+                                         ``REFUSED`` set. The first commit applies with its
+                                         own values at the next frame strobe.
 Ring reset during a pending commit       The commit still applies.
 Core reset during a commit's passage     Cancelled at every node, ``CANCELLED`` set.
 Strobes outside ACCUM                    Ignored and counted, except a frame strobe in SYNC.
