@@ -42,9 +42,13 @@ include flow/grade.mk
 include flow/grade_ir.mk
 include flow/grade_checks.mk
 include flow/lp.mk
+include flow/held.mk
 include flow/lp_top.mk
 include flow/lp_checks.mk
 include flow/lp_ir.mk
+include flow/lp_decks.mk
+include flow/bench_faults.mk
+include flow/mutants_probe.mk
 include tools/lp.mk
 
 
@@ -111,6 +115,8 @@ signoff-release-1.3: final-part-lp final-top-lp
 	status=0; \
 	$(MAKE) lockstep || status=1; \
 	$(MAKE) lockstep-fault || status=1; \
+	$(MAKE) held || status=1; \
+	$(MAKE) held-fault || status=1; \
 	$(MAKE) ir-part-lp || status=1; \
 	$(MAKE) signoff-part-lp || status=1; \
 	$(MAKE) ir-top-lp || status=1; \
@@ -121,11 +127,13 @@ signoff-release-1.3: final-part-lp final-top-lp
 	$(MAKE) handoff-lp || status=1; \
 	exit $$status
 
-# Release 1.1 is ECO 1 on the released routed top, which reads the
+# The bench's ring checks are first seen to fail on faulty sources. Release
+# 1.1 is ECO 1 on the released routed top, which reads the
 # parasitics of the top's sign-off run, so it follows release 1.0. The
 # correlation of the grade's timing reads release 1.1's sign-off runs.
 signoff: final-part final-top
 	status=0; \
+	$(MAKE) bench-faults || status=1; \
 	$(MAKE) signoff-release-1.0 || status=1; \
 	$(MAKE) final-eco1 || status=1; \
 	$(MAKE) ir-eco1 || status=1; \

@@ -55,18 +55,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload +period_ns=8.0",
-      "+test=core_reset +period_ns=8.0",
-      "+test=ring_reset +cut +period_ns=8.0",
-      "+test=ring +period_ns=8.0",
-      "+test=commit +period_ns=8.0",
-      "+test=window +period_ns=8.0",
-      "+test=strobes +period_ns=8.0",
-      "+test=forward +period_ns=8.0",
-      "+test=correct +period_ns=8.0",
-      "+test=exposure +period_ns=8.0",
-      "+test=random +seed=1 +period_ns=8.0",
-      "+test=random +seed=2 +period_ns=8.0"
+      "+test=workload +held +period_ns=8.0",
+      "+test=core_reset +held +period_ns=8.0",
+      "+test=ring_reset +cut +held +period_ns=8.0",
+      "+test=ring +held +period_ns=8.0",
+      "+test=commit +held +period_ns=8.0",
+      "+test=window +held +period_ns=8.0",
+      "+test=strobes +held +period_ns=8.0",
+      "+test=forward +held +period_ns=8.0",
+      "+test=correct +held +period_ns=8.0",
+      "+test=exposure +held +period_ns=8.0",
+      "+test=random +seed=1 +held +period_ns=8.0",
+      "+test=random +seed=2 +held +period_ns=8.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -101,7 +101,7 @@ reason = "the holding copy stays stable while a commit is pending, and is loaded
 # The power-virus load is the accumulation phase of the bench's workload
 # run, which it brackets with two FIGURE lines
 [power]
-workload = "test=workload,period_ns=8.0"
+workload = "test=workload,held,period_ns=8.0"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 

@@ -93,7 +93,7 @@ lib    = { slow = "build/hist_part_lp/views/hist_part_slow.lib", typical = "buil
 # The power-virus load is the accumulation phase of the bench's workload
 # run at 8.0 ns, which it brackets with two FIGURE lines.
 [power]
-workload = "test=workload,period_ns=8.0"
+workload = "test=workload,held,period_ns=8.0"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 sources.VDD = [["TopMetal2", 364.0, 1624.74], ["TopMetal2", 1092.0, 1624.74], ["TopMetal2", 1819.0, 1624.74], ["TopMetal2", 2547.0, 1624.74], ["TopMetal2", 3275.0, 1624.74]]
