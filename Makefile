@@ -127,7 +127,9 @@ signoff-release-1.3: final-part-lp final-top-lp
 	$(MAKE) handoff-lp || status=1; \
 	exit $$status
 
-# The bench's ring checks are first seen to fail on faulty sources. Release
+# The bench's ring checks are first seen to fail on faulty sources, and the
+# coverage and mutant figures that the failing commit run hides are measured
+# last, by probe runs that sign nothing off. Release
 # 1.1 is ECO 1 on the released routed top, which reads the
 # parasitics of the top's sign-off run, so it follows release 1.0. The
 # correlation of the grade's timing reads release 1.1's sign-off runs.
@@ -143,6 +145,7 @@ signoff: final-part final-top
 	$(MAKE) correlation || status=1; \
 	$(MAKE) signoff-release-1.2 || status=1; \
 	$(MAKE) signoff-release-1.3 || status=1; \
+	$(MAKE) mutants-probe || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

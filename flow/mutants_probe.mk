@@ -1,12 +1,12 @@
 # ============================================================================
-# mutants_probe.mk: mutant figures while the commit run fails
+# mutants_probe.mk: coverage and mutant figures while the commit run fails
 # ============================================================================
 
-# The sign-off's mutant check needs every run to pass with no mutant on, and
-# the commit run fails at every level on the second commit at distance 1
+# The sign-off's coverage and mutant checks need every run to pass, and the
+# commit run fails at every level on the second commit at distance 1
 # (tb/pending). These probe runs take each level's configuration as it
 # stands, with only +skip_distance_one added to the commit run, and judge
-# the mutants alone. They sign nothing off.
+# those two checks alone. They sign nothing off.
 MP_DIR    := build/mutants_probe
 MP_LEVELS := hist_part hist_top hist_top_eco1 hist_part_125 hist_top_125 hist_part_lp hist_top_lp
 
@@ -25,10 +25,10 @@ $(MP_DIR)/$1/$1.toml: signoff/$1.toml $$(shell sed -n 's/^design *= *"\(.*\)"/\1
 
 .PHONY: mutants-probe-$1
 mutants-probe-$1: $(MP_DIR)/$1/$1.toml
-	signoff run $(MP_DIR)/$1/$1.toml --only mutants -j $(THREADS) --out $(MP_DIR)/$1/run > $(MP_DIR)/$1/run.log 2>&1 || true
-	@grep -E '^(PASS|FAIL|ERROR|OPEN) +mutants' $(MP_DIR)/$1/run.log || { tail -n 5 $(MP_DIR)/$1/run.log; exit 1; }
+	signoff run $(MP_DIR)/$1/$1.toml --only coverage,mutants -j $(THREADS) --out $(MP_DIR)/$1/run > $(MP_DIR)/$1/run.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|ERROR|OPEN) +(coverage|mutants)' $(MP_DIR)/$1/run.log || { tail -n 5 $(MP_DIR)/$1/run.log; exit 1; }
 	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-		print("$1", *(f"{k}={figures[k]}" for k in sorted(figures) if "mutant" in k))' $(MP_DIR)/$1/run/report.json
+		print("$1", *(f"{k}={figures[k]}" for k in sorted(figures) if "mutant" in k or "coverage" in k))' $(MP_DIR)/$1/run/report.json
 endef
 
 $(foreach level,$(MP_LEVELS),$(eval $(call mp_rule,$(level))))
