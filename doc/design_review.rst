@@ -209,3 +209,44 @@ P5   CI keeps placing the partition that     low       CI's flow through global 
 Every test of this table ran in run 024 in the working tree and again in
 run 025 from a clean clone of commit 0137be8, where ``bash .ci/run`` also
 passed 19 of 19 steps (P5).
+
+6. Review of the Bench Revision
+===============================
+
+After release 1.3 the bench is the project's own again. The weaknesses
+that release 1.3 listed were traced in the bench's model and in the RTL
+before any run was changed. The specification now gives each ring flag and each
+effect of the core reset at an exact capture edge, with one edge of the
+capturing clock where a crossing meets it (section 8.7). The numbers B1 to
+B6 of this section are not those of the earlier sections.
+
+The findings of the bench revision are listed below.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+B1   The flag model's tolerances hid any     serious   The model predicts each flag at the        The commit run's reads around a commit's
+     fault of up to four ring edges in                 specification's capture edge, with the     return, across ``PENDING``'s clear and
+     ``PENDING`` and ``CANCELLED``.                    window only where edges meet.              across a core reset, with ``make
+                                                                                                  bench-fault-pending_late`` seen to fail
+B2   A second commit on the ring was never   serious   The commit run sends one at distances 1    The commit run, with ``make
+     sent (T110).                                      to 10 and checks refusal, flags and the    bench-fault-second_commit_taken``. At
+                                                       first commit's values.                     distance 1 every release fails (tb/pending)
+B3   The edge at which a partition node      moderate  The specification gives it, and the core   The core_reset run, with ``make
+     sees the core reset was open (P5, P94).           reset run sweeps every node at every       bench-fault-node_reset_late`` and
+                                                       edge of the assertion and the release.     ``node_release_early`` seen to fail
+B4   Release 1.3's held port data was        moderate  ``+held`` checks the stream at both        ``bench`` of the low-power levels, ``make
+     unchecked.                                        low-power levels, and ``make held`` the    held`` and ``make held-fault`` (two
+                                                       partitions' ports too.                     faults)
+B5   The top's four-state reset check ran    moderate  It runs on the routed top with four        ``check-reset-top-netlist`` and ``-lp``
+     on RTL only.                                      routed partitions at releases 1.0 and 1.3. with a fault in each top's sign-off
+B6   The kit's whole DRC deck and the strict low       Both ran on release 1.3's partition and    ``drc-full-*-lp``, ``antenna-strict-*-lp``
+     antenna deck were not run on release              merged top GDS.
+     1.3.
+==== ======================================= ========= ========================================== ==========================================
+
+Every test of this table but B6's ran in run 026 in the working tree and
+again in run 027 from a clean clone (runs/benchrev.rst). B6's decks ran
+once, on the GDS of run 025's clean clone, which run 027's equals. B2's distance 1 stays open:
+the RTL of every release accepts that commit, and its fix is a change of
+the RTL after this revision.

@@ -175,7 +175,12 @@ clock runs takes effect at that clock's second rising edge. While
 ``core_rst_n`` is low the block accepts no hit (``pix_ready`` falls with
 the reset), and ``hist_tvalid`` and ``exp_valid`` are low. After a core
 reset the top refuses a commit until the core has been out of reset for 16
-ring cycles. With ``test_mode`` high both synchronizers are transparent
+ring cycles.
+
+The ring's host must not send a commit directly behind a commit cut after
+byte 0. Every release accepts that second commit, against the Interface
+Specification, section 8.4, and neither commit then applies. A commit sent
+two or more ring cycles behind another is refused as specified. With ``test_mode`` high both synchronizers are transparent
 and the resets reach every register straight from their ports, so the test
 controller must hold them high through shift and capture unless a pattern
 drives them. In function ``test_mode`` and ``scan_en`` must be held low.
@@ -313,7 +318,9 @@ the kit's antenna deck, which counts a diode only on the layer where it
 joins, finds no gate over the limit of 200 in the merged top GDS of run
 012. Its worst ratio is 197.4 inside a partition and 180.8 at a
 partition's edge (run record "Extra DRC Rules and Strict Antenna Deck on
-the Top", section 2).
+the Top", section 2). On release 1.3's merged GDS it finds no gate over
+the limit either, and the worst ratio is 199.6 inside a partition (run
+record "Bench Revision after Release 1.3", section 7).
 
 8. DRC
 ======
@@ -328,7 +335,9 @@ the whole deck less its density rules (42 minutes). They find no marker
 in the block's own layout, and 4 markers, all of rule
 M2.c1 and all inside the kit's SRAM row decoder cell
 ``RM_IHPSG13_2P_ROWDEC7``. Two SRAMs placed alone give the same 4
-markers, so they are the kit's and were not fixed.
+markers, so they are the kit's and were not fixed. Release 1.3's
+partition and merged top GDS give the same 4 markers and none in the
+block's own layout.
 
 The density rules (M1.j to M5.j, M1Fil.h to M5Fil.h, AFil.g, TM1.c,
 TM2.c) fail over the block, because the block carries no fill. The chip's

@@ -85,3 +85,18 @@ markers of density rules alone: the minimum densities of Metal1 to Metal5
 densities of Metal1 to Metal5 (M1Fil.h to M5Fil.h) and the active fill
 density (AFil.g). The block carries no fill, so the chip's fill must meet
 these rules over the block, as the integration notes say.
+
+4. Release 1.3
+==============
+
+Both decks ran on release 1.3's partition GDS and merged top GDS from the
+build of run 025's clean clone (``LP_DECK_BUILD``), through
+``drc-full-part-lp``, ``drc-full-top-lp``, ``antenna-strict-part-lp`` and
+``antenna-strict-top-lp``. The whole deck, less the density rules, found
+the 4 M2.c1 markers of the kit's SRAM row decoder at each level and none in
+the block's own layout (26 and 47 minutes). The strict antenna deck found
+no gate over the limit (3 and 6 minutes). At half the limits the worst
+ratio is 199.6, on pin A2 of ``g_pixel[3].u_lane._287_`` in the partition,
+against 197.4 in release 1.0, and 195.0 among the top's own cells. The
+record of the bench revision (runs/benchrev.rst, section 7) compares the
+layouts with those of run 027.

@@ -46,6 +46,9 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 024     hist_part_lp,     sign-off  +0.633   0.00     +0.066  0         0     690,726      lp.rst (PASS), mutants.rst,
         hist_top_lp                                                                        paths_lp_tables.rst
 025     all seven         sign-off  +0.633   0.00     +0.066  0         0     \-           release13.rst (PASS)
+026     all seven         bench     \-       \-       \-      \-        \-    \-           benchrev.rst, mutants.rst,
+                                                                                           decks.rst
+027     all seven         sign-off  +0.633   0.00     +0.066  0         0     \-           benchrev.rst (OPEN)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

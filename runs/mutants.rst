@@ -241,3 +241,55 @@ T110 the top accepts a commit while an accepted one is    A weakness of the benc
 Mutants P23 and P108 are new with release 1.3. In release 1.2 the same
 registers are on the free-running clock, and their reset mutants were not
 among its survivors.
+
+Bench Revision Survivors
+========================
+
+The revised bench (runs/benchrev.rst) fails its commit run at every level,
+on a second commit directly behind a commit cut after byte 0, so the
+sign-off's mutant check cannot be judged and stays open in tb/pending.
+``make mutants-probe`` ran the check on each level's configuration with
+only that case left out (``+skip_distance_one``), in run 026 and again in
+run 027. The figures are compared in runs/benchrev.rst, section 5. Three
+survivors of release 1.3 are now caught:
+
+==== ==================================================== =====================================================
+No.  Mutant                                               Outcome
+==== ==================================================== =====================================================
+T110 the top accepts a commit while an accepted one is    Caught by the commit run. A second commit two edges
+     still on the ring                                    behind the first returns with done set, and neither
+                                                          ``REFUSED`` nor the first commit's values follow.
+P5   the partition node's core-reset synchronizer keeps   Caught by the core_reset run. The Interface
+     its second stage out of reset                        Specification, section 8.7, gives the edge at which
+                                                          each node answers core-in-reset, and the node
+                                                          answered normally one edge after the fall.
+P94  the partition node's core-reset synchronizer's       Caught by the core_reset run, whose release sweep
+     first stage stuck at 1                               reads every node at every edge around the release.
+==== ==================================================== =====================================================
+
+The partition's mutants 5 and 95 of releases 1.0 to 1.2 are the same two
+and are caught at ``hist_part`` and ``hist_part_125`` as well. The
+survivors that stay are listed below with the level at which each was
+drawn. None of them shows at a port in a case that the specification
+defines, so no run was added for them.
+
+================ ==================================================== =====================================================
+Level, number    Mutant                                               Outcome
+================ ==================================================== =====================================================
+part 16, P16     bit 9 of ``FRAMES_DONE`` stuck at 0                  A long counter: only the 512th corrected frame shows
+                                                                      it, about 1.33 million cycles, far beyond the
+                                                                      bench's budget.
+part 22, P21     engine 0's last-write flag inverted                  No effect, as mutant 22 of run 015.
+P23, P108        engine 0's SRAM wait valids, and its last divider    No effect. The root gate is held open through reset,
+                 stage valid, never reset                             and the stages clear from the reset ones before it.
+part 100, P99    pixel 0's read enable of the readout stuck on        No effect. No output uses the extra reads.
+top 2            the active shot counts are never reset               No effect. They are loaded before any use.
+top 19, T20      bit 3 of the top node's FLAG_CLEAR address compare   No effect at the ports. The return stage answers
+                 stuck at 0                                           address 0x0B as the top node would.
+top 30, T32      bit 0 of the in-flight pixel inverted in partition   No effect. The next pixel's readout clears the same
+                 3's clear-behind compare                             bins before accumulation resumes.
+top 95           partition 3's frame-parameter valid stuck at 1       No effect. It rewrites the last update with the same
+                                                                      values.
+top 103, T103    the readout end qualified by the READOUT phase       No effect. Readout of pixel 3 ends after CORRECT.
+                 stuck at 1
+================ ==================================================== =====================================================
