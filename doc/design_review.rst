@@ -250,3 +250,61 @@ again in run 027 from a clean clone (runs/benchrev.rst). B6's decks ran
 once, on the GDS of run 025's clean clone, which run 027's equals. B2's distance 1 stays open:
 the RTL of every release accepts that commit, and its fix is a change of
 the RTL after this revision.
+
+7. Review of ECO 2
+==================
+
+ECO 2 (release 1.4) adds ``commit_accepted`` to ``commit_allow`` in the
+top's return stage, on the routed tops of releases 1.1 and 1.3 and with the
+partitions unchanged. It closes the distance-1 case that section 6 left
+open (B2). Its plan was reviewed against the requirements, the whole plan
+and the released project. The fix was found to hold: a start byte sampled
+one edge behind an accepted commit sees ``commit_allow`` low, done stays
+clear, ``REFUSED`` is captured at ``C + 3``, and the first commit loads once
+and applies at the next strobe. Distances 2 to 10, single and cut commits,
+both resets and scan are unchanged. Each finding was fixed in the plan.
+
+The findings of the review of ECO 2 are listed below.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+F1   Copying the changed cones places the    serious   One inserted gate (``commit_allow`` AND    ``frozen``, ``equiv``, ``electrical`` and
+     ECO at the wrong end of the top. The              NOT ``commit_accepted``) beside            ``goals`` of ``hist_top_eco2`` and
+     cones hold the node's read multiplexer,           ``u_node.commit_accepted`` on the net that ``hist_top_lp_eco2``
+     its byte hold and the ring input port,            feeds its loads, found by query and proved
+     more than 50 start nets at the west               by the equivalence check against the
+     end. Placed beside ``u_return``, the              patched RTL. Cells added and removed and
+     copy adds about 3.5 mm (about 0.6 pF)             nets rerouted are bounded from that
+     to each against a 0.3 pF limit, and the           insertion.
+     held start nets take no buffer, so
+     ``electrical`` fails.
+F2   Slack floors equal to the released      moderate  Each floor is the released sign-off figure ``goals`` of both ECO levels
+     figures leave no room for paths that              in runs/signoff.csv less 5 ps, with the
+     the ECO does not touch. ECO 1 moved               reason in the configuration. The floors
+     such a path by 0.4 ps (+0.08814 to                are +0.083 ns setup and +0.035 ns hold at
+     +0.08857 ns), and a floor taken from              ``hist_top_eco2``, and +0.666 ns and
+     the rounded +0.089 ns fails an                    +0.061 ns at ``hist_top_lp_eco2``.
+     unchanged level.
+F3   CI judges coverage and mutants at       moderate  Coverage and mutants move to               ``bash .ci/run`` in a clean clone, with
+     ``hist_top_lp``, whose bench stays open           ``hist_top_lp_eco2`` and stay at           coverage and mutants at
+     on the distance-1 row, and accepts                ``hist_part_lp``, and ``--early`` runs on  ``hist_top_lp_eco2`` and ``hist_part_lp``
+     OPEN. The ECO levels get only the lock,           both ECO levels.                           and ``--early`` on both ECO levels
+     design and bench checks and no early
+     run, so a surviving mutant in a 1.4 top
+     passes CI.
+F4   A rebuilt GDS cannot equal the released low       Sources, netlists and DEFs are compared    sha256 comparison of the sources, netlists
+     one byte for byte. The GDS of runs 025            byte for byte, and the GDS under KLayout's and DEFs and ``strmcmp`` of the GDS, in
+     and 027 differ in their creation dates            ``strmcmp``.                               the ECO's run record
+     while ``strmcmp`` finds them equal.
+F5   A mutant number is no stable criterion  moderate  Two bench faults on the ECO 2 copy.        ``make bench-faults``, in which
+     for the ECO. T110 is a number in                  Without the new term the commit run must   ``eco2_term_dropped`` fails the commit run
+     ``hist_top_lp``'s draw, ECO 2 edits its           fail at distance 1, and without            at distance 1 and
+     expression and each level numbers its             ``in_flight`` at distance 2. The whole     ``eco2_in_flight_dropped`` at distance 2,
+     own draw, so "T110 caught" may name               mutant check runs at the 1.4 levels with   and ``mutants`` of the four 1.4 levels
+     another mutant or none. The bench                 every survivor listed.
+     faults patch release 1.0's sources,
+     which lack the new term.
+==== ======================================= ========= ========================================== ==========================================
+
+Every test of this table ran in run 029.

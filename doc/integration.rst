@@ -17,9 +17,11 @@ rules are given in the Interface Specification.
 Releases 1.0 and 1.1 run ``core_clk`` at up to 115 MHz (8.695 ns) and
 releases 1.2 and 1.3 at up to 125 MHz (8.0 ns), at the slow corner. Release
 1.2 has release 1.1's function, ports, pins, outline and taps, and release
-1.3 has release 1.2's with the clocks of idle registers stopped. The figures of these
-notes are release 1.0's unless a section names another release, and
-section 9 lists the views of each release.
+1.3 has release 1.2's with the clocks of idle registers stopped. Release
+1.4 is release 1.1 at 115 MHz and release 1.3 at 125 MHz, each with the
+commit fault of section 4 fixed. The figures of these notes are release
+1.0's unless a section names another release, and section 9 lists the
+views of each release.
 
 1.1 Pins
 --------
@@ -177,10 +179,16 @@ the reset), and ``hist_tvalid`` and ``exp_valid`` are low. After a core
 reset the top refuses a commit until the core has been out of reset for 16
 ring cycles.
 
-The ring's host must not send a commit directly behind a commit cut after
-byte 0. Every release accepts that second commit, against the Interface
-Specification, section 8.4, and neither commit then applies. A commit sent
-two or more ring cycles behind another is refused as specified. With ``test_mode`` high both synchronizers are transparent
+Releases 1.0 to 1.3 accept a commit whose start byte directly follows, one
+ring cycle behind, a commit cut after byte 0, against the Interface
+Specification, section 8.4. Neither commit then applies, and ``REFUSED`` is
+not set. A commit sent two or more ring cycles behind another is refused as
+specified, and release 1.4 refuses it at one cycle too. The host of
+releases 1.0 to 1.3 must not start a commit before the previous commit's
+packet has returned at ``ring_out``. A host that never cuts a packet after
+byte 0 is not affected.
+
+With ``test_mode`` high both synchronizers are transparent
 and the resets reach every register straight from their ports, so the test
 controller must hold them high through shift and capture unless a pattern
 drives them. In function ``test_mode`` and ``scan_en`` must be held low.
@@ -350,15 +358,22 @@ Each release is handed off by a target of its own. The releases are listed
 below with the maximum ``core_clk`` at the slow corner and their folders
 under build/handoff/.
 
-======= ========== ================ ================ ==========================================
-Release core_clk   Target           Top's views      Partition's views
-======= ========== ================ ================ ==========================================
-1.0     115 MHz    ``handoff``      hist_top/        hist_part/
-1.1     115 MHz    ``handoff-eco1`` hist_top_eco1/   hist_part/, activity in hist_top_eco1/
-1.2     125 MHz    ``handoff-125``  hist_top_125/    hist_part/ for layout and timing,
-                                                     constraints and activity in hist_top_125/
-1.3     125 MHz    ``handoff-lp``   hist_top_lp/     hist_part_lp/
-======= ========== ================ ================ ==========================================
+======= ========== =================== ================== ==========================================
+Release core_clk   Target              Top's views        Partition's views
+======= ========== =================== ================== ==========================================
+1.0     115 MHz    ``handoff``         hist_top/          hist_part/
+1.1     115 MHz    ``handoff-eco1``    hist_top_eco1/     hist_part/, activity in hist_top_eco1/
+1.2     125 MHz    ``handoff-125``     hist_top_125/      hist_part/ for layout and timing,
+                                                          constraints and activity in hist_top_125/
+1.3     125 MHz    ``handoff-lp``      hist_top_lp/       hist_part_lp/
+1.4     115 MHz    ``handoff-eco2``    hist_top_eco2/     hist_part/
+1.4     125 MHz    ``handoff-lp-eco2`` hist_top_lp_eco2/  hist_part_lp/
+======= ========== =================== ================== ==========================================
+
+Releases 1.0 to 1.3 carry the commit fault of section 4, in which a
+commit one ring cycle behind a commit cut after byte 0 is accepted and
+neither applies. Their host must keep to the workaround given there.
+Release 1.4 refuses that commit.
 
 9.1 Releases 1.0 and 1.1
 ------------------------
@@ -457,3 +472,18 @@ block draws 112.1 mW and a partition 27.0 mW at the typical corner, against
 91.7 and 22.1 mW over the virus window, and the drop at the partition pins
 rises from 0.180% to 0.220% on VDD (run 024). A chip that budgets the
 block's supply should take the correction phase's figures for its length.
+
+9.4 Release 1.4
+---------------
+
+The ``handoff-eco2`` target writes the top's views of release 1.4 at
+115 MHz into build/handoff/hist_top_eco2/, and the ``handoff-lp-eco2``
+target those at 125 MHz into build/handoff/hist_top_lp_eco2/. They come
+from the two ECO databases, on release 1.1's and release 1.3's routed
+tops, and hold the same files as the top's views of releases 1.1 and 1.3
+respectively. The partitions are unchanged, so their views are those of
+releases 1.1 and 1.3.
+
+ECO 2 adds one gate beside the top node and no register. The pins,
+outline, taps, scan chains and clock tree of each top are those of the
+release it starts from.

@@ -12,6 +12,11 @@ that the value is sampled at edge ``t``. Counters are unsigned and saturate
 at their all-ones value unless a table says otherwise. Reserved bits read
 as 0 and are ignored on write.
 
+Release 1.4 comes in both clock grades. At 115 MHz it is release 1.1 and
+at 125 MHz release 1.3, each with the commit refusal of section 8.4. What
+this document gives for release 1.1 or 1.3 holds for the matching grade of
+release 1.4.
+
 2. Top Ports
 ============
 
@@ -22,7 +27,7 @@ Port                 Dir   Width Clock      Function
 ==================== ===== ===== ========== ==========================================
 ``core_clk``         in    1     \-         core clock, 115 MHz (8.695 ns) in releases
                                             1.0 and 1.1, 125 MHz (8.0 ns) in releases
-                                            1.2 and 1.3
+                                            1.2 and 1.3, either in release 1.4
 ``core_rst_n``       in    1     async      core reset, active low
 ``ring_clk``         in    1     \-         ring clock, 20 MHz
 ``ring_rst_n``       in    1     async      ring reset, active low
@@ -266,13 +271,15 @@ refused at every one of these distances, whether the first commit is whole
 or cut short (section 8.6). It returns with done clear, sets ``REFUSED``,
 and copies nothing at the partitions, so the first commit applies with its
 own values at the next frame strobe. Section 8.7 gives the edges at which
-the core reset's release allows commits again. Each partition node copies its staged registers into its
-holding copy when a commit passes with done set. A partition node whose
-holding copy is in reset clears done instead. When the packet returns, the
-top copies its own staged registers and raises the commit request if done
-is still set and no core reset was seen since it accepted the commit.
-Otherwise the top sets the sticky flag ``CANCELLED``. The returning packet
-shows the outcome in its done bit.
+the core reset's release allows commits again.
+
+Each partition node copies its staged registers into its holding copy when
+a commit passes with done set. A partition node whose holding copy is in
+reset clears done instead. When the packet returns, the top copies its
+own staged registers and raises the commit request if done is still set
+and no core reset was seen since it accepted the commit. Otherwise the top
+sets the sticky flag ``CANCELLED``. The returning packet shows the outcome
+in its done bit.
 
 The core applies a raised request at the next frame strobe that it sends
 to the partitions. All nodes copy holding into committed registers in the
@@ -283,6 +290,14 @@ A write to a staged register while a commit is pending changes only the
 staged copy, and the pending commit applies the values it copied. A ring
 reset while a commit is pending leaves the holding copies and the request
 alone, so the commit still applies.
+
+Releases 1.0 to 1.3 differ at ``C - C' = 1``, which arises only behind a
+commit cut after byte 0, since the second commit's start byte then makes
+the cut. The top of those releases accepts the second commit and sets no
+``REFUSED``. Both commits return with done set, the top loads its holding
+copy twice, and neither commit applies. Release 1.4 refuses the second
+commit as at every other distance, with done clear and ``REFUSED`` set, and
+the first commit applies at the next frame strobe as usual.
 
 8.5 Status Reads
 ----------------
@@ -386,7 +401,7 @@ capturing edge within a flop's setup and hold window. The capture then
 moves one edge of the capturing clock later, which is the window given
 below. The windows follow from the depth of two stages and from the
 clocks: ``ring_clk`` has a period of 50 ns and ``core_clk`` one of
-8.695 ns (8.0 ns from release 1.2).
+8.695 ns (8.0 ns in the 125 MHz grade).
 
 - ``PENDING`` cleared by the apply. The acknowledge toggles at the
   ``core_clk`` edge ``A`` that samples the applying frame strobe at
@@ -522,7 +537,10 @@ Commit during a pending commit           Refused, ``REFUSED`` set.
 Commit while an accepted commit is on    Refused at every distance, also behind a commit cut
 the ring (section 8.4)                   after byte 0: done clear in its returning byte 0,
                                          ``REFUSED`` set. The first commit applies with its
-                                         own values at the next frame strobe.
+                                         own values at the next frame strobe. Releases 1.0
+                                         to 1.3 accept a commit at distance 1 behind a
+                                         commit cut after byte 0, and neither commit then
+                                         applies.
 Ring reset during a pending commit       The commit still applies.
 Core reset during a commit's passage     Cancelled at every node, ``CANCELLED`` set.
 Strobes outside ACCUM                    Ignored and counted, except a frame strobe in SYNC.

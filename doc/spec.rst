@@ -290,7 +290,8 @@ holding registers into its committed registers in the same core cycle. The
 top then acknowledges the request back into the ring domain, which ends
 the pending state. The holding copies stay unchanged until then. The staged
 registers stay writable meanwhile, and a commit while one is pending is
-refused and flagged.
+refused and flagged. A commit directly behind an accepted one, which only a
+commit cut after byte 0 allows, is refused from release 1.4 (section 16).
 
 The holding copies and the commit request are reset by the core reset,
 which enters the ring domain through a synchronizer of its own in each
@@ -773,3 +774,76 @@ top, own flip-flops (goal 2.5 mW)              5.83 mW     1.1 mW
 top, own cells                                 9.32 mW     3.6 mW
 block (goal 104.0 mW)                          136.2 mW    95 mW
 ============================================== =========== ==========
+
+16. ECO 2 (Release 1.4)
+=======================
+
+16.1 Function
+-------------
+
+In releases 1.0 to 1.3 the top accepts a commit whose start byte is
+sampled one ``ring_clk`` edge behind an accepted commit. That distance
+arises only behind a commit cut after byte 0, whose cut is the second
+commit's start byte. The top node decides on the second commit's byte 0
+one edge after the first, while ``commit_accepted`` is set and
+``in_flight`` is not yet, and ``commit_allow`` in ``ring_return`` leaves
+``commit_accepted`` out. Both commits return with done set, the return
+stage loads its holding copy twice and ``commit_request`` toggles twice, so
+neither commit applies and ``REFUSED`` stays clear. From two edges on,
+every release refuses the second commit.
+
+In release 1.4 ``commit_allow`` is also low while ``commit_accepted`` is
+set, so the top refuses a commit at every distance of the Interface
+Specification, section 8.4. The second commit returns with done clear and
+sets ``REFUSED`` as any refused commit does, and the first commit loads its
+holding copy once and applies at the next frame strobe.
+``commit_accepted`` is a ``ring_clk`` register in the top node, so the new
+term adds no loop and lies on a path of one ring period (50 ns).
+
+16.2 Levels
+-----------
+
+Release 1.4 is ECO 2 on the routed tops of the two current grades, as
+listed below. Releases 1.0 and 1.2 are superseded by releases 1.1 and 1.3
+at their grades and get no ECO.
+
+==================== ======== ================================ ====================
+Level                core_clk Start database                   Partition
+==================== ======== ================================ ====================
+``hist_top_eco2``    115 MHz  release 1.1 (``hist_top_eco1``)  ``hist_part``
+``hist_top_lp_eco2`` 125 MHz  release 1.3 (``hist_top_lp``)    ``hist_part_lp``
+==================== ======== ================================ ====================
+
+The RTL change is one patch of its own. It is applied after release 1.1's
+patches for ``hist_top_eco2`` and after release 1.3's for
+``hist_top_lp_eco2``, and it lies outside the patch list of releases 1.1 to
+1.3, so their sources stay as released.
+
+16.3 Figures Kept
+-----------------
+
+Ring latency, done bits, packet lengths, flags and every other outcome at
+the ports stay as released, apart from the refusal of section 16.1. The
+partitions ``hist_part`` and ``hist_part_lp`` are unchanged and are the
+partitions of release 1.4. No register is added or removed, so the scan
+chains, their lengths and the clock tree stay as released. Each level keeps
+the clocks, budgets and grid of the release it starts from.
+
+16.4 Layout
+-----------
+
+``commit_allow`` is produced in ``u_return`` at the east end of the top
+strip and read in the top node ``u_node`` at the west end, where it feeds
+the next state of ``u_node.commit_accepted`` and the done bit of
+``u_node.out_data``. ECO 2 is therefore one inserted gate, not a copy of
+the changed cones. An AND of ``commit_allow`` with the inverse of
+``u_node.commit_accepted`` is placed beside ``u_node`` on the net that
+feeds those loads, and the equivalence check proves the result against the
+patched RTL. A copy of those cones from a new netlist would pull in the
+node's read multiplexer and more than 50 start nets across about 3.5 mm.
+
+The top has no spare cells, so the gate is a new cell on the base layers,
+placed in free sites next to its loads with every other cell locked. Only
+new and resized cells are legalized, and only the changed nets are routed,
+with other wiring held where the router allows. Fill is removed before the
+edit and added again last.
