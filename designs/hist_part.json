@@ -40,14 +40,14 @@
   "bench": {
     "top": "hist_tb",
     "files": [
-      "rtl/strobe_regs.sv",
-      "rtl/stream_slice.sv",
-      "rtl/stream_merge.sv",
-      "rtl/exposure_ctrl.sv",
-      "rtl/ring_return.sv",
-      "rtl/commit_ctrl.sv",
-      "rtl/hist_top.sv",
-      "tb/hist_tb.sv"
+      "build/hist_top_eco2/src/rtl/strobe_regs.sv",
+      "build/hist_top_eco2/src/rtl/stream_slice.sv",
+      "build/hist_top_eco2/src/rtl/stream_merge.sv",
+      "build/hist_top_eco2/src/rtl/exposure_ctrl.sv",
+      "build/hist_top_eco2/src/rtl/ring_return.sv",
+      "build/hist_top_eco2/src/rtl/commit_ctrl.sv",
+      "build/hist_top_eco2/src/rtl/hist_top.sv",
+      "build/hist_top_eco2/src/tb/hist_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +cut",
       "+test=ring",
       "+test=commit",
       "+test=window",

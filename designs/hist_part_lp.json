@@ -40,14 +40,14 @@
   "bench": {
     "top": "hist_tb",
     "files": [
-      "build/hist_top_lp/src/rtl/strobe_regs.sv",
-      "build/hist_top_lp/src/rtl/stream_slice.sv",
-      "build/hist_top_lp/src/rtl/stream_merge.sv",
-      "build/hist_top_lp/src/rtl/exposure_ctrl.sv",
-      "build/hist_top_lp/src/rtl/ring_return.sv",
-      "build/hist_top_lp/src/rtl/commit_ctrl.sv",
-      "build/hist_top_lp/src/rtl/hist_top.sv",
-      "build/hist_top_lp/src/tb/hist_tb.sv"
+      "build/hist_top_lp_eco2/src/rtl/strobe_regs.sv",
+      "build/hist_top_lp_eco2/src/rtl/stream_slice.sv",
+      "build/hist_top_lp_eco2/src/rtl/stream_merge.sv",
+      "build/hist_top_lp_eco2/src/rtl/exposure_ctrl.sv",
+      "build/hist_top_lp_eco2/src/rtl/ring_return.sv",
+      "build/hist_top_lp_eco2/src/rtl/commit_ctrl.sv",
+      "build/hist_top_lp_eco2/src/rtl/hist_top.sv",
+      "build/hist_top_lp_eco2/src/tb/hist_tb.sv"
     ],
     "inc": [],
     "data": [
