@@ -47,6 +47,8 @@ include flow/lp_top.mk
 include flow/lp_checks.mk
 include flow/lp_ir.mk
 include flow/lp_decks.mk
+include flow/eco2.mk
+include flow/lockstep.mk
 include flow/bench_faults.mk
 include flow/mutants_probe.mk
 include tools/lp.mk
@@ -64,7 +66,7 @@ include tools/lp.mk
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-release-1.0 signoff-part signoff-top
-signoff-part: final-part
+signoff-part: final-part $(E2_DIR)/src/applied.txt
 	signoff run signoff/hist_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_part
 
 signoff-top: final-top
@@ -102,10 +104,9 @@ signoff-release-1.2: final-part final-125
 
 # Release 1.3 is release 1.2's function with the clocks of idle registers
 # stopped. Its partition is laid out again, and the top reads that
-# partition's views and whole run. The lock-step run against release 1.2's
-# sources comes first, with its fault.
+# partition's views and whole run.
 .PHONY: signoff-part-lp signoff-top-lp signoff-release-1.3
-signoff-part-lp: final-part-lp
+signoff-part-lp: final-part-lp $(E2L_DIR)/src/applied.txt
 	signoff run signoff/hist_part_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_part_lp
 
 signoff-top-lp: final-top-lp
@@ -113,8 +114,6 @@ signoff-top-lp: final-top-lp
 
 signoff-release-1.3: final-part-lp final-top-lp
 	status=0; \
-	$(MAKE) lockstep || status=1; \
-	$(MAKE) lockstep-fault || status=1; \
 	$(MAKE) held || status=1; \
 	$(MAKE) held-fault || status=1; \
 	$(MAKE) ir-part-lp || status=1; \
@@ -127,9 +126,32 @@ signoff-release-1.3: final-part-lp final-top-lp
 	$(MAKE) handoff-lp || status=1; \
 	exit $$status
 
+# Release 1.4 is ECO 2 on the routed tops of releases 1.1 and 1.3, each of
+# which reads its released top's sign-off parasitics. The partitions are
+# those of releases 1.1 and 1.3, whose benches take the 1.4 tops' sources
+# as their environment. The lock-step run of release 1.2 against release
+# 1.3, each with ECO 2, comes first, with its fault.
+.PHONY: signoff-release-1.4
+signoff-release-1.4:
+	status=0; \
+	$(MAKE) lockstep || status=1; \
+	$(MAKE) lockstep-fault || status=1; \
+	$(MAKE) final-eco2 || status=1; \
+	$(MAKE) ir-eco2 || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
+	$(MAKE) checks-eco2 || status=1; \
+	$(MAKE) handoff-eco2 || status=1; \
+	$(MAKE) final-lp-eco2 || status=1; \
+	$(MAKE) ir-lp-eco2 || status=1; \
+	$(MAKE) signoff-lp-eco2 || status=1; \
+	$(MAKE) checks-lp-eco2 || status=1; \
+	$(MAKE) handoff-lp-eco2 || status=1; \
+	exit $$status
+
 # The bench's ring checks are first seen to fail on faulty sources, and the
-# coverage and mutant figures that the failing commit run hides are measured
-# last, by probe runs that sign nothing off. Release
+# coverage and mutant figures that the failing commit run hides at the
+# released levels are measured last, by probe runs that sign nothing off.
+# Release
 # 1.1 is ECO 1 on the released routed top, which reads the
 # parasitics of the top's sign-off run, so it follows release 1.0. The
 # correlation of the grade's timing reads release 1.1's sign-off runs.
@@ -145,6 +167,7 @@ signoff: final-part final-top
 	$(MAKE) correlation || status=1; \
 	$(MAKE) signoff-release-1.2 || status=1; \
 	$(MAKE) signoff-release-1.3 || status=1; \
+	$(MAKE) signoff-release-1.4 || status=1; \
 	$(MAKE) mutants-probe || status=1; \
 	exit $$status
 
@@ -158,6 +181,7 @@ include flow/handoff.mk
 include flow/handoff_eco1.mk
 include flow/handoff_125.mk
 include flow/handoff_lp.mk
+include flow/handoff_eco2.mk
 
 # ----------------------------------------------------------------------------
 # Generated records

@@ -1,11 +1,20 @@
 # ============================================================================
-# lockstep.mk: lock-step runs of releases 1.2 and 1.3
+# lockstep.mk: lock-step runs of releases 1.2 and 1.3 with ECO 2
 # ============================================================================
 
 LS_DIR      := build/lockstep
 LS_SRC      := $(LS_DIR)/src
 LS_WRAPPER  := tb/lockstep/hist_top.sv
-LS_BENCH    := $(G_SRC)/tb/hist_tb.sv
+
+# Release 1.2's sources and release 1.3's, each with ECO 2. Release 1.3's
+# with ECO 2 are hist_top_lp_eco2's copy.
+LS_R12      := $(LS_DIR)/r12_eco2
+LS_R12_RTL  := $(patsubst rtl/%,$(LS_R12)/src/rtl/%,$(TOP_RTL))
+LS_LP       := $(E2L_DIR)/src
+LS_LP_RTL   := $(E2L_RTL)
+LS_BENCH    := $(LS_R12)/src/tb/hist_tb.sv
+
+$(eval $(call eco2_sources,$(LS_R12),$(G_PATCHES) $(ECO2_PATCH),$(G_SDC)))
 LS_DESIGN   := designs/hist_top_125.json
 LS_RENAME   := scripts/lockstep_src.py
 LS_FAULT    := $(LS_DIR)/fault
@@ -41,28 +50,29 @@ rm -rf $2
 python3 $(LS_RENAME) --prefix $1 --out $2 $3
 endef
 
-$(LS_SRC)/r12/files.f: $(G_SRC)/applied.txt $(LS_RENAME)
-	$(call ls_rename,r12_,$(LS_SRC)/r12,$(G_RTL))
+$(LS_SRC)/r12/files.f: $(LS_R12)/src/applied.txt $(LS_RENAME)
+	$(call ls_rename,r12_,$(LS_SRC)/r12,$(LS_R12_RTL))
 
-$(LS_SRC)/lp/files.f: $(LP_SRC)/applied.txt $(LS_RENAME)
-	$(call ls_rename,lp_,$(LS_SRC)/lp,$(LP_RTL))
+$(LS_SRC)/lp/files.f: $(LS_LP)/applied.txt $(LS_RENAME)
+	$(call ls_rename,lp_,$(LS_SRC)/lp,$(LS_LP_RTL))
 
-# Both copies are release 1.2, which must compare clean
-$(LS_SANITY)/src/lp/files.f: $(G_SRC)/applied.txt $(LS_RENAME)
-	$(call ls_rename,lp_,$(LS_SANITY)/src/lp,$(G_RTL))
+# Both copies are release 1.2 with ECO 2, which must compare clean
+$(LS_SANITY)/src/lp/files.f: $(LS_R12)/src/applied.txt $(LS_RENAME)
+	$(call ls_rename,lp_,$(LS_SANITY)/src/lp,$(LS_R12_RTL))
 
-# Release 1.3 with the early close of the correction engine's gate. The
-# copy is made again when the patch, its name or the sources change.
+# Release 1.3 with ECO 2 and the early close of the correction engine's
+# gate. The copy is made again when the patch, its name or the sources
+# change.
 LS_FAULT_PATCH := tests/lockstep/early_close.patch
-LS_FAULT_RTL   := $(patsubst $(LP_SRC)/%,$(LS_FAULT)/%,$(LP_RTL))
+LS_FAULT_RTL   := $(patsubst $(LS_LP)/%,$(LS_FAULT)/%,$(LS_LP_RTL))
 
-$(LS_FAULT)/stamps/src.sha256: synth-inputs $(LP_SRC)/applied.txt
-	@$(call synth_stamp,$@,$(LP_RTL) $(LS_FAULT_PATCH) $(LS_RENAME),$(LS_FAULT_PATCH))
+$(LS_FAULT)/stamps/src.sha256: synth-inputs $(LS_LP)/applied.txt
+	@$(call synth_stamp,$@,$(LS_LP_RTL) $(LS_FAULT_PATCH) $(LS_RENAME),$(LS_FAULT_PATCH))
 
 $(LS_FAULT)/src/lp/files.f: $(LS_FAULT)/stamps/src.sha256
 	rm -rf $(LS_FAULT)/rtl
 	mkdir -p $(LS_FAULT)
-	cp -r $(LP_SRC)/rtl $(LS_FAULT)/
+	cp -r $(LS_LP)/rtl $(LS_FAULT)/
 	patch -p1 -d $(LS_FAULT) --fuzz=0 --no-backup-if-mismatch < $(LS_FAULT_PATCH)
 	$(call ls_rename,lp_,$(LS_FAULT)/src/lp,$(LS_FAULT_RTL))
 
@@ -118,12 +128,12 @@ $(foreach set,$(LS_PLUSARGS),$(eval $(call ls_run_rule,$(set))))
 # ----------------------------------------------------------------------------
 
 .PHONY: lockstep lockstep-sanity lockstep-fault
-lockstep: lp-src grade-src $(LS_DIR)/files.f
+lockstep: $(LS_R12)/src/applied.txt $(LS_LP)/applied.txt $(LS_DIR)/files.f
 	$(call need_tool,SIM)
 	@test $(words $(LS_RUNS)) -eq 12 || { echo "lockstep: $(words $(LS_RUNS)) runs in $(LS_DESIGN), not 12"; exit 1; }
 	@mkdir -p $(LS_DIR)/runs && rm -f $(LS_DIR)/runs/*.summary
 	@$(MAKE) --no-print-directory -k -j$(LS_JOBS) THREADS=1 $(addprefix lockstep-run-,$(LS_RUNS)) > $(LS_DIR)/runs/make.log 2>&1 || true
-	@echo "lockstep: $(words $(LS_RUNS)) runs, release 1.2 against release 1.3"
+	@echo "lockstep: $(words $(LS_RUNS)) runs, release 1.2 against release 1.3, each with ECO 2"
 	@failed=0; for run in $(LS_RUNS); do \
 		summary=$(LS_DIR)/runs/$$run.summary; \
 		if [ -s $$summary ]; then cat $$summary; else echo "$$run: no summary"; failed=$$((failed + 1)); continue; fi; \
@@ -132,15 +142,15 @@ lockstep: lp-src grade-src $(LS_DIR)/files.f
 	if [ $$failed -ne 0 ]; then echo "lockstep: $$failed of $(words $(LS_RUNS)) runs failed"; exit 1; fi; \
 	echo "lockstep: all $(words $(LS_RUNS)) runs pass"
 
-lockstep-sanity: grade-src $(LS_SANITY)/files.f
+lockstep-sanity: $(LS_R12)/src/applied.txt $(LS_SANITY)/files.f
 	$(call need_tool,SIM)
 	$(call ls_simulate,$(LS_SANITY)/files.f,$(LS_WORKLOAD),$(LS_SANITY)/workload.log,$(LS_SANITY)/workload.summary)
 	@cat $(LS_SANITY)/workload.summary
-	@$(call ls_passed,$(LS_SANITY)/workload.summary) || { echo "lockstep-sanity: two copies of release 1.2 differ"; exit 1; }
+	@$(call ls_passed,$(LS_SANITY)/workload.summary) || { echo "lockstep-sanity: two copies of release 1.2 with ECO 2 differ"; exit 1; }
 
 # Passes only when the comparison ran to its end and found a mismatch at a
 # port. A run that failed to build prints no verdict and fails here too.
-lockstep-fault: lp-src grade-src $(LS_FAULT)/files.f
+lockstep-fault: $(LS_R12)/src/applied.txt $(LS_LP)/applied.txt $(LS_FAULT)/files.f
 	$(call need_tool,SIM)
 	$(call ls_simulate,$(LS_FAULT)/files.f,$(LS_WORKLOAD),$(LS_FAULT)/workload.log,$(LS_FAULT)/workload.summary)
 	@cat $(LS_FAULT)/workload.summary

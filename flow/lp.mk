@@ -64,4 +64,3 @@ synth-part-lp: $(LPP_SYNTH)/hist_part.v
 synth-top-lp: $(LP_SYNTH)/hist_top.v
 
 include flow/lp_part.mk
-include flow/lockstep.mk

@@ -3,12 +3,12 @@
 # ============================================================================
 
 # The sign-off's coverage and mutant checks need every run to pass, and the
-# commit run fails at every level on the second commit at distance 1
-# (tb/pending). These probe runs take each level's configuration as it
-# stands, with only +skip_distance_one added to the commit run, and judge
-# those two checks alone. They sign nothing off.
+# commit run fails at the levels of releases 1.0 to 1.3 on the second
+# commit at distance 1 (tb/pending). These probe runs take each such
+# level's configuration as it stands, with only +skip_distance_one added to
+# the commit run, and judge those two checks alone. They sign nothing off.
 MP_DIR    := build/mutants_probe
-MP_LEVELS := hist_part hist_top hist_top_eco1 hist_part_125 hist_top_125 hist_part_lp hist_top_lp
+MP_LEVELS := hist_top hist_top_eco1 hist_part_125 hist_top_125 hist_top_lp
 
 define mp_rule
 $(MP_DIR)/$1/$1.toml: signoff/$1.toml $$(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$1.toml)
