@@ -310,8 +310,9 @@ signoff-lp-eco2: final-lp-eco2
 # sources, synthesized netlists and routed DEFs are compared byte for byte
 # with those of another build folder, and their GDS with KLayout's strmcmp,
 # since a GDS carries its creation date. Every file must exist in both.
+# Release 1.2's partition is release 1.0's layout.
 COMPARE_BUILD  ?=
-RELEASED_DIRS  := $(PART_DIR) $(TOP_DIR) $(ECO1_DIR) build/hist_part_125 $(G_DIR) $(LPP_DIR) $(LP_DIR)
+RELEASED_DIRS  := $(PART_DIR) $(TOP_DIR) $(ECO1_DIR) $(G_DIR) $(LPP_DIR) $(LP_DIR)
 RELEASED_FILES  = $(foreach dir,$(RELEASED_DIRS),$(wildcard $(dir)/src/rtl/*.sv $(dir)/src/tb/*.sv) \
                   $(wildcard $(dir)/synth/*.v) $(dir)/6_final.def)
 
