@@ -157,6 +157,7 @@ signoff-release-1.4:
 # correlation of the grade's timing reads release 1.1's sign-off runs.
 signoff: final-part final-top
 	status=0; \
+	$(MAKE) eco2-src || status=1; \
 	$(MAKE) bench-faults || status=1; \
 	$(MAKE) signoff-release-1.0 || status=1; \
 	$(MAKE) final-eco1 || status=1; \

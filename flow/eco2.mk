@@ -296,10 +296,10 @@ checks-lp-eco2:
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff-eco2 signoff-lp-eco2
-signoff-eco2: final-eco2
+signoff-eco2: final-eco2 $(E2_DIR)/synth/hist_top.v
 	signoff run signoff/hist_top_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top_eco2
 
-signoff-lp-eco2: final-lp-eco2
+signoff-lp-eco2: final-lp-eco2 $(E2L_DIR)/synth/hist_top.v
 	signoff run signoff/hist_top_lp_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top_lp_eco2
 
 # ----------------------------------------------------------------------------

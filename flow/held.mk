@@ -24,7 +24,7 @@ HELD_125_PLUSARGS := $(call held_plusargs,$(HELD_125_DESIGN))
 
 # $1 file list, $2 plusarg sets, $3 folder. A run passes when the bench
 # reaches its verdict with no held-data error. The verdict itself is the
-# sign-off's bench check, whose commit run fails on every release
+# sign-off's bench check, whose commit run fails on releases 1.0 to 1.3
 # (tb/pending), so it is printed and not judged here.
 define held_runs
 @mkdir -p $3 && rm -f $3/*.log $3/summary.txt

@@ -114,7 +114,8 @@ reason = "scan chains are stitched by location after the first global placement,
 # ----------------------------------------------------------------------------
 
 [[macro]]
-name = "hist_part"
+name   = "hist_part"
+report = "build/signoff/hist_part/report.json"
 lef  = "build/hist_part/views/hist_part.lef"
 gds  = "build/hist_part/6_final.gds"
 lib  = { slow = "build/hist_part/views/hist_part_slow.lib", typical = "build/hist_part/views/hist_part_typ.lib", fast = "build/hist_part/views/hist_part_fast.lib" }
