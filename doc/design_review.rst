@@ -231,7 +231,9 @@ B1   The flag model's tolerances hid any     serious   The model predicts each f
                                                                                                   bench-fault-pending_late`` seen to fail
 B2   A second commit on the ring was never   serious   The commit run sends one at distances 1    The commit run, with ``make
      sent (T110).                                      to 10 and checks refusal, flags and the    bench-fault-second_commit_taken``. At
-                                                       first commit's values.                     distance 1 every release fails (tb/pending)
+                                                       first commit's values.                     distance 1 releases 1.0 to 1.3 fail
+                                                                                                  (tb/pending); release 1.4 passes
+                                                                                                  (section 7)
 B3   The edge at which a partition node      moderate  The specification gives it, and the core   The core_reset run, with ``make
      sees the core reset was open (P5, P94).           reset run sweeps every node at every       bench-fault-node_reset_late`` and
                                                        edge of the assertion and the release.     ``node_release_early`` seen to fail
@@ -247,9 +249,9 @@ B6   The kit's whole DRC deck and the strict low       Both ran on release 1.3's
 
 Every test of this table but B6's ran in run 026 in the working tree and
 again in run 027 from a clean clone (runs/benchrev.rst). B6's decks ran
-once, on the GDS of run 025's clean clone, which run 027's equals. B2's distance 1 stays open:
-the RTL of every release accepts that commit, and its fix is a change of
-the RTL after this revision.
+once, on the GDS of run 025's clean clone, which run 027's equals. B2's
+distance 1 stays open at releases 1.0 to 1.3, whose RTL accepts that
+commit. ECO 2 fixes it in release 1.4 (section 7).
 
 7. Review of ECO 2
 ==================
@@ -270,15 +272,17 @@ The findings of the review of ECO 2 are listed below.
 No.  Failing case                            Severity  Fix                                        Test or run
 ==== ======================================= ========= ========================================== ==========================================
 F1   Copying the changed cones places the    serious   One inserted gate (``commit_allow`` AND    ``frozen``, ``equiv``, ``electrical`` and
-     ECO at the wrong end of the top. The              NOT ``commit_accepted``) beside            ``goals`` of ``hist_top_eco2`` and
-     cones hold the node's read multiplexer,           ``u_node.commit_accepted`` on the net that ``hist_top_lp_eco2``
-     its byte hold and the ring input port,            feeds its loads, found by query and proved
-     more than 50 start nets at the west               by the equivalence check against the
-     end. Placed beside ``u_return``, the              patched RTL. Cells added and removed and
-     copy adds about 3.5 mm (about 0.6 pF)             nets rerouted are bounded from that
-     to each against a 0.3 pF limit, and the           insertion.
-     held start nets take no buffer, so
-     ``electrical`` fails.
+     ECO at the wrong end of the top. The              NOT ``commit_accepted``) on the net that   ``goals`` of ``hist_top_eco2`` and
+     cones hold the node's read multiplexer,           carries the term to those loads, found by  ``hist_top_lp_eco2``
+     its byte hold and the ring input port,            its function and proved by the
+     more than 50 start nets at the west               equivalence check against the patched
+     end. Placed beside ``u_return``, the              RTL. It goes at the end of the term's
+     copy adds about 3.5 mm (about 0.6 pF)             buffer chain nearer
+     to each against a 0.3 pF limit, and the           ``u_node.commit_accepted``, which the
+     held start nets take no buffer, so                placer put at the east end in release
+     ``electrical`` fails.                             1.1 and at the west end in 1.3. Cells
+                                                       added and removed and nets rerouted are
+                                                       bounded from that insertion.
 F2   Slack floors equal to the released      moderate  Each floor is the released sign-off figure ``goals`` of both ECO levels
      figures leave no room for paths that              in runs/signoff.csv less 5 ps, with the
      the ECO does not touch. ECO 1 moved               reason in the configuration. The floors
@@ -307,4 +311,6 @@ F5   A mutant number is no stable criterion  moderate  Two bench faults on the E
      which lack the new term.
 ==== ======================================= ========= ========================================== ==========================================
 
-Every test of this table ran in run 029.
+Every test of this table ran in run 030, the clean clone's whole sign-off
+of release 1.4 (runs/eco2.rst), and CI ran in a clean clone of the same
+commit.

@@ -366,8 +366,9 @@ Release core_clk   Target              Top's views        Partition's views
 1.2     125 MHz    ``handoff-125``     hist_top_125/      hist_part/ for layout and timing,
                                                           constraints and activity in hist_top_125/
 1.3     125 MHz    ``handoff-lp``      hist_top_lp/       hist_part_lp/
-1.4     115 MHz    ``handoff-eco2``    hist_top_eco2/     hist_part/
-1.4     125 MHz    ``handoff-lp-eco2`` hist_top_lp_eco2/  hist_part_lp/
+1.4     115 MHz    ``handoff-eco2``    hist_top_eco2/     hist_part/, activity in hist_top_eco2/
+1.4     125 MHz    ``handoff-lp-eco2`` hist_top_lp_eco2/  hist_part_lp/, activity in
+                                                          hist_top_lp_eco2/
 ======= ========== =================== ================== ==========================================
 
 Releases 1.0 to 1.3 carry the commit fault of section 4, in which a
@@ -480,9 +481,12 @@ The ``handoff-eco2`` target writes the top's views of release 1.4 at
 115 MHz into build/handoff/hist_top_eco2/, and the ``handoff-lp-eco2``
 target those at 125 MHz into build/handoff/hist_top_lp_eco2/. They come
 from the two ECO databases, on release 1.1's and release 1.3's routed
-tops, and hold the same files as the top's views of releases 1.1 and 1.3
-respectively. The partitions are unchanged, so their views are those of
-releases 1.1 and 1.3.
+tops, and hold the same files as the top's views of releases 1.1 and 1.3.
+Both are written as release 1.3's are, a corner a session on extraction at
+the sign-off's RC, so the 115 MHz views differ in method from release
+1.1's, which took the flow's nominal extraction. The partitions are
+unchanged, so their views are those of releases 1.1 and 1.3, and each
+partition's workload activity lies beside its top's, from the same run.
 
 ECO 2 adds one gate beside the top node and no register. The pins,
 outline, taps, scan chains and clock tree of each top are those of the

@@ -833,17 +833,24 @@ the clocks, budgets and grid of the release it starts from.
 -----------
 
 ``commit_allow`` is produced in ``u_return`` at the east end of the top
-strip and read in the top node ``u_node`` at the west end, where it feeds
-the next state of ``u_node.commit_accepted`` and the done bit of
-``u_node.out_data``. ECO 2 is therefore one inserted gate, not a copy of
-the changed cones. An AND of ``commit_allow`` with the inverse of
-``u_node.commit_accepted`` is placed beside ``u_node`` on the net that
-feeds those loads, and the equivalence check proves the result against the
-patched RTL. A copy of those cones from a new netlist would pull in the
-node's read multiplexer and more than 50 start nets across about 3.5 mm.
+strip and read in the top node ``u_node``, whose logic lies at the west
+end, where it feeds the next state of ``u_node.commit_accepted`` and the
+done bit of ``u_node.out_data``. ECO 2 is therefore one inserted gate, not
+a copy of the changed cones, which would pull in the node's read
+multiplexer and more than 50 start nets across about 3.5 mm. A gate of
+``commit_allow`` AND NOT ``commit_accepted`` (``sg13g2_nor2b_1``) is
+inserted on the net that carries the term, found by its function, and the
+equivalence check proves the result against the patched RTL.
+
+The term crosses the strip through a pair of inverters, and the gate goes
+at whichever end of that chain lies nearer ``u_node.commit_accepted``, so
+that no long wire is added to that register's output or to the chain. The
+placer put the register beside ``u_return`` in release 1.1 and beside the
+node's logic in release 1.3, so the gate sits at the term's source in
+``hist_top_eco2`` and at its load in ``hist_top_lp_eco2``.
 
 The top has no spare cells, so the gate is a new cell on the base layers,
-placed in free sites next to its loads with every other cell locked. Only
+placed in free sites at that end with every other cell locked. Only
 new and resized cells are legalized, and only the changed nets are routed,
 with other wiring held where the router allows. Fill is removed before the
 edit and added again last.

@@ -49,6 +49,12 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 026     all seven         bench     \-       \-       \-      \-        \-    \-           benchrev.rst, mutants.rst,
                                                                                            decks.rst
 027     all seven         sign-off  +0.633   0.00     +0.066  0         0     \-           benchrev.rst (OPEN)
+028     all seven         sign-off  +0.633   0.00     +0.066  0         0     \-           eco2.rst (rebuild of
+                                                                                           run 027's commit)
+029     hist_top_eco2,    routed    +0.089   0.00     +0.040  0         0     \-           eco2.rst
+        hist_top_lp_eco2            +0.671            +0.066
+030     all nine          sign-off  +0.089   0.00     +0.040  0         0     \-           eco2.rst (FAIL, section
+                                                                                           1 of README)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

@@ -293,3 +293,47 @@ top 95           partition 3's frame-parameter valid stuck at 1       No effect.
 top 103, T103    the readout end qualified by the READOUT phase       No effect. Readout of pixel 3 ends after CORRECT.
                  stuck at 1
 ================ ==================================================== =====================================================
+
+Release 1.4 Survivors
+=====================
+
+With the commit run passing at the four levels of release 1.4, the
+sign-off's own mutant check runs there again, each level with its own
+draw (runs/eco2.rst). Its figures in run 029 are listed below.
+
+==================== ================= ====================
+Level                Drawn mutants     Control mutants
+==================== ================= ====================
+``hist_part``        28 of 30          19 of 20
+``hist_top_eco2``    27 of 30          18 of 20
+``hist_part_lp``     not measured      at landing
+``hist_top_lp_eco2`` 28 of 30          19 of 20
+==================== ================= ====================
+
+Every survivor is one listed above, at the number that the level's own
+draw gives it, and none shows at a port in a case that the specification
+defines. The locked bench cannot take a run for them, and none is needed.
+
+==================== ================================================ ======================================
+Level, number        Mutant                                           Outcome
+==================== ================================================ ======================================
+hist_part 16         bit 9 of ``FRAMES_DONE`` stuck at 0              A long counter, as P16.
+hist_part 22         engine 0's last-write flag inverted              No effect, as mutant 22 of run 015.
+hist_part 100        pixel 0's read enable of the readout stuck on    No effect, as part 100.
+(control)
+hist_top_eco2 2      the active shot counts are never reset           No effect, as top 2. The same mutant
+                                                                      is proved equivalent at
+                                                                      ``hist_top_lp_eco2``.
+hist_top_eco2 19,    bit 3 of the top node's FLAG_CLEAR address       No effect at the ports, as top 19.
+hist_top_lp_eco2 20  compare stuck at 0
+hist_top_eco2 30,    bit 0 of the in-flight pixel inverted in         No effect, as top 30.
+hist_top_lp_eco2 32  partition 3's clear-behind compare
+hist_top_eco2 95     partition 3's frame-parameter valid stuck at 1   No effect, as top 95.
+(control)
+hist_top_eco2 103,   the readout end qualified by the READOUT phase   No effect, as top 103.
+hist_top_lp_eco2 103 stuck at 1
+(control)
+==================== ================================================ ======================================
+
+No draw picked a mutant in ECO 2's new term. The two bench faults of
+``make bench-faults`` stand for it (runs/eco2.rst, section 5).
