@@ -21,6 +21,14 @@ layout_stamp = mkdir -p $(dir $1) && { sha256sum $2 && echo '$3'; } > $1.new && 
 .PHONY: layout-inputs
 layout-inputs:
 
+# A bench's plusarg set is one word, with a tilde for each space: ls_words
+# gives its words and ls_name the run's name, by its test and seed. They
+# stand here, ahead of every include, because the rules that an include
+# makes with eval expand them as it is read.
+ls_words = $(subst ~, ,$1)
+ls_name  = $(patsubst +test=%,%,$(filter +test=%,$(call ls_words,$1)))$(patsubst \
+           +seed=%,_seed%,$(filter +seed=%,$(call ls_words,$1)))
+
 # Warnings of the timer that a constraint names no object or does nothing.
 # A stage whose log holds one fails.
 UNMATCHED_CONSTRAINT := \[WARNING STA-0(36[0-9]|471)\]

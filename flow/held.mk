@@ -89,11 +89,14 @@ $(HELD_DIR)/fault_$1/files.f: $(HELD_DIR)/fault_$1/stamps/src.sha256
 		$(patsubst $(LP_SRC)/%,$(HELD_DIR)/fault_$1/src/%,$(LP_RTL)) $(HELD_DIR)/fault_$1/src/tb/hist_tb.sv; } > $$@
 
 # Passes only when the bench ran to its verdict and failed on held data. The
-# workload's plusargs must hold +held, or the fault goes unseen.
+# workload's plusargs must hold +held, or the fault goes unseen, so a run
+# without it fails before the simulator starts.
 .PHONY: held-fault-$1
 held-fault-$1: lp-src $(HELD_DIR)/fault_$1/files.f
 	$$(call need_tool,SIM)
 	@rm -f $(HELD_DIR)/fault_$1/workload.log
+	@case " $(call ls_words,$(HELD_WORKLOAD)) " in *" +test=workload "*"+held "*) ;; \
+		*) echo "held-fault-$1: the workload run has no '+test=workload ... +held' plusargs: '$(call ls_words,$(HELD_WORKLOAD))'"; exit 1;; esac
 	$(SIM) -f $(HELD_DIR)/fault_$1/files.f --top hist_tb $(call ls_words,$(HELD_WORKLOAD)) > $(HELD_DIR)/fault_$1/workload.log 2>&1 || true
 	@grep -m1 -E '^BENCH (PASS|FAIL)' $(HELD_DIR)/fault_$1/workload.log || echo "BENCH no verdict"
 	@grep -qE '^BENCH FAIL: [0-9]+ errors' $(HELD_DIR)/fault_$1/workload.log \

@@ -24,14 +24,10 @@ LS_SANITY   := $(LS_DIR)/sanity
 # Runs
 # ----------------------------------------------------------------------------
 
-# One run for each plusarg set of the bench, named by its test and seed. A
-# tilde stands for each space inside a set.
+# One run for each plusarg set of the bench, named by its test and seed
+# (ls_name in the Makefile). A tilde stands for each space inside a set.
 LS_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(args.replace(" ", "~") \
                  for args in json.load(open("$(LS_DESIGN)"))["bench"]["plusargs"]))')
-
-ls_words = $(subst ~, ,$1)
-ls_name  = $(patsubst +test=%,%,$(filter +test=%,$(call ls_words,$1)))$(patsubst \
-           +seed=%,_seed%,$(filter +seed=%,$(call ls_words,$1)))
 
 LS_RUNS     := $(foreach set,$(LS_PLUSARGS),$(call ls_name,$(set)))
 LS_WORKLOAD := $(firstword $(filter +test=workload~%,$(LS_PLUSARGS)))
