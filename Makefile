@@ -156,13 +156,13 @@ signoff-release-1.4:
 	$(MAKE) handoff-lp-eco2 || status=1; \
 	exit $$status
 
-# The bench's ring checks are first seen to fail on faulty sources, and the
-# coverage and mutant figures that the failing commit run hides at the
-# released levels are measured last, by probe runs that sign nothing off.
-# Release
-# 1.1 is ECO 1 on the released routed top, which reads the
-# parasitics of the top's sign-off run, so it follows release 1.0. The
-# correlation of the grade's timing reads release 1.1's sign-off runs.
+# The bench's ring checks are first seen to fail on faulty sources. Release
+# 1.1 is ECO 1 on the released routed top, which reads the parasitics of the
+# top's sign-off run, so it follows release 1.0. The correlation of the
+# grade's timing reads release 1.1's sign-off runs. Once every release is
+# built, releases 1.0 to 1.3 are compared with their manifest. The coverage
+# and mutant figures that the failing commit run hides at the released
+# levels are measured last, by probe runs that sign nothing off.
 signoff: final-part final-top
 	status=0; \
 	$(MAKE) eco2-src || status=1; \
@@ -177,6 +177,8 @@ signoff: final-part final-top
 	$(MAKE) signoff-release-1.2 || status=1; \
 	$(MAKE) signoff-release-1.3 || status=1; \
 	$(MAKE) signoff-release-1.4 || status=1; \
+	$(MAKE) compare-released || status=1; \
+	$(MAKE) compare-released-fault || status=1; \
 	$(MAKE) mutants-probe || status=1; \
 	exit $$status
 

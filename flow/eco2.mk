@@ -303,37 +303,42 @@ signoff-lp-eco2: final-lp-eco2 $(E2L_DIR)/synth/hist_top.v
 	signoff run signoff/hist_top_lp_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top_lp_eco2
 
 # ----------------------------------------------------------------------------
-# Released levels against another build
+# Released levels against their manifest
 # ----------------------------------------------------------------------------
 
 # ECO 2 must leave releases 1.0 to 1.3 as they were built. Their patched
-# sources, synthesized netlists and routed DEFs are compared byte for byte
-# with those of another build folder, and their GDS with KLayout's strmcmp,
-# since a GDS carries its creation date. Every file must exist in both.
-# Release 1.2's partition is release 1.0's layout.
-COMPARE_BUILD  ?=
-RELEASED_DIRS  := $(PART_DIR) $(TOP_DIR) $(ECO1_DIR) $(G_DIR) $(LPP_DIR) $(LP_DIR)
-RELEASED_FILES  = $(foreach dir,$(RELEASED_DIRS),$(wildcard $(dir)/src/rtl/*.sv $(dir)/src/tb/*.sv) \
-                  $(wildcard $(dir)/synth/*.v) $(dir)/6_final.def)
+# sources, synthesized netlists and routed DEFs must hash as the manifest
+# gives, and so must each GDS with its time records cleared. The manifest
+# was written from a clean build of release 1.3's commit, and no other
+# build folder is read. Release 1.2's partition is release 1.0's layout.
+RELEASED_MANIFEST := flow/released_manifest.txt
+RELEASED_DIRS     := $(PART_DIR) $(TOP_DIR) $(ECO1_DIR) $(G_DIR) $(LPP_DIR) $(LP_DIR)
+RELEASED_ARGS      = --dirs $(patsubst build/%,%,$(RELEASED_DIRS))
+COMPARE_DIR       := build/compare
 
-.PHONY: compare-released
+# Writes the manifest from BUILD, which SOURCE names for its header
+.PHONY: released-manifest
+released-manifest:
+	@test -n "$(BUILD)" && test -n "$(SOURCE)" || { echo "released-manifest needs BUILD and SOURCE"; exit 1; }
+	python3 scripts/released_manifest.py write --build $(BUILD) $(RELEASED_ARGS) --source "$(SOURCE)" --out $(RELEASED_MANIFEST)
+
+.PHONY: compare-released compare-released-fault
 compare-released:
-	@test -n "$(COMPARE_BUILD)" && test -d "$(COMPARE_BUILD)" || { echo "COMPARE_BUILD names no build folder"; exit 1; }
-	@status=0; count=0; \
-	for file in $(patsubst build/%,%,$(RELEASED_FILES)); do \
-		count=$$((count + 1)); \
-		here=$$(sha256sum < build/$$file | cut -c1-64) || { echo "missing build/$$file"; status=1; continue; }; \
-		there=$$(sha256sum < $(COMPARE_BUILD)/$$file | cut -c1-64) || { echo "missing $(COMPARE_BUILD)/$$file"; status=1; continue; }; \
-		if [ "$$here" = "$$there" ]; then echo "equal    $$here $$file"; else echo "DIFFERS  $$here $$there $$file"; status=1; fi; \
-	done; \
-	for dir in $(patsubst build/%,%,$(RELEASED_DIRS)); do \
-		count=$$((count + 1)); \
-		if strmcmp build/$$dir/6_final.gds $(COMPARE_BUILD)/$$dir/6_final.gds > build/compare_$$(basename $$dir).log 2>&1; \
-		then echo "equal    strmcmp $$dir/6_final.gds"; \
-		else echo "DIFFERS  strmcmp $$dir/6_final.gds, see build/compare_$$(basename $$dir).log"; status=1; fi; \
-	done; \
-	echo "compare-released: $$count files against $(COMPARE_BUILD), $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
-	exit $$status
+	python3 scripts/released_manifest.py check --build build $(RELEASED_ARGS) --manifest $(RELEASED_MANIFEST)
+
+# Passes only when the comparison fails on a copy with one DEF component
+# moved, and on one with one GDS shape moved, and names the changed file
+compare-released-fault:
+	@status=0; for kind in def gds; do \
+		python3 scripts/released_manifest.py fault --build build $(RELEASED_ARGS) --kind $$kind --out $(COMPARE_DIR)/fault_$$kind || exit 1; \
+		if python3 scripts/released_manifest.py check --build $(COMPARE_DIR)/fault_$$kind $(RELEASED_ARGS) \
+			--manifest $(RELEASED_MANIFEST) > $(COMPARE_DIR)/fault_$$kind.log 2>&1; then \
+			echo "compare-released-fault: the moved $$kind passed"; status=1; \
+		elif [ "$$(grep -c '^DIFFERS' $(COMPARE_DIR)/fault_$$kind.log)" = 1 ] && grep -q "^DIFFERS .*\.$$kind," $(COMPARE_DIR)/fault_$$kind.log \
+			&& ! grep -q '^MISSING\|^EXTRA' $(COMPARE_DIR)/fault_$$kind.log; then \
+			echo "compare-released-fault: moved $$kind seen: $$(grep '^DIFFERS' $(COMPARE_DIR)/fault_$$kind.log)"; \
+		else echo "compare-released-fault: moved $$kind failed for another cause, see $(COMPARE_DIR)/fault_$$kind.log"; status=1; fi; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Decks on the merged GDS
