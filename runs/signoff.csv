@@ -113,6 +113,25 @@ hist_top_eco1,setup_slack_ns,0.088565
 hist_top_eco1,synth_cells,7950
 hist_top_eco1,timed_endpoints,13996
 hist_top_eco1,wire_length_um,1.08319e+06
+hist_top_eco2,bench_correct_cycles,1061
+hist_top_eco2,bench_cycles,18592
+hist_top_eco2,bench_hits_per_cycle,16
+hist_top_eco2,bench_part_hits_per_cycle,4
+hist_top_eco2,bench_workload_end_ns,130392
+hist_top_eco2,bench_workload_start_ns,5169.8
+hist_top_eco2,cell_area_um2,234030
+hist_top_eco2,core_area_um2,5.91979e+06
+hist_top_eco2,die_area_um2,5.95511e+06
+hist_top_eco2,excepted_endpoints,5202
+hist_top_eco2,exceptions,9
+hist_top_eco2,hold_slack_ns,0.040315
+hist_top_eco2,max_delays_ns,58.695
+hist_top_eco2,period_ns,8.695
+hist_top_eco2,power_mw,125.351
+hist_top_eco2,setup_slack_ns,0.089371
+hist_top_eco2,synth_cells,7955
+hist_top_eco2,timed_endpoints,13996
+hist_top_eco2,wire_length_um,1.08319e+06
 hist_top_lp,bench_correct_cycles,1061
 hist_top_lp,bench_cycles,18672
 hist_top_lp,bench_hits_per_cycle,16
@@ -132,3 +151,22 @@ hist_top_lp,setup_slack_ns,0.67136
 hist_top_lp,synth_cells,7630
 hist_top_lp,timed_endpoints,14044
 hist_top_lp,wire_length_um,1.09275e+06
+hist_top_lp_eco2,bench_correct_cycles,1061
+hist_top_lp_eco2,bench_cycles,18672
+hist_top_lp_eco2,bench_hits_per_cycle,16
+hist_top_lp_eco2,bench_part_hits_per_cycle,4
+hist_top_lp_eco2,bench_workload_end_ns,119988
+hist_top_lp_eco2,bench_workload_start_ns,4788
+hist_top_lp_eco2,cell_area_um2,239192
+hist_top_lp_eco2,core_area_um2,5.91979e+06
+hist_top_lp_eco2,die_area_um2,5.95511e+06
+hist_top_lp_eco2,excepted_endpoints,5206
+hist_top_lp_eco2,exceptions,9
+hist_top_lp_eco2,hold_slack_ns,0.066177
+hist_top_lp_eco2,max_delays_ns,58
+hist_top_lp_eco2,period_ns,8
+hist_top_lp_eco2,power_mw,91.6961
+hist_top_lp_eco2,setup_slack_ns,0.67139
+hist_top_lp_eco2,synth_cells,7646
+hist_top_lp_eco2,timed_endpoints,14044
+hist_top_lp_eco2,wire_length_um,1.0928e+06
