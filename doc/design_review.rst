@@ -297,10 +297,11 @@ F3   CI judges coverage and mutants at       moderate  Coverage and mutants move
      design and bench checks and no early
      run, so a surviving mutant in a 1.4 top
      passes CI.
-F4   A rebuilt GDS cannot equal the released low       Sources, netlists and DEFs are compared    sha256 comparison of the sources, netlists
-     one byte for byte. The GDS of runs 025            byte for byte, and the GDS under KLayout's and DEFs and ``strmcmp`` of the GDS, in
-     and 027 differ in their creation dates            ``strmcmp``.                               the ECO's run record
-     while ``strmcmp`` finds them equal.
+F4   A rebuilt GDS cannot equal the released low       A committed manifest, written from a       ``make compare-released`` and
+     one byte for byte. The GDS of runs 025            clean build of the released commit, holds  ``compare-released-fault`` (one DEF
+     and 027 differ in their creation dates            the sha256 of the sources, netlists and    component and one GDS shape moved), both
+     while ``strmcmp`` finds them equal.               DEFs, and of each GDS with its time        in ``make signoff``
+                                                       records cleared.
 F5   A mutant number is no stable criterion  moderate  Two bench faults on the ECO 2 copy.        ``make bench-faults``, in which
      for the ECO. T110 is a number in                  Without the new term the commit run must   ``eco2_term_dropped`` fails the commit run
      ``hist_top_lp``'s draw, ECO 2 edits its           fail at distance 1, and without            at distance 1 and
@@ -311,6 +312,8 @@ F5   A mutant number is no stable criterion  moderate  Two bench faults on the E
      which lack the new term.
 ==== ======================================= ========= ========================================== ==========================================
 
-Every test of this table ran in run 030, the clean clone's whole sign-off
-of release 1.4 (runs/eco2.rst), and CI ran in a clean clone of the same
-commit.
+Every test of this table ran in run 032, the clean clone's whole sign-off
+of release 1.4 (Runs 031 to 035: Release 1.4 from a Clean Clone), and CI
+ran in a clean clone (runs 034 and 035). Run 030, the first whole run, had
+failed on ``size``, ``equiv`` and ``gatesim`` of both ECO tops, among
+other causes (Runs 029 and 030: ECO 2 on the Routed Tops, section 6).

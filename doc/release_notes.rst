@@ -43,7 +43,21 @@ tops' setup and hold slacks equal their releases' to within 1 ps.
 1.2 Runs
 --------
 
-Run 028 is a clean rebuild of run 027's commit on this machine. Run 029 is
+Release 1.4 is signed off by run 032, a clean-clone ``make signoff
+THREADS=10 SIGNOFF_FLAGS=--record`` of e14ee32 (102 minutes), and by the
+release runs of run 033 in the same clone at ca26970, which adds only the
+recorded figures (Runs 031 to 035: Release 1.4 from a Clean Clone). Run
+032 gave SIGNOFF PASS on ``hist_part`` (30 checks), ``hist_part_lp``
+(30), ``hist_top_eco2`` (32) and ``hist_top_lp_eco2`` (32), with
+``frozen`` passing at both ECO tops, and SIGNOFF OPEN on the five released
+levels with only their distance-1 rows open. Every own check passed,
+``held-fault`` and ``compare-released`` included. The release runs of the
+four levels gave SIGNOFF PASS (31, 31, 33 and 33 checks, ``record``
+passing), and both hand-off read-backs passed. Run 031 is the clean build
+of the released commit ee5812b from which the manifest of releases 1.0 to
+1.3 was written. Runs 034 and 035 are CI in clean clones.
+
+The paragraphs below give the runs before the fixes. Run 028 is a clean rebuild of run 027's commit on this machine. Run 029 is
 the ECO round in the working tree, and run 030 is a clean-clone ``make
 signoff THREADS=10 SIGNOFF_FLAGS=--record`` of commit 21f315d (130
 minutes).
@@ -90,8 +104,9 @@ run in a reduced form and the known weaknesses.
 1.3 Targets and Results
 -----------------------
 
-The targets of ECO 2 are listed below against the figures of run 029 in
-the working tree, whose layouts run 030 rebuilt exactly. "Top" is the
+The targets of ECO 2 are listed below against the figures of run 032, the
+clean clone's whole sign-off, which equal those of run 029 in the working
+tree. "Top" is the
 sign-off command's run on each ECO level, and "own" rows are the project's
 scripts (flow/eco2.mk). Every other target of release 1.4 is that of
 release 1.1 (sections 4.2 and 5.3) or release 1.3 (section 2.4) at its
@@ -104,7 +119,7 @@ Target                              Limit             hist_top_eco2 /           
 commit one edge behind a commit cut refused           refused at distances 1 to 5, top, bench
 after byte 0                                          7, 8 and 10 at both levels
 setup slack                         +0.083 / +0.666   +0.0894 / +0.6714 ns         top, goals
-hold slack                          +0.035 / +0.061   +0.0403 / +0.0662 ns         top, goals (run 029)
+hold slack                          +0.035 / +0.061   +0.0403 / +0.0662 ns         top, goals
 cells added                         5                 1 / 1                        top, frozen and goals
 cells removed                       0                 0 / 0                        top, frozen and goals
 nets rerouted                       10                3 / 3                        top, frozen and goals
@@ -117,10 +132,9 @@ IR sum, any instance (VDD)          1.6%              0.572% / 0.259%           
 mutants, drawn / control            each survivor     27/30, 18/20 /               top, mutants
                                     listed            28/30, 19/20
 partitions, drawn / control         each survivor     28/30, 19/20 /               partition, mutants
-                                    listed            not measured at
-                                                      landing
+                                    listed            27/30, 18/20
 whole DRC deck, strict antenna deck no marker in the  0 and 0 at both (4 in the    own, drc-full-eco2,
-                                    block's layout    kit's SRAM), run 029         antenna-strict-eco2,
+                                    block's layout    kit's SRAM), run 033         antenna-strict-eco2,
                                                                                    antenna-strict-lp-eco2
 locked limits compared              equal             equal                        top, lock
 =================================== ================= ============================ ========================
@@ -135,7 +149,19 @@ The items below were closed in release 1.4.
   release (section 2.6). The locked bench's commit run passes at both.
 - The partitions ``hist_part`` and ``hist_part_lp``, whose benches run in
   release 1.4's tops, are no longer held open by tb/pending and gave
-  SIGNOFF PASS in run 030.
+  SIGNOFF PASS in runs 032 and 033.
+- All four levels of release 1.4 are signed off from a clean clone (runs
+  032 and 033), and runs/signoff.csv holds the two ECO levels' figures.
+- ``held-fault`` sees both of its faults again. Its fault runs had lost
+  their plusargs when ECO 2 moved the include that defines the plusarg
+  macros, and a fault run without ``+held`` now fails before it starts.
+- Releases 1.0 to 1.3 are compared with a committed manifest
+  (flow/released_manifest.txt, written from a clean build of ee5812b)
+  instead of another machine's build folder, and the comparison fails on
+  a moved DEF component and a moved GDS shape.
+- CI passed 34 steps in 13.5 minutes at 4 threads (run 035), against 24
+  minutes before, with the superseded tops reduced to ``lock`` and
+  ``design`` and an early run at every level.
 - ``make lockstep`` compares release 1.2's and release 1.3's sources, each
   with ECO 2, and passes 12 of 12 runs.
 - Two bench faults (``eco2_term_dropped``, ``eco2_in_flight_dropped``)
@@ -167,10 +193,15 @@ Target                          Result
                                 hist_top_lp_eco2
 ``handoff-check-eco2``,         those views read back
 ``handoff-check-lp-eco2``
-``compare-released``            releases 1.0 to 1.3 against another build
-                                folder (``COMPARE_BUILD``): sources,
-                                netlists and DEFs byte for byte, GDS by
-                                ``strmcmp``
+``compare-released``            releases 1.0 to 1.3 against the manifest
+                                flow/released_manifest.txt: sha256 of the
+                                sources, netlists and DEFs, and of each
+                                GDS with its time records cleared
+``compare-released-fault``      the comparison on a copy with one DEF
+                                component moved and one with one GDS
+                                shape moved, each seen to fail
+``released-manifest``           writes the manifest from a build folder
+                                (``BUILD``, ``SOURCE``)
 ``drc-full-eco2``,              the kit's whole DRC deck and the strict
 ``antenna-strict-eco2``         antenna deck on each ECO 2 top's merged
 (and ``-lp-eco2``)              GDS
@@ -758,10 +789,12 @@ item that is still open says so.
 6.1 Release 1.4
 ---------------
 
-- Run 027's build folder was lost with the machine that made it. The
-  released levels of run 030 were compared instead with run 028, a clean
-  rebuild of run 027's commit on this machine (run record "Runs 029 and
-  030: ECO 2 on the Routed Tops", section 6).
+- Run 027's build folder was lost with the machine that made it, and run
+  028's with the next. The manifest of releases 1.0 to 1.3 was therefore
+  written from run 031, a clean build of the released commit on the
+  machine of run 032, not from the builds that were signed off in runs 025
+  and 027. Those builds' files were compared with each other under
+  ``strmcmp`` and ``sha256`` while they existed (run 029 against run 028).
 - ECO 2's repair step repeats ECO 1's, which names ECO 1's own register and
   checkpoints and stays unchanged as a released script. ``duplicates``
   lists the pair, and two make rules of the ECO's checks that follow the
@@ -775,16 +808,25 @@ item that is still open says so.
 - The gate goes at the end of the term's buffer chain nearer the register
   that gates it, judged by distance alone. Both choices were checked by
   the sign-off's ``electrical`` check only at the end that was taken.
-- CI took 24 minutes at 4 threads in a clean clone, most of it the mutant
-  check of ``hist_top_lp_eco2`` (10 minutes), against an aim of 20. This
-  item is open.
-- The decks ran on run 029's GDS in the working tree, which equal run
-  030's under ``strmcmp`` (DEFs byte-identical).
-- Run 030 failed on the causes of section 1.2. Its fixes landed without a
-  whole run, so no level of release 1.4 is signed off from a clean clone
-  and the four release runs were not made. This item is open.
-- ``held-fault-stream_clear`` passed in run 027 and did not see its fault
-  in run 030. The cause was not found, and the item is open.
+- CI took 24 minutes at 4 threads in a clean clone of 21f315d. It now
+  takes 13.5 minutes (run 035, closed), measured beside run 032, so on a
+  loaded machine.
+- The decks of release 1.4 ran on run 032's GDS of both ECO tops, in run
+  033.
+- Run 030 failed on the causes of section 1.2. Run 032 passed after the
+  fixes (closed).
+- ``held-fault`` saw neither fault in the working tree at 4f93c23, because
+  its fault runs had no plusargs. Run 030's logs were lost with its
+  machine, so which of its two faults had failed there could not be read
+  again (closed in d82c548).
+- The partitions' configurations freeze nothing, so ``frozen`` is not
+  applicable at ``hist_part`` and ``hist_part_lp``. ECO 2 does not touch
+  them, and ``compare-released`` shows their layouts equal to the
+  manifest.
+- Each mutant probe of a released level reports ``coverage`` and
+  ``mutants`` as failed, only on "nothing fails under the pending row",
+  because the probe keeps the level's tb/pending rows. The probes sign
+  nothing off.
 
 6.2 Bench Revision
 ------------------

@@ -22,15 +22,17 @@ The change is one patch, eco/eco2/ring_return_commit_allow.patch, in a
 folder of its own, so that the ``eco/*.patch`` list of releases 1.1 to 1.3
 and their copies stay as they were. ``make eco2-src`` applies it to both
 copies without fuzz, and ``make eco2-synth`` maps them with the released
-script and settings (7,955 and 7,630 cells). No register is added or
+script and settings (7,955 and 7,646 cells, as run 032 recorded them). No register is added or
 removed, and the partitions are unchanged.
 
 Run 028 is a clean clone of ee5812b (release 1.3 and the bench revision)
 whose ``make signoff`` rebuilt releases 1.0 to 1.3 on this machine, to
 give the ECO its start databases and sign-off parasitics. Run 029 is the
 development of the round in the working tree on copies of run 028's
-folders. Run 030 is the clean clone's ``make signoff`` of the landed
-commit, from which every figure below comes unless a row names run 029.
+folders. Run 030 is the clean clone's ``make signoff`` of 21f315d, which
+failed on four causes (section 6). The figures below are run 029's, and
+run 032, the clean clone's whole sign-off after the fixes, gave the same
+ones (Runs 031 to 035: Release 1.4 from a Clean Clone).
 
 1. Gated Net
 ============
@@ -216,23 +218,28 @@ Fault                           Result
 ==================
 
 Releases 1.0 to 1.3 rebuild with the same patch lists, and stay SIGNOFF
-OPEN on the distance-1 rows of tb/pending alone. ``make compare-released
-COMPARE_BUILD=DIR`` compares their patched sources, synthesized netlists
-and routed DEFs byte for byte with another build folder, and their GDS
-with KLayout's ``strmcmp``. Run 027's folder was lost with the machine
-that ran it, so run 030's build was compared with run 028's, which
-rebuilt run 027's commit:
+OPEN on the distance-1 rows of tb/pending alone. At first ``make
+compare-released`` compared their patched sources, synthesized netlists
+and routed DEFs byte for byte with another build folder (run 028's), and
+their GDS with KLayout's ``strmcmp``. It passed on run 029's working tree
+(78 files equal), and it failed, as it should, on a folder in which one
+DEF had a component moved. Run 030's build could not be compared before
+the landing.
 
-.. code-block:: text
+Run 030 failed on four causes:
 
-   make compare-released COMPARE_BUILD=/var/cache/bangor-hist/clone028_build
+- ``size``, ``equiv`` and ``gatesim`` of both ECO tops, because make never
+  synthesized the patched copies.
+- ``levels`` of ``hist_top_eco2``, which read release 1.2's partition run.
+- ``hist_part_lp``'s drop run and the IR faults of ``hist_top_lp`` and
+  ``hist_top_lp_eco2``, because ``ir-part-lp`` ran before the low-power
+  ECO copy existed.
+- ``held-fault``, whose fault runs had lost their plusargs.
 
-Run 030's build could not be compared at landing, because the run ended
-after the session's time for landing. The target passed on run 029's
-working tree against run 028 (78 files equal).
-
-Given a folder in which one DEF had a component moved, the target failed
-on that file.
+Build folders do not outlive their machine, so the comparison now reads a
+committed manifest written from a clean build of ee5812b, and run 032
+signed release 1.4 off after the fixes. Both are given in the record of
+runs 031 to 035.
 
 7. Own Checks
 =============

@@ -55,6 +55,13 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
         hist_top_lp_eco2            +0.671            +0.066
 030     all nine          sign-off  +0.089   0.00     +0.040  0         0     \-           eco2.rst (FAIL, section
                                                                                            1.2 of the Release Notes)
+031     releases 1.0      rebuild   \-       \-       \-      \-        \-    \-           release14.rst (manifest)
+        to 1.3
+032     all nine          sign-off  +0.089   0.00     +0.040  0         0     \-           release14.rst (PASS at
+                                                                                           the four 1.4 levels)
+033     four 1.4 levels   release   +0.089   0.00     +0.040  0         0     \-           release14.rst
+034     CI, 25 steps      \-        \-       \-       \-      \-        \-    \-           release14.rst (12 min)
+035     CI, 34 steps      \-        \-       \-       \-      \-        \-    \-           release14.rst (13.5 min)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

@@ -299,27 +299,37 @@ Release 1.4 Survivors
 
 With the commit run passing at the four levels of release 1.4, the
 sign-off's own mutant check runs there again, each level with its own
-draw (runs/eco2.rst). Its figures in run 029 are listed below.
+draw. The partitions' benches take the 1.4 tops' sources as their
+environment. The figures of run 032, the clean clone's whole sign-off
+(runs/release14.rst), are listed below. The ECO tops gave the same
+figures in run 029.
 
 ==================== ================= ====================
 Level                Drawn mutants     Control mutants
 ==================== ================= ====================
 ``hist_part``        28 of 30          19 of 20
 ``hist_top_eco2``    27 of 30          18 of 20
-``hist_part_lp``     not measured      at landing
+``hist_part_lp``     27 of 30          18 of 20
 ``hist_top_lp_eco2`` 28 of 30          19 of 20
 ==================== ================= ====================
 
 Every survivor is one listed above, at the number that the level's own
 draw gives it, and none shows at a port in a case that the specification
-defines. The locked bench cannot take a run for them, and none is needed.
+defines. The testbench stays locked until release 1.4 is closed, so no
+survivor has a new run yet, and each is listed with its reason.
 
 ==================== ================================================ ======================================
 Level, number        Mutant                                           Outcome
 ==================== ================================================ ======================================
-hist_part 16         bit 9 of ``FRAMES_DONE`` stuck at 0              A long counter, as P16.
-hist_part 22         engine 0's last-write flag inverted              No effect, as mutant 22 of run 015.
-hist_part 100        pixel 0's read enable of the readout stuck on    No effect, as part 100.
+hist_part 16,        bit 9 of ``FRAMES_DONE`` stuck at 0              A long counter, as P16.
+hist_part_lp 16
+hist_part 22,        engine 0's last-write flag inverted              No effect, as mutant 22 of run 015.
+hist_part_lp 21
+hist_part_lp 23,     engine 0's SRAM wait valids, and its last        No effect, as P23 and P108. The root
+hist_part_lp 108     divider stage valid, never reset                 gate is held open through reset.
+(control)
+hist_part 100,       pixel 0's read enable of the readout stuck on    No effect, as part 100.
+hist_part_lp 99
 (control)
 hist_top_eco2 2      the active shot counts are never reset           No effect, as top 2. The same mutant
                                                                       is proved equivalent at
