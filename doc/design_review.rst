@@ -313,7 +313,7 @@ F5   A mutant number is no stable criterion  moderate  Two bench faults on the E
 ==== ======================================= ========= ========================================== ==========================================
 
 Every test of this table ran in run 032, the clean clone's whole sign-off
-of release 1.4 (Runs 031 to 035: Release 1.4 from a Clean Clone), and CI
-ran in a clean clone (runs 034 and 035). Run 030, the first whole run, had
+of release 1.4 (Runs 031 to 036: Release 1.4 from a Clean Clone), and CI
+ran in a clean clone (runs 034 to 036). Run 030, the first whole run, had
 failed on ``size``, ``equiv`` and ``gatesim`` of both ECO tops, among
 other causes (Runs 029 and 030: ECO 2 on the Routed Tops, section 6).

@@ -46,7 +46,7 @@ tops' setup and hold slacks equal their releases' to within 1 ps.
 Release 1.4 is signed off by run 032, a clean-clone ``make signoff
 THREADS=10 SIGNOFF_FLAGS=--record`` of e14ee32 (102 minutes), and by the
 release runs of run 033 in the same clone at ca26970, which adds only the
-recorded figures (Runs 031 to 035: Release 1.4 from a Clean Clone). Run
+recorded figures (Runs 031 to 036: Release 1.4 from a Clean Clone). Run
 032 gave SIGNOFF PASS on ``hist_part`` (30 checks), ``hist_part_lp``
 (30), ``hist_top_eco2`` (32) and ``hist_top_lp_eco2`` (32), with
 ``frozen`` passing at both ECO tops, and SIGNOFF OPEN on the five released
@@ -55,7 +55,7 @@ levels with only their distance-1 rows open. Every own check passed,
 four levels gave SIGNOFF PASS (31, 31, 33 and 33 checks, ``record``
 passing), and both hand-off read-backs passed. Run 031 is the clean build
 of the released commit ee5812b from which the manifest of releases 1.0 to
-1.3 was written. Runs 034 and 035 are CI in clean clones.
+1.3 was written. Runs 034 to 036 are CI in clean clones.
 
 The paragraphs below give the runs before the fixes. Run 028 is a clean rebuild of run 027's commit on this machine. Run 029 is
 the ECO round in the working tree, and run 030 is a clean-clone ``make

@@ -32,7 +32,7 @@ development of the round in the working tree on copies of run 028's
 folders. Run 030 is the clean clone's ``make signoff`` of 21f315d, which
 failed on four causes (section 6). The figures below are run 029's, and
 run 032, the clean clone's whole sign-off after the fixes, gave the same
-ones (Runs 031 to 035: Release 1.4 from a Clean Clone).
+ones (Runs 031 to 036: Release 1.4 from a Clean Clone).
 
 1. Gated Net
 ============
@@ -239,7 +239,7 @@ Run 030 failed on four causes:
 Build folders do not outlive their machine, so the comparison now reads a
 committed manifest written from a clean build of ee5812b, and run 032
 signed release 1.4 off after the fixes. Both are given in the record of
-runs 031 to 035.
+runs 031 to 036.
 
 7. Own Checks
 =============

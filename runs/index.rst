@@ -62,6 +62,7 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 033     four 1.4 levels   release   +0.089   0.00     +0.040  0         0     \-           release14.rst
 034     CI, 25 steps      \-        \-       \-       \-      \-        \-    \-           release14.rst (12 min)
 035     CI, 34 steps      \-        \-       \-       \-      \-        \-    \-           release14.rst (13.5 min)
+036     CI, 34 steps      \-        \-       \-       \-      \-        \-    \-           release14.rst (13.5 min)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

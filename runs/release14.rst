@@ -1,5 +1,5 @@
 ==========================================================
-Runs 031 to 035: Release 1.4 from a Clean Clone
+Runs 031 to 036: Release 1.4 from a Clean Clone
 ==========================================================
 
 Release 1.4 is ECO 2 on the routed tops of releases 1.1 and 1.3
@@ -24,6 +24,8 @@ Run    What                                          Commit     Threads      Tim
 034    ``bash .ci/run`` in a clean clone, 25 steps   5a08efb    4            12 min
 035    ``bash .ci/run`` in a clean clone, 34 steps   3a5e6e3    4            13.5 min
        (early runs at every level)
+036    ``bash .ci/run`` in a clean clone, 34 steps   18057ee    4            13.5 min
+       (the records commit, machine otherwise idle)
 ====== ============================================= ========== ============ ==========
 
 Commits between e14ee32 and ca26970 change documents and CI only, and
@@ -239,7 +241,8 @@ signoff``. ``hist_part_lp`` and ``hist_top_lp_eco2`` keep
 ``hist_top_eco2`` keep ``lock,design,bench``, and every level has an
 early run. Run 034 passed 25 of 25 steps in 12 minutes, and run 035, with
 the early runs of releases 1.0 to 1.2 added, passed 34 of 34 in 13.5
-minutes, both at 4 threads with run 032 beside them. The clean-clone CI
+minutes, both at 4 threads with run 032 beside them. Run 036, on the
+records commit with nothing else running, also took 13.5 minutes. The clean-clone CI
 of 21f315d had taken 24 minutes at 4 threads. The longest steps of run 035 are the two levels
 with mutants (``hist_top_lp_eco2`` 330 s, ``hist_part_lp`` 245 s).
 
