@@ -572,3 +572,71 @@ Set and clear of ``CUT`` in one cycle    ``CUT`` stays set, as ``REFUSED`` and `
                                          and a cut is seen only in a cycle with valid low or
                                          a start byte.
 ======================================== ====================================================
+
+12. Long-Range Derivative (Release 2.0)
+=======================================
+
+Release 2.0 (levels ``hist_top_lr`` and ``hist_part_lr``) holds 1,024 bins
+a pixel and runs at 115 MHz (8.695 ns) only. Its ports, registers and
+behaviour are those of release 1.4's low-power top, with the differences
+listed in this section (Specification, section 17).
+
+12.1 Ports
+----------
+
+The ports whose width or meaning changes are listed below. Every other port
+of sections 2 and 3 is unchanged.
+
+==================== ===== ===== ========== ==========================================
+Port                 Dir   Width Clock      Function
+==================== ===== ===== ========== ==========================================
+``pix_bin``          in    160   core_clk   top: hit bin, channel ``c`` in bits
+                                            ``10c+9:10c``
+``pix_bin``          in    40    core_clk   partition: pixel ``j`` in bits
+                                            ``10j+9:10j``
+``rd_bin``           out   10    core_clk   partition: bin number
+``hist_tuser``       out   12    core_clk   ``{pixel[1:0], bin[9:0]}``
+``hist_tlast``       out   1     core_clk   bin 1,023 of pixel 3
+==================== ===== ===== ========== ==========================================
+
+12.2 Histogram Stream
+---------------------
+
+The beats of a frame come in the order pixel 0 to 3, bins 0 to 1,023
+within a pixel, so a frame is 4,096 beats. Lane ``k`` of ``hist_tdata``
+holds channel ``4k + j`` for the pixel ``j`` in ``hist_tuser[11:10]``.
+``hist_tlast`` is high on the beat of pixel 3, bin 1,023. Every other rule
+of section 6 holds.
+
+12.3 Frame Gap
+--------------
+
+With ``hist_tready`` held high, the last bin of pixel 3 is cleared within
+5,210 core cycles of the frame strobe at the port. The timing generator
+must leave at least 5,260 cycles between a frame strobe and the next shot
+strobe. A frame whose first shot strobe comes earlier is skipped and
+counted in ``FRAMES_SKIPPED`` (Specification, section 2.1). A first shot
+strobe exactly 5,260 cycles after the frame strobe starts a frame that
+counts every hit in its shot window.
+
+12.4 Registers
+--------------
+
+The partition node's background window fields are 10 bits wide, at the
+addresses of section 9.2, with the reset values below. Bits 15 to 10 read
+as zero. Every other register of section 9 is unchanged.
+
+======= =================== ======== ========== ==========================================
+Address Name                Access   Reset      Function
+======= =================== ======== ========== ==========================================
+0x00    ``BG_FIRST``        staged   0x03C0     ``[9:0]`` first bin of the background window
+0x01    ``BG_LAST``         staged   0x03FF     ``[9:0]`` last bin of the background window
+======= =================== ======== ========== ==========================================
+
+12.5 Reset
+----------
+
+After ``core_rst_n`` rises, the core leaves reset within 4 core cycles,
+``pix_ready`` rises, the 1,024-cycle CLEAR phase runs, and the partition
+waits in SYNC for a frame strobe. The sixteen exposure updates that follow
+a core reset leave ``exp_*`` before CLEAR ends, as in release 1.4.

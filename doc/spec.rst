@@ -854,3 +854,163 @@ placed in free sites at that end with every other cell locked. Only
 new and resized cells are legalized, and only the changed nets are routed,
 with other wiring held where the router allows. Fill is removed before the
 edit and added again last.
+
+17. Long-Range Derivative (Release 2.0)
+=======================================
+
+17.1 Design
+-----------
+
+Release 2.0 is a long-range version of the block for the same receiver.
+Each pixel's histogram has 1,024 bins of 16-bit counts instead of 512, so
+one histogram covers twice the range at the same bin width. The function is
+that of release 1.4's low-power top (release 1.3 with ECO 1 and ECO 2),
+held in the kit's ``RM_IHPSG13_2P_1024x16_c2_bm_bist``, with a floorplan of
+its own for the larger SRAMs and spare cells in both levels. The levels are
+``hist_part_lr``, hardened once and placed four times as ``u_part0`` to
+``u_part3``, and ``hist_top_lr``. Module names, clocks, modes and port
+names are those of sections 8 and 9. ``ENGINES`` stays 2.
+
+Everything that this section does not name is as in release 1.4: the
+counts and their saturation, the shot window, the running denominator
+(shots times enabled SPADs, 16 and 7 bits), the rate format and rounding of
+section 4.2, the exposure law, the ring and its registers' addresses, the
+clock gating of section 15, the data held at the ports, the clocks, the
+port budgets, the insertion delay and skew targets and the IR shares.
+
+17.2 Widths and Frame
+---------------------
+
+Bins are 10 bits wide. The quantities that change with the bin count are
+listed below.
+
+================================= ===================== =====================
+Quantity                          Release 1.4           Release 2.0
+================================= ===================== =====================
+bins per pixel                    512                   1,024
+top ``pix_bin``                   ``[143:0]``, channel  ``[159:0]``, channel
+                                  ``c`` in ``9c+8:9c``  ``c`` in ``10c+9:10c``
+partition ``pix_bin``             ``[35:0]``            ``[39:0]``
+partition ``rd_bin``              ``[8:0]``             ``[9:0]``
+``hist_tuser``                    ``[10:0]``            ``[11:0]``, ``{j, b}``
+``hist_tlast``                    bin 511 of pixel 3    bin 1,023 of pixel 3
+beats per frame                   2,048                 4,096
+CLEAR phase after a core reset    512 cycles            1,024 cycles
+bins walked by each engine        1,024                 2,048
+================================= ===================== =====================
+
+17.3 Frame Timing
+-----------------
+
+The cycle counts below are counted from the frame strobe at the top's
+port, with ``hist_tready`` held high. Rows that section 2.6 gives and this
+table does not are unchanged.
+
+============================================= ============= =============
+Event                                         Release 1.4   Release 2.0
+============================================= ============= =============
+first bin read for correction                 9             9
+last corrected write of pixel 0               at most 557   at most 1,069
+last corrected write, two engines             at most 1,060 at most 2,093
+last bin of pixel 3 cleared                   at most 2,650 at most 5,210
+least gap to the next shot strobe             2,700         5,260
+============================================= ============= =============
+
+Each engine walks two pixels, 2,048 bins at one bin per cycle, and its
+pipeline adds at most 36 cycles, so the correction ends within 2,093
+cycles. The workload's figure ``correct_cycles`` is held to 2,112, which is
+2,048 cycles and 64 of pipeline fill. Readout of pixel 0 starts once its
+last bin is written, and the 4,096 beats follow at one per cycle, so the
+last bin of pixel 3 is cleared within 5,210 cycles. The timing generator
+must leave at least 5,260 cycles between a frame strobe and the next shot
+strobe, which keeps the 50 cycles of margin of section 2.6. A frame whose
+first shot strobe comes earlier is skipped by the rule of section 2.1.
+
+17.4 Registers
+--------------
+
+Every configuration field that holds a bin is 10 bits wide at the address
+of release 1.4. The background window's reset values move to the last 64
+bins, as listed below. A target at the far range of a 512-bin histogram
+then lies outside the window after a core reset, so it cannot raise the
+filtered background.
+
+======= =============== ========== ==========================================
+Address Name            Reset      Function
+======= =============== ========== ==========================================
+0x00    ``BG_FIRST``    0x03C0     ``[9:0]`` first bin of the background window
+0x01    ``BG_LAST``     0x03FF     ``[9:0]`` last bin of the background window
+======= =============== ========== ==========================================
+
+Bits 15 to 10 of both registers read as zero, whatever was written.
+
+17.5 SRAM Read Path
+-------------------
+
+The lane keeps the five stages of section 3, so a hit is written four
+cycles after it is accepted, inside the six cycles of DRAIN, and the
+forwarding of section 3 is unchanged. The 1024x16 is slower to read than
+the 512x16, and its read data is registered at the SRAM's output pins with
+no logic ahead of the register. The budget of that path at the slow corner
+is given below.
+
+=========================================== ==============
+Item                                        Time
+=========================================== ==============
+core_clk period                             8.695 ns
+setup uncertainty                           0.26 ns
+SRAM read clock to output (7.21 ns)         7.57 ns
+with the 5% late derate
+left for the wire to the read-data          0.865 ns
+register, its setup and the skew between
+the SRAM's clock pin and that register
+=========================================== ==============
+
+At 8.0 ns only 0.17 ns would be left, so release 2.0 runs at 115 MHz
+alone. The flow reports this path class on its own at every stage.
+
+17.6 Floorplan
+--------------
+
+The plan for the partition is two rows of two SRAMs (402.61 um wide,
+385.37 um tall) near the south edge, flush with the west and east edges,
+the lower row mirrored so that both rows face a common lane channel, and
+the logic region north of them. Each lane stands at its SRAM's read-data
+pins. The partition is sized for 52% utilization of standard cells and
+SRAMs over its core, and its size follows from the estimate below. The
+measured sizes replace it at RTL freeze.
+
+====================================== ================== ================
+Quantity                               Derivation         Estimate
+====================================== ================== ================
+standard cells, placed                 release 1.3 and    345,000 um2
+                                       the wider bins
+four SRAMs                             4 x 402.61 x       620,600 um2
+                                       385.37
+partition core at 52%                  965,600 / 0.52     1,860,000 um2
+partition core                                            1,050 x 1,780 um
+block die                                                 4,290 x 1,950 um
+====================================== ================== ================
+
+The block keeps the structure of sections 10.2, 11 and 12 on the new
+outline: the partitions in a row along the south edge with channels of at
+most 30 um, the top strip along the north edge, the clock trunk from the
+south-west corner along the south strip, and five TopMetal2 taps per rail
+on the north edge with both buses whole.
+
+17.7 Spare Cells
+----------------
+
+Both levels carry spare cells for metal-only changes after release. A
+group holds one each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, and the
+groups make up about 1% of each level's cells. They are inserted by the
+layout flow after synthesis, so the RTL, the coverage and the mutants never
+see them. Every data input is on a tie cell, the flip-flop's reset is tied
+inactive, every output is open, and every instance name starts with
+``spare_``, so that a later ECO finds them by query. They are on no scan
+chain and behind no clock gate. A spare flip-flop's clock pin is on the
+nearest ``core_clk`` leaf, because a register whose clock pin is tied is
+an unclocked pin that sign-off rejects. The groups stand at a regular pitch
+over the partition's logic region and along the top strip, never in a lane
+channel.
