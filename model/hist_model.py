@@ -14,11 +14,12 @@ PARTITIONS      = 4
 PIXELS          = 4
 CHANNELS        = PARTITIONS * PIXELS
 BINS            = 512
+LONG_RANGE_BINS = 1024
 COUNT_MAX       = 0xFFFF
 RATE_MAX        = 0xFFFF
 STATUS_MAX      = 0xFFFF
 ATTEN_MAX       = 15
-CLEAR_CYCLES    = 512
+BG_WINDOW       = 64
 
 LN2_Q18         = 181704
 TABLE_STEPS     = 128
@@ -31,8 +32,8 @@ TABLE_STEPS     = 128
 # and records in HistTop.uncertain any stimulus whose outcome would depend on
 # the exact cycle.
 DRAIN_END       = 8
-CORRECT_END     = 2112
-READOUT_END     = 2650
+CORRECT_FILL    = 64
+READOUT_FILL    = 90
 REPORT_DELAY    = 9
 UNCERTAIN_SPAN  = 96
 CLEAR_GUARD     = 8
@@ -107,11 +108,6 @@ TOP_STAGED      = {
     **{SHOTS_BASE + code: (1000, 0xFFFF) for code in range(16)},
 }
 
-PART_STAGED     = {
-    BG_FIRST: (0x01C0, 0x1FF),
-    BG_LAST:  (0x01FF, 0x1FF),
-}
-
 TOP_STATUS      = (FRAMES_OUT, EXP_COUNT)
 PART_STATUS     = (HITS_DISCARDED, HITS_SATURATED, STROBES_IGNORED,
                    FRAMES_DONE, FRAMES_SKIPPED, PHASE)
@@ -120,6 +116,64 @@ WRAPPING        = {FRAMES_OUT, EXP_COUNT, FRAMES_DONE}
 
 def reset_values(staged_map):
     return {address: value for address, (value, _) in staged_map.items()}
+
+
+# ----------------------------------------------------------------------------
+# Figures that follow the bin count
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Sizes:
+    bins: int = BINS
+
+    def __post_init__(self):
+        if self.bins < BG_WINDOW or self.bins & (self.bins - 1):
+            raise ValueError(f"{self.bins} bins: a power of two from "
+                             f"{BG_WINDOW} up is needed")
+
+    @property
+    def bin_bits(self):
+        return self.bins.bit_length() - 1
+
+    @property
+    def clear_cycles(self):
+        return self.bins
+
+    @property
+    def frame_beats(self):
+        return PIXELS * self.bins
+
+    # The bound of one engine walking the four pixels in turn, which also
+    # holds for two engines
+    @property
+    def correct_end(self):
+        return PIXELS * self.bins + CORRECT_FILL
+
+    # Readout starts behind the first pixel's walk and streams one beat a
+    # cycle
+    @property
+    def readout_end(self):
+        return (PIXELS + 1) * self.bins + READOUT_FILL
+
+    # Least gap from a frame strobe to the next shot strobe, with 50 cycles
+    # of margin behind readout
+    @property
+    def frame_gap(self):
+        return self.readout_end + 50
+
+    # The background window's reset is the last BG_WINDOW bins
+    @property
+    def part_staged(self):
+        mask = self.bins - 1
+        return {BG_FIRST: (self.bins - BG_WINDOW, mask),
+                BG_LAST:  (self.bins - 1, mask)}
+
+
+SIZES           = Sizes()
+CLEAR_CYCLES    = SIZES.clear_cycles
+CORRECT_END     = SIZES.correct_end
+READOUT_END     = SIZES.readout_end
+PART_STAGED     = SIZES.part_staged
 
 
 # ----------------------------------------------------------------------------
@@ -233,8 +287,9 @@ class ExposureCtrl:
 # ----------------------------------------------------------------------------
 
 class Lane:
-    def __init__(self):
-        self.bins = [0] * BINS
+    def __init__(self, bins=BINS):
+        self.bin_count = bins
+        self.bins = [0] * bins
 
     def count(self, bin_index):
         """Add one hit; return True when the bin was already full."""
@@ -245,7 +300,7 @@ class Lane:
 
     def take(self):
         """Hand over the counts and clear the histogram."""
-        counts, self.bins = self.bins, [0] * BINS
+        counts, self.bins = self.bins, [0] * self.bin_count
         return counts
 
 
@@ -256,18 +311,20 @@ class FrameParams:
 
 
 class Partition:
-    def __init__(self, index):
+    def __init__(self, index, sizes=SIZES):
         self.index = index
         self.node = index + 1
-        self.staged = reset_values(PART_STAGED)
+        self.sizes = sizes
+        self.staged_map = sizes.part_staged
+        self.staged = reset_values(self.staged_map)
         self.core_reset()
 
     def core_reset(self):
-        self.lanes = [Lane() for _ in range(PIXELS)]
+        self.lanes = [Lane(self.sizes.bins) for _ in range(PIXELS)]
         self.pending = [FrameParams() for _ in range(PIXELS)]
         self.active = [FrameParams() for _ in range(PIXELS)]
-        self.holding = reset_values(PART_STAGED)
-        self.committed = reset_values(PART_STAGED)
+        self.holding = reset_values(self.staged_map)
+        self.committed = reset_values(self.staged_map)
         self.status = {address: 0 for address in PART_STATUS}
 
     def bump(self, address, amount=1):
@@ -301,6 +358,7 @@ class Beat:
     pixel: int
     bin: int
     lanes: tuple
+    sizes: Sizes = SIZES
 
     @property
     def tdata(self):
@@ -308,18 +366,20 @@ class Beat:
 
     @property
     def tuser(self):
-        return (self.pixel << 9) | self.bin
+        return (self.pixel << self.sizes.bin_bits) | self.bin
 
     @property
     def tlast(self):
-        return self.pixel == PIXELS - 1 and self.bin == BINS - 1
+        return self.pixel == PIXELS - 1 and self.bin == self.sizes.bins - 1
 
 
 def frame_beats(rates):
     """Merge four partitions' rates[pixel][bin] into the frame's beats."""
+    sizes = Sizes(len(rates[0][0]))
     return [Beat(pixel, bin_index,
-                 tuple(rates[k][pixel][bin_index] for k in range(PARTITIONS)))
-            for pixel in range(PIXELS) for bin_index in range(BINS)]
+                 tuple(rates[k][pixel][bin_index] for k in range(PARTITIONS)),
+                 sizes)
+            for pixel in range(PIXELS) for bin_index in range(sizes.bins)]
 
 
 @dataclass
@@ -344,11 +404,12 @@ class _Frame:
 # ----------------------------------------------------------------------------
 
 class HistTop:
-    def __init__(self, release="1.0"):
+    def __init__(self, release="1.0", bins=BINS):
         if release not in RELEASES:
             raise ValueError(f"release {release!r} is not one of {RELEASES}")
         self.release = release
         self.sticky = STICKY_FLAGS[release]
+        self.sizes = Sizes(bins)
         self.staged = reset_values(TOP_STAGED)
         self.ring_flags = 0
         self.ring_time = 0.0
@@ -357,7 +418,7 @@ class HistTop:
         self.updates = []
         self.uncertain = []
         self._commit = None
-        self.parts = [Partition(k) for k in range(PARTITIONS)]
+        self.parts = [Partition(k, self.sizes) for k in range(PARTITIONS)]
         self.core_reset()
         self.core_release()
 
@@ -426,7 +487,7 @@ class HistTop:
 
     def _advance(self, t):
         """Phase changes and scheduled work that take effect in cycle t."""
-        if self.phase == CLEAR and t - self.start >= CLEAR_CYCLES:
+        if self.phase == CLEAR and t - self.start >= self.sizes.clear_cycles:
             self.phase = SYNC
         if self.frame is not None and self.frame.end is not None \
                 and t > self.frame.end:
@@ -444,7 +505,7 @@ class HistTop:
 
     def _sequence(self, t, local, hits, shot, frame, frame_params):
         strobes = int(shot) + int(frame)
-        if strobes and abs(local - CLEAR_CYCLES) <= CLEAR_GUARD:
+        if strobes and abs(local - self.sizes.clear_cycles) <= CLEAR_GUARD:
             self.uncertain.append((t, "strobe at the end of CLEAR"))
 
         if self.phase == ACCUM:
@@ -487,24 +548,27 @@ class HistTop:
             rates.append(part_rates)
             reports.append(part_reports)
 
+        bins = self.sizes.bins
+        correct_end = self.sizes.correct_end
+        readout_end = self.sizes.readout_end
         self.phase = DRAIN
         self.frame = _Frame(close=t)
         for beat in frame_beats(rates):
-            ready = (t + READOUT_END - (PIXELS - 1 - beat.pixel) * BINS
-                     - (BINS - 1 - beat.bin))
+            ready = (t + readout_end - (PIXELS - 1 - beat.pixel) * bins
+                     - (bins - 1 - beat.bin))
             self.stream.append((ready, beat))
 
         for pixel in range(PIXELS):
-            written = t + CORRECT_END - (PIXELS - 1 - pixel) * BINS
+            written = t + correct_end - (PIXELS - 1 - pixel) * bins
             for k in range(PARTITIONS):
                 channel = k * PIXELS + pixel
                 due = written + REPORT_DELAY
                 self._schedule(due, self._queue_report, due, channel,
                                reports[k][pixel])
         self._schedule(t + DRAIN_END + 1, self._set_phase, CORRECT)
-        self._schedule(t + CORRECT_END + 1, self._set_phase, READOUT)
+        self._schedule(t + correct_end + 1, self._set_phase, READOUT)
         for part in self.parts:
-            self._schedule(t + CORRECT_END, part.bump, FRAMES_DONE)
+            self._schedule(t + correct_end, part.bump, FRAMES_DONE)
 
     def _end_readout(self):
         frame = self.frame
@@ -584,7 +648,7 @@ class HistTop:
         """Ring reset: staged registers and sticky flags return to reset."""
         self.staged = reset_values(TOP_STAGED)
         for part in self.parts:
-            part.staged = reset_values(PART_STAGED)
+            part.staged = reset_values(part.staged_map)
         self.ring_flags &= FLAG_PENDING
 
     def ring_idle(self, cycles):
@@ -741,8 +805,8 @@ class HistTop:
 
     @staticmethod
     def _part_write(part, address, value):
-        if address in PART_STAGED:
-            part.staged[address] = value & PART_STAGED[address][1]
+        if address in part.staged_map:
+            part.staged[address] = value & part.staged_map[address][1]
 
 
 def packet(command, node=0, address=0, data=0):

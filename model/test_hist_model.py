@@ -15,15 +15,19 @@ import hist_model as hm
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
+# Bin counts of the releases, with the background window's reset values
+BIN_COUNTS = (hm.BINS, hm.LONG_RANGE_BINS)
+RESET_WINDOW = {512: (0x01C0, 0x01FF), 1024: (0x03C0, 0x03FF)}
+
 
 def exact_rate(n, d):
     return -math.log1p(-n / d) * 32768
 
 
-def settled_model(release="1.0"):
+def settled_model(release="1.0", bins=hm.BINS):
     """A model past CLEAR, waiting in SYNC with the reset updates applied."""
-    model = hm.HistTop(release)
-    model.run(hm.CLEAR_CYCLES + hm.CLEAR_GUARD + 1)
+    model = hm.HistTop(release, bins)
+    model.run(model.sizes.clear_cycles + hm.CLEAR_GUARD + 1)
     return model
 
 
@@ -34,12 +38,13 @@ def set_params(model, channel, shots, spads):
 
 def rate_of(beats, channel, bin_index):
     pixel = channel % hm.PIXELS
-    return beats[pixel * hm.BINS + bin_index].lanes[channel // hm.PIXELS]
+    bins = beats[0].sizes.bins
+    return beats[pixel * bins + bin_index].lanes[channel // hm.PIXELS]
 
 
 def close_and_stream(model, tready=True):
     model.cycle(frame=True)
-    return model.run(hm.READOUT_END + 1, tready=tready)
+    return model.run(model.sizes.readout_end + 1, tready=tready)
 
 
 def ring_read(model, node, address):
@@ -53,6 +58,64 @@ def ring_write(model, node, address, value):
 
 def ring_commit(model, hooks=None):
     return model.ring_packet(hm.packet(hm.CMD_COMMIT), hooks)
+
+
+class SizedCases:
+    """Cases that run once for each bin count."""
+
+    bins = hm.BINS
+
+    @property
+    def sizes(self):
+        return hm.Sizes(self.bins)
+
+    def model(self, release="1.0"):
+        return hm.HistTop(release, self.bins)
+
+    def settled(self, release="1.0"):
+        return settled_model(release, self.bins)
+
+
+def at_each_size(cases):
+    """Add a test class of the cases for every bin count."""
+    for bins in BIN_COUNTS:
+        name = f"{cases.__name__}{bins}"
+        globals()[name] = type(name, (cases, unittest.TestCase),
+                               {"bins": bins})
+    return cases
+
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+class TestSizes(unittest.TestCase):
+    def test_figures(self):
+        # bins: clearing pass, beats, last correction write, readout end,
+        # least frame gap
+        figures = {512: (512, 2048, 2112, 2650, 2700),
+                   1024: (1024, 4096, 4160, 5210, 5260)}
+        for bins, expected in figures.items():
+            sizes = hm.Sizes(bins)
+            self.assertEqual((sizes.clear_cycles, sizes.frame_beats,
+                              sizes.correct_end, sizes.readout_end,
+                              sizes.frame_gap), expected, bins)
+            window = sizes.part_staged
+            self.assertEqual((window[hm.BG_FIRST][0], window[hm.BG_LAST][0]),
+                             RESET_WINDOW[bins])
+            self.assertEqual({mask for _, mask in window.values()}, {bins - 1})
+
+    def test_default_is_released(self):
+        self.assertEqual(hm.HistTop().sizes, hm.Sizes(512))
+        self.assertEqual((hm.CLEAR_CYCLES, hm.CORRECT_END, hm.READOUT_END),
+                         (512, 2112, 2650))
+        self.assertEqual(hm.PART_STAGED, {hm.BG_FIRST: (0x01C0, 0x1FF),
+                                          hm.BG_LAST: (0x01FF, 0x1FF)})
+
+    def test_bin_count_checked(self):
+        for bins in (0, 32, 1000, 1536):
+            with self.assertRaises(ValueError):
+                hm.Sizes(bins)
 
 
 # ----------------------------------------------------------------------------
@@ -164,32 +227,34 @@ class TestRate(unittest.TestCase):
 # Correction walk
 # ----------------------------------------------------------------------------
 
-class TestCorrection(unittest.TestCase):
+@at_each_size
+class TestCorrection(SizedCases):
     def test_running_denominator(self):
-        counts = [10, 20, 0, 5] + [0] * (hm.BINS - 4)
+        counts = [10, 20, 0, 5] + [0] * (self.bins - 4)
         rates, _ = hm.correct_pixel(counts, 100, 1, 0)
         self.assertEqual(rates[:4], [hm.coates_rate(10, 100),
                                      hm.coates_rate(20, 90), 0,
                                      hm.coates_rate(5, 70)])
 
     def test_denominator_floor(self):
-        counts = [10, 10, 3, 0] + [0] * (hm.BINS - 4)
+        counts = [10, 10, 3, 0] + [0] * (self.bins - 4)
         rates, _ = hm.correct_pixel(counts, 15, 1, 0)
         self.assertEqual(rates[:4], [hm.coates_rate(10, 15), hm.RATE_MAX,
                                      hm.RATE_MAX, 0])
 
     def test_background(self):
-        counts = [0] * hm.BINS
-        counts[448], counts[511], counts[447] = 3, 5, 7
-        rates, background = hm.correct_pixel(counts, 10000, 448, 511)
-        self.assertEqual(background, rates[448] + rates[511])
-        self.assertEqual(hm.correct_pixel(counts, 10000, 511, 511)[1],
-                         rates[511])
+        first, last = RESET_WINDOW[self.bins]
+        counts = [0] * self.bins
+        counts[first], counts[last], counts[first - 1] = 3, 5, 7
+        rates, background = hm.correct_pixel(counts, 10000, first, last)
+        self.assertEqual(background, rates[first] + rates[last])
+        self.assertEqual(hm.correct_pixel(counts, 10000, last, last)[1],
+                         rates[last])
         self.assertEqual(hm.correct_pixel(counts, 10000, 300, 200)[1], 0)
 
     def test_background_saturates(self):
-        counts = [1] * hm.BINS
-        _, background = hm.correct_pixel(counts, 0, 0, 511)
+        counts = [1] * self.bins
+        _, background = hm.correct_pixel(counts, 0, 0, self.bins - 1)
         self.assertEqual(background, hm.RATE_MAX)
 
 
@@ -197,9 +262,10 @@ class TestCorrection(unittest.TestCase):
 # Lanes, frames and stream
 # ----------------------------------------------------------------------------
 
-class TestFrames(unittest.TestCase):
+@at_each_size
+class TestFrames(SizedCases):
     def test_shot_window(self):
-        model = settled_model()
+        model = self.settled()
         set_params(model, 0, 100, 64)
         set_params(model, 1, 1000, 64)
         model.cycle(frame=True)
@@ -210,7 +276,7 @@ class TestFrames(unittest.TestCase):
             model.cycle(hits={0: 6})
         beats = close_and_stream(model)
 
-        self.assertEqual(len(beats), 2048)
+        self.assertEqual(len(beats), self.sizes.frame_beats)
         self.assertEqual(rate_of(beats, 0, 5), hm.coates_rate(100, 6400))
         self.assertEqual(rate_of(beats, 0, 6), hm.coates_rate(100, 6300))
         self.assertEqual(rate_of(beats, 1, 5), hm.coates_rate(1000, 64000))
@@ -219,7 +285,7 @@ class TestFrames(unittest.TestCase):
         self.assertEqual(model.uncertain, [])
 
     def test_window_edges(self):
-        model = settled_model()
+        model = self.settled()
         set_params(model, 0, 2, 1)
         model.cycle(frame=True)
         model.cycle(hits={0: 1})
@@ -231,19 +297,19 @@ class TestFrames(unittest.TestCase):
         self.assertEqual(counts[1:6], [0, 1, 1, 1, 0])
 
     def test_closing_cycle(self):
-        model = settled_model()
+        model = self.settled()
         set_params(model, 0, 5000, 10)
         model.cycle(frame=True)
         for _ in range(4):
             model.cycle(shot=True)
         model.cycle(shot=True, frame=True, hits={0: 9})
-        beats = model.run(hm.READOUT_END + 1)
+        beats = model.run(self.sizes.readout_end + 1)
         self.assertEqual(rate_of(beats, 0, 9), hm.coates_rate(1, 50))
         self.assertEqual(model.parts[0].status[hm.STROBES_IGNORED], 0)
         self.assertEqual(model.parts[0].status[hm.FRAMES_SKIPPED], 0)
 
     def test_saturation(self):
-        model = settled_model()
+        model = self.settled()
         model.cycle(frame=True)
         model.cycle(shot=True)
         for _ in range(0xFFFF + 65):
@@ -253,33 +319,56 @@ class TestFrames(unittest.TestCase):
         self.assertEqual(model.parts[0].status[hm.HITS_DISCARDED], 0)
 
     def test_same_bin_bursts(self):
-        model = settled_model()
-        model.cycle(frame=True)
-        model.cycle(shot=True)
         gaps = [0, 0, 0, 1, 2, 3, 0, 4, 0, 1, 0, 2, 0, 3, 5, 0]
-        for gap in gaps:
-            model.run(gap)
-            model.cycle(hits={channel: 300 for channel in (0, 5, 10, 15)})
-        for channel in (0, 5, 10, 15):
-            lane = model.parts[channel // 4].lanes[channel % 4]
-            self.assertEqual(lane.bins[300], len(gaps))
+        for bin_index in (300, self.bins - 1):
+            model = self.settled()
+            model.cycle(frame=True)
+            model.cycle(shot=True)
+            for gap in gaps:
+                model.run(gap)
+                model.cycle(hits={channel: bin_index
+                                  for channel in (0, 5, 10, 15)})
+            for channel in (0, 5, 10, 15):
+                lane = model.parts[channel // 4].lanes[channel % 4]
+                self.assertEqual(lane.bins[bin_index], len(gaps), bin_index)
 
     def test_stream_format(self):
-        model = settled_model()
+        bins, beat_count = self.bins, self.sizes.frame_beats
+        model = self.settled()
         model.cycle(frame=True)
-        model.cycle(shot=True, hits={6: 100, 13: 511})
+        model.cycle(shot=True, hits={6: 100, 13: bins - 1})
         beats = close_and_stream(model)
-        self.assertEqual([b.tuser for b in beats], list(range(2048)))
-        self.assertEqual([b.tlast for b in beats].index(True), 2047)
+        self.assertEqual([b.tuser for b in beats], list(range(beat_count)))
+        self.assertEqual([b.tlast for b in beats].index(True), beat_count - 1)
         nonzero = [(i, b.tdata) for i, b in enumerate(beats) if b.tdata]
         rate = hm.coates_rate(1, 64)
-        self.assertEqual(nonzero, [(1 * 512 + 511, rate << 48),
-                                   (2 * 512 + 100, rate << 16)])
+        self.assertEqual(nonzero, [(1 * bins + bins - 1, rate << 48),
+                                   (2 * bins + 100, rate << 16)])
         self.assertEqual(model.status[hm.FRAMES_OUT], 1)
         self.assertEqual(model.parts[1].status[hm.FRAMES_DONE], 1)
 
+    def test_bins_across_halves(self):
+        # Bins on both sides of the middle, where the top address bit
+        # changes, and the last bin
+        half = self.bins // 2
+        model = self.settled()
+        model.cycle(frame=True)
+        model.cycle(shot=True, hits={0: half - 1, 7: half, 10: self.bins - 1})
+        model.cycle(hits={0: half, 15: 0})
+        beats = close_and_stream(model)
+        rate = hm.coates_rate(1, 64)
+        expected = {(0, half - 1): rate, (0, half): hm.coates_rate(1, 63),
+                    (3, half): rate << 16, (2, self.bins - 1): rate << 32,
+                    (3, 0): rate << 48}
+        nonzero = {(b.pixel, b.bin): b.tdata for b in beats if b.tdata}
+        self.assertEqual(nonzero, expected)
+        for pixel, bin_index in expected:
+            beat = beats[pixel * self.bins + bin_index]
+            self.assertEqual(beat.tuser,
+                             (pixel << self.sizes.bin_bits) | bin_index)
+
     def test_histogram_cleared(self):
-        model = settled_model()
+        model = self.settled()
         model.cycle(frame=True)
         model.cycle(shot=True, hits={0: 1})
         close_and_stream(model)
@@ -288,16 +377,16 @@ class TestFrames(unittest.TestCase):
         self.assertTrue(all(b.tdata == 0 for b in beats))
 
     def test_phases(self):
-        model = hm.HistTop()
+        model = self.model()
         model.cycle(frame=True, shot=True, hits={0: 1})
         self.assertEqual(model.phase, hm.CLEAR)
-        model.run(hm.CLEAR_CYCLES + hm.CLEAR_GUARD)
+        model.run(self.sizes.clear_cycles + hm.CLEAR_GUARD)
         self.assertEqual(model.phase, hm.SYNC)
         model.cycle(shot=True, frame=True, hits={0: 1})
         self.assertEqual(model.phase, hm.ACCUM)
         model.cycle(frame=True)
         seen = [model.phase]
-        for _ in range(hm.READOUT_END + 1):
+        for _ in range(self.sizes.readout_end + 1):
             model.cycle()
             if model.phase != seen[-1]:
                 seen.append(model.phase)
@@ -309,8 +398,8 @@ class TestFrames(unittest.TestCase):
         self.assertEqual(model.uncertain, [])
 
     def test_clear_boundary_flagged(self):
-        model = hm.HistTop()
-        model.run(hm.CLEAR_CYCLES - 1)
+        model = self.model()
+        model.run(self.sizes.clear_cycles - 1)
         self.assertEqual(model.phase, hm.CLEAR)
         model.cycle(frame=True)
         self.assertEqual(model.phase, hm.SYNC)
@@ -321,21 +410,22 @@ class TestFrames(unittest.TestCase):
 # Skip rule
 # ----------------------------------------------------------------------------
 
-class TestSkipRule(unittest.TestCase):
+@at_each_size
+class TestSkipRule(SizedCases):
     def frame_then_shot(self, shot_delay, tready_low=0):
-        model = settled_model()
+        model = self.settled()
         model.cycle(frame=True)
         model.cycle(shot=True, hits={0: 1})
         model.cycle(frame=True)
         for cycle in range(1, shot_delay):
             model.cycle(tready=cycle > tready_low)
         model.cycle(shot=True, tready=shot_delay > tready_low)
-        model.run(tready_low + hm.READOUT_END)
+        model.run(tready_low + self.sizes.readout_end)
         model.cycle(hits={0: 2})
         return model
 
     def test_gap_kept(self):
-        model = self.frame_then_shot(2700)
+        model = self.frame_then_shot(self.sizes.frame_gap)
         self.assertEqual(model.phase, hm.ACCUM)
         self.assertEqual(model.parts[0].lanes[0].bins[2], 1)
         self.assertEqual(model.parts[0].status[hm.FRAMES_SKIPPED], 0)
@@ -352,14 +442,15 @@ class TestSkipRule(unittest.TestCase):
         self.assertEqual(model.phase, hm.ACCUM)
 
     def test_stall_skips(self):
-        model = self.frame_then_shot(2700, tready_low=3000)
+        gap = self.sizes.frame_gap
+        model = self.frame_then_shot(gap, tready_low=gap + 300)
         self.assertEqual(model.status[hm.FRAMES_OUT], 1)
         self.assertEqual(model.phase, hm.SYNC)
         self.assertEqual(model.parts[0].status[hm.FRAMES_SKIPPED], 1)
         self.assertEqual(model.uncertain, [])
 
     def test_near_end_flagged(self):
-        model = self.frame_then_shot(2600)
+        model = self.frame_then_shot(self.sizes.frame_gap - 100)
         self.assertEqual(len(model.uncertain), 1)
 
 
@@ -367,7 +458,7 @@ class TestSkipRule(unittest.TestCase):
 # Frame parameters and exposure control
 # ----------------------------------------------------------------------------
 
-class TestExposure(unittest.TestCase):
+class TestExposureLaw(unittest.TestCase):
     def test_law(self):
         law = json.loads((CASES / "exposure_law.json").read_text())
         config = hm.reset_values(hm.TOP_STAGED)
@@ -383,8 +474,11 @@ class TestExposure(unittest.TestCase):
                                      (step["atten"], step["shots"],
                                       step["spads"]))
 
+
+@at_each_size
+class TestExposure(SizedCases):
     def test_reset_updates(self):
-        model = hm.HistTop()
+        model = self.model()
         model.run(64)
         updates = model.updates
         self.assertEqual([u.channel for u in updates], list(range(16)))
@@ -394,7 +488,7 @@ class TestExposure(unittest.TestCase):
         self.assertEqual(model.status[hm.EXP_COUNT], 16)
 
     def test_update_at_strobe_waits(self):
-        model = hm.HistTop()
+        model = self.model()
         for _ in range(5):
             model.cycle()
         model.cycle(frame=True)
@@ -404,7 +498,7 @@ class TestExposure(unittest.TestCase):
         self.assertEqual(model.parts[1].pending[1].shots, 1000)
 
     def test_report_order(self):
-        model = settled_model()
+        model = self.settled()
         model.cycle(frame=True)
         model.cycle(shot=True)
         close_and_stream(model)
@@ -417,11 +511,11 @@ class TestExposure(unittest.TestCase):
     def test_loop_through_frames(self):
         # A bright background in channel 0 raises its code by one per frame,
         # and the next frame strobe makes the new SPAD count active.
-        model = settled_model()
+        model = self.settled()
         model.cycle(frame=True)
         model.cycle(shot=True)
         for _ in range(64):
-            model.cycle(hits={0: 500})
+            model.cycle(hits={0: self.bins - 12})
         close_and_stream(model)
         update = [u for u in model.updates[16:] if u.channel == 0][0]
         self.assertEqual((update.atten, update.spads), (1, 60))
@@ -429,21 +523,37 @@ class TestExposure(unittest.TestCase):
         model.cycle(frame=True)
         self.assertEqual(model.parts[0].active[0].spads, 60)
 
+    def test_target_mid_range(self):
+        # The reset window is the last 64 bins, so a bright target just
+        # below the middle of the range leaves the code at 0
+        model = self.settled()
+        half = self.bins // 2
+        for _ in range(3):
+            model.cycle(frame=True)
+            model.cycle(shot=True)
+            for bin_index in range(half - 64, half):
+                model.cycle(hits={0: bin_index, 5: bin_index})
+            close_and_stream(model)
+        frame_updates = [u for u in model.updates[16:] if u.channel in (0, 5)]
+        self.assertEqual(len(frame_updates), 6)
+        self.assertTrue(all(u.atten == 0 for u in frame_updates))
+
 
 # ----------------------------------------------------------------------------
 # Register ring
 # ----------------------------------------------------------------------------
 
-class TestRing(unittest.TestCase):
+@at_each_size
+class TestRing(SizedCases):
     def test_node_id(self):
-        model = settled_model()
+        model = self.settled()
         for node in range(5):
             byte0, value = ring_read(model, node, hm.NODE_ID)
             self.assertEqual(value, 0x4800 | node)
             self.assertTrue(byte0 & hm.BYTE0_DONE)
 
     def test_reset_values(self):
-        model = settled_model()
+        model = self.settled()
         expected = {hm.BG_HIGH: 0x2000, hm.BG_LOW: 0x0800, hm.RING_FLAGS: 0,
                     hm.FRAMES_OUT: 0, hm.EXP_COUNT: 16}
         for code in range(16):
@@ -451,16 +561,18 @@ class TestRing(unittest.TestCase):
             expected[hm.SHOTS_BASE + code] = 1000
         for address, value in expected.items():
             self.assertEqual(ring_read(model, 0, address)[1], value, address)
-        self.assertEqual(ring_read(model, 2, hm.BG_FIRST)[1], 0x1C0)
-        self.assertEqual(ring_read(model, 2, hm.BG_LAST)[1], 0x1FF)
+        first, last = RESET_WINDOW[self.bins]
+        self.assertEqual(ring_read(model, 2, hm.BG_FIRST)[1], first)
+        self.assertEqual(ring_read(model, 2, hm.BG_LAST)[1], last)
         self.assertEqual(ring_read(model, 2, hm.PHASE)[1], hm.SYNC)
 
     def test_write_masks_and_misses(self):
-        model = settled_model()
+        model = self.settled()
         ring_write(model, 0, hm.SPADS_BASE + 3, 0xFFFF)
         ring_write(model, 4, hm.BG_FIRST, 0xFFFF)
         self.assertEqual(ring_read(model, 0, hm.SPADS_BASE + 3)[1], 0x7F)
-        self.assertEqual(ring_read(model, 4, hm.BG_FIRST)[1], 0x1FF)
+        self.assertEqual(ring_read(model, 4, hm.BG_FIRST)[1],
+                         RESET_WINDOW[self.bins][1])
 
         reply = ring_write(model, 1, hm.NODE_ID, 0x1234)
         self.assertTrue(reply[0] & hm.BYTE0_DONE)
@@ -468,14 +580,14 @@ class TestRing(unittest.TestCase):
         self.assertEqual(ring_read(model, 1, 0x77), (hm.BYTE0_DONE | 1, 0))
 
     def test_pass_through(self):
-        model = settled_model()
+        model = self.settled()
         done = [hm.BYTE0_DONE | 2, hm.BG_FIRST, 0xAB, 0xCD]
         for packet in (done, hm.packet(hm.CMD_READ, 6, hm.NODE_ID, 0x55AA),
                        hm.packet(hm.CMD_NOP, 0, 0x12, 0x3456)):
             self.assertEqual(model.ring_packet(packet), packet)
 
     def test_commit_applies_at_strobe(self):
-        model = settled_model()
+        model = self.settled()
         ring_write(model, 0, hm.BG_HIGH, 0x1234)
         ring_write(model, 3, hm.BG_LAST, 0x1F0)
         self.assertTrue(ring_commit(model)[0] & hm.BYTE0_DONE)
@@ -490,7 +602,7 @@ class TestRing(unittest.TestCase):
         self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], 0)
 
     def test_commit_refused(self):
-        model = hm.HistTop()
+        model = self.model()
         model.ring_idle(15)
         reply = ring_commit(model)
         self.assertFalse(reply[0] & hm.BYTE0_DONE)
@@ -506,7 +618,7 @@ class TestRing(unittest.TestCase):
     def test_commit_with_core_reset(self):
         for stage in range(6):
             with self.subTest(stage=stage):
-                model = settled_model()
+                model = self.settled()
                 ring_write(model, 0, hm.BG_LOW, 0x0100)
                 ring_write(model, 1, hm.BG_FIRST, 0x010)
                 reply = ring_commit(model, {stage: model.core_reset})
@@ -515,14 +627,15 @@ class TestRing(unittest.TestCase):
                 expected = hm.FLAG_REFUSED if stage == 0 else hm.FLAG_CANCELLED
                 self.assertEqual(flags, expected)
                 model.core_release()
-                model.run(hm.CLEAR_CYCLES + hm.CLEAR_GUARD + 1)
+                model.run(self.sizes.clear_cycles + hm.CLEAR_GUARD + 1)
                 model.cycle(frame=True)
                 self.assertEqual(model.committed[hm.BG_LOW], 0x0800)
-                self.assertEqual(model.parts[0].committed[hm.BG_FIRST], 0x1C0)
+                self.assertEqual(model.parts[0].committed[hm.BG_FIRST],
+                                 RESET_WINDOW[self.bins][0])
                 self.assertEqual(ring_read(model, 1, hm.BG_FIRST)[1], 0x010)
 
     def test_reset_pulse_during_commit(self):
-        model = settled_model()
+        model = self.settled()
         ring_write(model, 0, hm.BG_LOW, 0x0100)
         hooks = {2: model.core_reset, 4: model.core_release}
         reply = ring_commit(model, hooks)
@@ -532,7 +645,7 @@ class TestRing(unittest.TestCase):
                          hm.FLAG_CANCELLED)
 
     def test_status_in_reset(self):
-        model = settled_model()
+        model = self.settled()
         model.core_reset()
         byte0, value = ring_read(model, 3, hm.HITS_DISCARDED)
         self.assertEqual((byte0 & hm.BYTE0_IN_RESET, value),
@@ -542,7 +655,7 @@ class TestRing(unittest.TestCase):
         self.assertFalse(model.cycle(hits={0: 1}).pix_ready)
 
     def test_status_write_in_reset(self):
-        model = settled_model()
+        model = self.settled()
         model.core_reset()
         for node, address, in_reset in ((2, hm.HITS_SATURATED, hm.BYTE0_IN_RESET),
                                         (0, hm.EXP_COUNT, hm.BYTE0_IN_RESET),
@@ -557,7 +670,7 @@ class TestRing(unittest.TestCase):
         self.assertEqual(ring_read(model, 2, hm.HITS_SATURATED)[1], 0)
 
     def test_ring_reset_keeps_commit(self):
-        model = settled_model()
+        model = self.settled()
         ring_write(model, 0, hm.SHOTS_BASE, 77)
         ring_commit(model)
         model.ring_reset()
@@ -579,9 +692,10 @@ def idle(count, data=0x00):
     return [(False, False, data)] * count
 
 
-class TestCutPackets(unittest.TestCase):
+@at_each_size
+class TestCutPackets(SizedCases):
     def test_cut_write_changes_nothing(self):
-        model = settled_model()
+        model = self.settled()
         for taken in (1, 2, 3):
             with self.subTest(taken=taken):
                 write = hm.packet(hm.CMD_WRITE, 0, hm.BG_HIGH, 0x1234)
@@ -594,7 +708,7 @@ class TestCutPackets(unittest.TestCase):
         self.assertEqual(ring_read(model, 0, hm.BG_HIGH)[1], 0x1234)
 
     def test_cut_read_is_prefix(self):
-        model = settled_model()
+        model = self.settled()
         rng = random.Random(5)
         addresses = [hm.BG_HIGH, hm.BG_LAST, hm.RING_FLAGS, hm.FRAMES_OUT,
                      hm.PHASE, hm.NODE_ID, hm.SHOTS_BASE + 2, 0x44]
@@ -608,7 +722,7 @@ class TestCutPackets(unittest.TestCase):
             self.assertEqual(cut, whole[:taken], (node, address, taken))
 
     def test_cut_flag_clear(self):
-        model = hm.HistTop()
+        model = self.model()
         ring_commit(model)
         self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], hm.FLAG_REFUSED)
         clear = hm.packet(hm.CMD_WRITE, 0, hm.FLAG_CLEAR, 0xFFFF)
@@ -620,7 +734,7 @@ class TestCutPackets(unittest.TestCase):
         self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], 0)
 
     def test_cut_commit_acts(self):
-        model = settled_model()
+        model = self.settled()
         ring_write(model, 0, hm.SHOTS_BASE + 4, 321)
         ring_write(model, 2, hm.BG_FIRST, 0x40)
         reply = model.ring_packet(hm.packet(hm.CMD_COMMIT), taken=1)
@@ -634,7 +748,7 @@ class TestCutPackets(unittest.TestCase):
         self.assertEqual(ring_read(model, 0, hm.RING_FLAGS)[1], hm.FLAG_REFUSED)
 
     def test_header_only_in_reset(self):
-        model = settled_model()
+        model = self.settled()
         model.core_reset()
         read = hm.packet(hm.CMD_READ, 3)
         for follow, in_reset in ((hm.FRAMES_DONE, hm.BYTE0_IN_RESET),
@@ -646,7 +760,7 @@ class TestCutPackets(unittest.TestCase):
         self.assertEqual(reply, [hm.BYTE0_DONE | hm.BYTE0_IN_RESET])
 
     def test_stream_gap_and_dropped_bytes(self):
-        model = settled_model()
+        model = self.settled()
         write = hm.packet(hm.CMD_WRITE, 1, hm.BG_FIRST, 0x0123)
         read = hm.packet(hm.CMD_READ, 1, hm.BG_FIRST)
         cycles = (cycles_of(write, 2) + idle(3, 0xA5)
@@ -660,10 +774,11 @@ class TestCutPackets(unittest.TestCase):
         self.assertEqual(out[2:8], [(False, False, data)
                                     for _, _, data in cycles[2:8]])
         self.assertEqual([data for _, _, data in out[8:]],
-                         [read[0] | hm.BYTE0_DONE, hm.BG_FIRST, 0x01, 0xC0])
+                         [read[0] | hm.BYTE0_DONE, hm.BG_FIRST,
+                          *RESET_WINDOW[self.bins][0].to_bytes(2, "big")])
 
     def test_stream_start_cuts_packet(self):
-        model = settled_model()
+        model = self.settled()
         first = hm.packet(hm.CMD_WRITE, 0, hm.BG_LOW, 0x0AAA)
         second = hm.packet(hm.CMD_WRITE, 0, hm.BG_LOW, 0x0555)
         out = model.ring_stream(cycles_of(first, 3) + cycles_of(second)
@@ -676,8 +791,8 @@ class TestCutPackets(unittest.TestCase):
 
     def test_stream_random_gaps(self):
         rng = random.Random(11)
-        model = settled_model()
-        reference = settled_model()
+        model = self.settled()
+        reference = self.settled()
         addresses = {0: [hm.BG_HIGH, hm.SPADS_BASE + 1, hm.NODE_ID],
                      2: [hm.BG_FIRST, hm.BG_LAST, hm.NODE_ID]}
         for _ in range(300):
@@ -711,9 +826,10 @@ def flags(model):
     return ring_read(model, 0, hm.RING_FLAGS)[1]
 
 
-class TestCutFlag(unittest.TestCase):
+@at_each_size
+class TestCutFlag(SizedCases):
     def test_every_command_and_position(self):
-        models = [settled_model(release) for release in hm.RELEASES]
+        models = [self.settled(release) for release in hm.RELEASES]
         packets = [hm.packet(hm.CMD_READ, 2, hm.BG_FIRST),
                    hm.packet(hm.CMD_WRITE, 0, hm.BG_HIGH, 0x1357),
                    hm.packet(hm.CMD_COMMIT),
@@ -733,7 +849,7 @@ class TestCutFlag(unittest.TestCase):
                     self.assertEqual(flags(models[1]), flags(models[0]))
 
     def test_release_10_has_no_cut(self):
-        model = hm.HistTop()
+        model = self.model()
         self.assertEqual(model.release, "1.0")
         model.ring_packet(hm.packet(hm.CMD_READ, 1, hm.NODE_ID), taken=2)
         self.assertEqual(flags(model), 0)
@@ -741,7 +857,7 @@ class TestCutFlag(unittest.TestCase):
             hm.HistTop(release="1.2")
 
     def test_whole_packets_leave_it(self):
-        model = settled_model("1.1")
+        model = self.settled("1.1")
         for node in range(8):
             ring_read(model, node, hm.NODE_ID)
             ring_write(model, node, hm.BG_FIRST, 0x0101)
@@ -749,7 +865,7 @@ class TestCutFlag(unittest.TestCase):
         self.assertEqual(flags(model) & hm.FLAG_CUT, 0)
 
     def test_clear_bits(self):
-        model = hm.HistTop(release="1.1")
+        model = self.model(release="1.1")
         ring_commit(model)
         model.ring_packet(hm.packet(hm.CMD_NOP), taken=1)
         for value in (0xFFF7, 0x0001):
@@ -760,7 +876,7 @@ class TestCutFlag(unittest.TestCase):
         self.assertEqual(flags(model), 0)
 
     def test_cut_flag_clear_sets_it(self):
-        model = hm.HistTop(release="1.1")
+        model = self.model(release="1.1")
         ring_commit(model)
         clear = hm.packet(hm.CMD_WRITE, 0, hm.FLAG_CLEAR, 0xFFFF)
         for taken in (1, 2, 3):
@@ -770,7 +886,7 @@ class TestCutFlag(unittest.TestCase):
         self.assertEqual(flags(model), 0)
 
     def test_resets(self):
-        model = settled_model("1.1")
+        model = self.settled("1.1")
         model.ring_packet(hm.packet(hm.CMD_READ), taken=3)
         model.core_reset()
         self.assertEqual(flags(model), hm.FLAG_CUT)
@@ -780,7 +896,7 @@ class TestCutFlag(unittest.TestCase):
         self.assertEqual(flags(model), 0)
 
     def test_stream_cuts_in_order(self):
-        model = hm.HistTop(release="1.1")
+        model = self.model(release="1.1")
         read = hm.packet(hm.CMD_READ, 0, hm.RING_FLAGS)
         clear = hm.packet(hm.CMD_WRITE, 0, hm.FLAG_CLEAR, hm.FLAG_CUT)
         cases = ((cycles_of(read, 2) + cycles_of(read), hm.FLAG_CUT),
@@ -796,7 +912,7 @@ class TestCutFlag(unittest.TestCase):
                 model.ring_reset()
 
     def test_stream_after_ring_reset(self):
-        model = hm.HistTop(release="1.1")
+        model = self.model(release="1.1")
         write = hm.packet(hm.CMD_WRITE, 0, hm.BG_LOW, 0x0246)
         for offset in range(3):
             for taken in (1, 2, 3, 4):
