@@ -60,6 +60,8 @@ include flow/lockstep.mk
 include flow/bench_faults.mk
 include flow/mutants_probe.mk
 include tools/lp.mk
+include flow/lr.mk
+include tools/lr.mk
 
 
 # ----------------------------------------------------------------------------
