@@ -317,3 +317,48 @@ of release 1.4 (Runs 031 to 036: Release 1.4 from a Clean Clone), and CI
 ran in a clean clone (runs 034 to 036). Run 030, the first whole run, had
 failed on ``size``, ``equiv`` and ``gatesim`` of both ECO tops, among
 other causes (Runs 029 and 030: ECO 2 on the Routed Tops, section 6).
+
+8. Review of the Long-Range Derivative
+======================================
+
+Release 2.0 holds 1,024 bins a pixel in the kit's 1024x16, on a floorplan
+of its own and with spare cells in both levels. Its plan was reviewed
+against the requirements, the whole plan and the released project. The
+read path (0.865 ns left at 8.695 ns, 0.17 ns at 8.0 ns), the floorplan's
+areas and aspect, the port and field widths, the correction time (about
+2,085 cycles against 2,112), the power and IR estimate, the clock
+insertion and the paths across the wider die were found to hold. Each
+finding was fixed in the plan.
+
+The findings of the review of the derivative are listed below.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+D1   A spare flip-flop with every input on   serious   A spare flip-flop takes its clock from the ``constrained``, ``equiv``, ``rtl`` and
+     a tie cell has a constant clock pin.              nearest ``core_clk`` leaf, with D and      ``structure`` of ``hist_part_lr`` and
+     The setup check lists every register              reset tied. If the equivalence or RTL      ``hist_top_lr``, and the spare-cell count
+     clock pin that no clock reaches,                  check cannot accept an unconnected         of the CI floorplan check
+     ``constrained`` has no listing for                flip-flop, the groups are gates only.
+     them, and a clock on the tie net is a
+     constraint that ``sdc`` rejects.
+D2   The released frame gap no longer        moderate  The least gap is derived again, 5,260      The workload's ``FIGURE`` lines, a frame
+     covers readout. Pixel 0's last                    cycles (Specification, section 17.3;       whose first shot comes exactly at the
+     corrected write comes near cycle 1,060            Interface Specification, section 12.3),    least gap and counts every hit, and the
+     and 4,096 beats end near 5,210, so a              and the workload's gaps follow it with     power run's window
+     first shot at +2,700 falls inside                 release 1.4's share of accumulation in
+     readout and the frame is skipped. The             the window.
+     power window's accumulation drops from
+     about 9,000 to 6,000 cycles.
+D3   The background window's reset value     moderate  Reset values 0x03C0 and 0x03FF             The reset run reads both back, and the
+     sits mid-range. 0x01C0 to 0x01FF are              (Specification, section 17.4).             exposure run with no host writes keeps
+     bins 448 to 511 of 1,024, so a target                                                        the attenuation code for a target in
+     at the released product's far range                                                          bins 448 to 511
+     raises the filtered background and
+     steps the attenuation up frame by
+     frame after a core reset.
+==== ======================================= ========= ========================================== ==========================================
+
+The tests of this table are listed with the runs that ran them in the
+records of release 2.0. A test that has not run yet is named there as
+open.

@@ -491,3 +491,22 @@ partition's workload activity lies beside its top's, from the same run.
 ECO 2 adds one gate beside the top node and no register. The pins,
 outline, taps, scan chains and clock tree of each top are those of the
 release it starts from.
+
+10. Release 2.0, Long-Range Derivative
+======================================
+
+Release 2.0 is in progress and is not released. It holds 1,024 bins a
+pixel and runs at 115 MHz only. The ports that change width are
+``pix_bin[159:0]``, with channel ``c`` in bits ``10c+9:10c``, and
+``hist_tuser[11:0]``, and a frame is 4,096 beats with ``hist_tlast`` on
+bin 1,023 of pixel 3 (Interface Specification, section 12).
+
+The timing generator must leave at least 5,260 core cycles between a frame
+strobe and the next shot strobe, against 2,700 in release 1.4, because
+readout now ends up to 5,210 cycles after the frame strobe. A first shot
+strobe sooner than that skips the next frame. After a core reset the
+clearing pass takes 1,024 cycles, and the background window covers bins
+960 to 1,023 until the host writes ``BG_FIRST`` and ``BG_LAST``.
+
+The block's outline, pins, taps, chains, views and power are given here
+once the derivative's layout reaches RTL freeze.

@@ -2,17 +2,33 @@
 Release Notes
 ==========================================================
 
-Bangor-HIST has five releases, all built from one checkout. Releases 1.0
+Bangor-HIST has five releases and a sixth in progress, all built from one checkout. Releases 1.0
 and 1.1 run ``core_clk`` at 115 MHz, releases 1.2 and 1.3 at 125 MHz, and
 release 1.3 stops the clocks of idle registers. Release 1.4 is releases 1.1
 and 1.3 with a commit fault of the top fixed by ECO 2. The sign-off state
 of every level is given in `Bangor-HIST Lidar Histogrammer
 <../README.rst>`_, section 3, and every run is listed in the Run Table.
 
-1. Release 1.4
+1. Release 2.0 (in progress)
+============================
+
+Release 2.0 is the long-range derivative: release 1.4's low-power function
+(release 1.3 with ECO 1 and ECO 2) with 1,024 bins of 16-bit counts a pixel
+in the kit's 1024x16, at 115 MHz, on a floorplan of its own and with spare
+cells in both levels. Its levels are ``hist_part_lr`` and ``hist_top_lr``.
+Its function, widths, frame timing, registers, read path, floorplan and
+spare cells are in the Specification, section 17, and the Interface
+Specification, section 12. The RTL and bench changes are patches in lr/,
+applied to a copy after release 1.4's low-power list, so releases 1.0 to
+1.4 rebuild unchanged.
+
+The release is built to RTL freeze. Its state, the runs behind each figure
+and what is open are in the README and the run records of release 2.0.
+
+2. Release 1.4
 ==============
 
-1.1 Changes
+2.1 Changes
 -----------
 
 Release 1.4 is ECO 2 (runs 028 to 030, run record "Runs 029 and 030: ECO 2
@@ -40,7 +56,7 @@ was added, none removed, resized or moved, and three nets were rerouted at
 each top. No register, chain, clock-tree cell or partition changed. Both
 tops' setup and hold slacks equal their releases' to within 1 ps.
 
-1.2 Runs
+2.2 Runs
 --------
 
 Release 1.4 is signed off by run 032, a clean-clone ``make signoff
@@ -101,7 +117,7 @@ and ``gatesim``, ``coverage`` and ``mutants`` of ``hist_top``,
 ``hist_top_lp``. signoff/pending does not exist. Section 6 lists what was
 run in a reduced form and the known weaknesses.
 
-1.3 Targets and Results
+2.3 Targets and Results
 -----------------------
 
 The targets of ECO 2 are listed below against the figures of run 032, the
@@ -109,7 +125,7 @@ clean clone's whole sign-off, which equal those of run 029 in the working
 tree. "Top" is the
 sign-off command's run on each ECO level, and "own" rows are the project's
 scripts (flow/eco2.mk). Every other target of release 1.4 is that of
-release 1.1 (sections 4.2 and 5.3) or release 1.3 (section 2.4) at its
+release 1.1 (sections 5.2 and 6.3) or release 1.3 (section 3.4) at its
 grade, with the figures given there, which the ECO left unchanged.
 
 =================================== ================= ============================ ========================
@@ -139,14 +155,14 @@ whole DRC deck, strict antenna deck no marker in the  0 and 0 at both (4 in the 
 locked limits compared              equal             equal                        top, lock
 =================================== ================= ============================ ========================
 
-1.4 Closed Items
+2.4 Closed Items
 ----------------
 
 The items below were closed in release 1.4.
 
 - Both tops of release 1.4 refuse a commit one edge behind a commit cut
   after byte 0, the fault that the bench revision found in every earlier
-  release (section 2.6). The locked bench's commit run passes at both.
+  release (section 3.6). The locked bench's commit run passes at both.
 - The partitions ``hist_part`` and ``hist_part_lp``, whose benches run in
   release 1.4's tops, are no longer held open by tb/pending and gave
   SIGNOFF PASS in runs 032 and 033.
@@ -167,7 +183,7 @@ The items below were closed in release 1.4.
 - Two bench faults (``eco2_term_dropped``, ``eco2_in_flight_dropped``)
   stand for the new term, which no draw of the mutant check picked.
 
-1.5 Make Targets
+2.5 Make Targets
 ----------------
 
 The make targets of release 1.4 are listed below.
@@ -210,10 +226,10 @@ Target                          Result
                                 release 1.4's, each seen to fail
 =============================== ===========================================
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.3 is the low-power release. It has release 1.2's function, cycle
@@ -229,7 +245,7 @@ out again on the released outline with the grade's flow and grid
 (``hist_top_lp``). The changes are patches in lp/ on a copy of the
 sources, so releases 1.0 to 1.2 rebuild unchanged.
 
-2.2 Power
+3.2 Power
 ---------
 
 At the power-virus load the partition draws 22.10 mW (31.72 mW in release
@@ -260,7 +276,7 @@ both levels draw more than over the virus window: 27.02 mW a partition and
 window as well and pass (run record "Run 024: Release 1.3, Gating, Layouts
 and Sign-off", section 5).
 
-2.3 Runs
+3.3 Runs
 --------
 
 A ``make signoff`` in a clean clone of commit 0137be8, placed beside the
@@ -277,10 +293,10 @@ In the same clone and at the same commit the release runs gave SIGNOFF
 PASS on ``hist_part_lp`` (31 checks) and ``hist_top_lp`` (32), ``record``
 passing, and ``make handoff-check-lp`` passed (run record "Run 025:
 Release 1.3"). ``bash .ci/run`` passed 19 of 19 steps in a clean clone of
-the same commit in 11 minutes. Every figure of section 2.4 comes from run
+the same commit in 11 minutes. Every figure of section 3.4 comes from run
 025, and equals run 024's in the working tree and run 027's.
 
-2.4 Targets and Results
+3.4 Targets and Results
 -----------------------
 
 The targets of the requirements and of the locked limits of release 1.3 are
@@ -331,7 +347,7 @@ whole DRC deck, strict antenna deck no marker in the  0 (4 in the kit's        o
 locked limits compared              equal             equal                    partition, top, lock
 =================================== ================= ======================== ==========================
 
-2.5 Closed Items
+3.5 Closed Items
 ----------------
 
 The items below were closed in release 1.3.
@@ -356,10 +372,10 @@ The items below were closed in release 1.3.
 Release 1.3 left eleven surviving mutants, of which T110 (a second commit
 while one is on the ring) was a gap of the locked bench, and the whole DRC
 and strict antenna decks were not run on its GDS. The bench revision of
-section 2.6 closes both (T110, P5 and P94 caught, no deck marker in the
+section 3.6 closes both (T110, P5 and P94 caught, no deck marker in the
 block's layout).
 
-2.6 Bench Revision after Release 1.3
+3.6 Bench Revision after Release 1.3
 ------------------------------------
 
 The bench revision after release 1.3 is runs 026 and 027 (run record "Runs
@@ -403,9 +419,9 @@ with ``record`` passing, ``make handoff-check-lp`` passed, and ``bash
 .ci/run`` passed 19 of 19 steps in a clean clone of 03eb706. In probe runs
 with only the distance-1 case left out, the mutant checks catch T110 and
 the partition's reset-edge mutants (P5 and P94), and coverage equals run
-025's (section 6.2).
+025's (section 7.2).
 
-2.7 Make Targets
+3.7 Make Targets
 ----------------
 
 The make targets of release 1.3 and of the bench revision are listed
@@ -445,10 +461,10 @@ Target                          Result
                                 (these runs sign nothing off)
 =============================== ===========================================
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.2 is the 125 MHz speed grade. It has release 1.1's function,
@@ -476,7 +492,7 @@ while the released layouts stay as they were.
 The top met 8.0 ns by the layout alone, with no RTL change (the same run
 record, section 3).
 
-3.2 Runs
+4.2 Runs
 --------
 
 A ``make signoff`` in a clean clone of commit ee114a4, placed beside the
@@ -493,10 +509,10 @@ and documents, the release runs of ``hist_part_125`` and ``hist_top_125``
 and the read-back of the 1.2 views were made (run record "Run 022: Release
 1.2"). The whole DRC deck and the strict antenna deck found no marker on
 the grade's merged GDS, and ``bash .ci/run`` passed 16 of 16 steps in a
-clean clone of b630a0e in 16 minutes. Every figure in section 3.3 comes
+clean clone of b630a0e in 16 minutes. Every figure in section 4.3 comes
 from run 022 unless its row names another.
 
-3.3 Targets and Results
+4.3 Targets and Results
 -----------------------
 
 The targets of the requirements at 125 MHz are listed below against the
@@ -548,7 +564,7 @@ locked limits compared              equal             equal                    p
 Static drop is linear in current, so the figures at 1.25 times the virus
 power are 1.25 times those at it.
 
-3.4 Closed Items
+4.4 Closed Items
 ----------------
 
 Releases 1.0 to 1.2 stay buildable and signed off from the same checkout.
@@ -576,12 +592,12 @@ The items below were closed by release 1.2.
   with its fault.
 - The hand-off views of all three releases, release 1.2's with the
   partition's constraints and activity at 8.0 ns.
-- ECO 1 (release 1.1) and release 1.0 as before (sections 4.2 and 5.3).
+- ECO 1 (release 1.1) and release 1.0 as before (sections 5.2 and 6.3).
 
 Since the bench revision, tb/pending lists the commit run's miss at the
 five levels of releases 1.0 to 1.3 (bench, gatesim, coverage and mutants).
 
-3.5 Make Targets
+4.5 Make Targets
 ----------------
 
 The make targets of release 1.2 are listed below.
@@ -607,10 +623,10 @@ Target                          Result
 ``image-125``                   pictures of the grade's top and a crossing
 =============================== ===========================================
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.1 is ECO 1 on release 1.0's routed top (``hist_top_eco1``), with
@@ -627,13 +643,13 @@ and ``hist_top_eco1`` (32). The release run of ``hist_top_eco1`` was made
 at commit bf084f6, which adds only the recorded figures and documents, and
 gave SIGNOFF PASS (33 checks).
 
-4.2 Targets and Results
+5.2 Targets and Results
 -----------------------
 
 The targets of ECO 1 are listed below against the measured figures of run
 018. "ECO" is the sign-off command's run on ``hist_top_eco1``, and "own"
 rows are the project's scripts (flow/eco1.mk). Every other target of
-release 1.1 is listed in section 5.3.
+release 1.1 is listed in section 6.3.
 
 =================================== ================= ======================== ========================
 Target                              Limit             Measured                 Source
@@ -646,7 +662,7 @@ ECO setup / hold slack (goal)       +0.088 / +0.040   +0.089 / +0.040 ns       E
 ECO scan chain 8                    one flop longer   1,637 shifts (1,636)     own, check-scan-eco1
 =================================== ================= ======================== ========================
 
-4.3 Make Targets
+5.3 Make Targets
 ----------------
 
 The make targets of release 1.1 are listed below.
@@ -669,10 +685,10 @@ Target                          Result
                                 merged GDS
 =============================== ===========================================
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Outline
+6.1 Outline
 -----------
 
 The partition die is 882.24 by 1,466.64 um, sized to 52% of its placed
@@ -691,14 +707,14 @@ trunk, port buffers, hold repair and 685 antenna diodes beside the
 partitions' pins come on top of its 7,176 logic cells. The grade's top
 holds 11,629 placed cells (run 022).
 
-5.2 Runs
+6.2 Runs
 --------
 
 Release 1.0 is the build of run 012 at commit 34fcdd8, which gave SIGNOFF
 PASS on both levels. Its release runs were made at commit bb93c48, which
 adds only the recorded figures (run 014).
 
-5.3 Targets and Results
+6.3 Targets and Results
 -----------------------
 
 The targets of the requirements at 115 MHz are listed below against the
@@ -751,7 +767,7 @@ power are 1.25 times those at it. The drop per rail, the tap currents and
 the drop maps are in the run record "Run 012: Static Drop per Rail at Both
 Levels".
 
-5.4 Make Targets
+6.4 Make Targets
 ----------------
 
 The make targets of release 1.0 are listed below.
@@ -780,13 +796,13 @@ Target                          Result
 ``records``                     generated tables and maps of the documents
 =============================== ===========================================
 
-6. Known Weaknesses and Reduced Runs
+7. Known Weaknesses and Reduced Runs
 ====================================
 
 The items below were run in a reduced form or are known weaknesses. An
 item that is still open says so.
 
-6.1 Release 1.4
+7.1 Release 1.4
 ---------------
 
 - Run 027's build folder was lost with the machine that made it, and run
@@ -813,7 +829,7 @@ item that is still open says so.
   loaded machine.
 - The decks of release 1.4 ran on run 032's GDS of both ECO tops, in run
   033.
-- Run 030 failed on the causes of section 1.2. Run 032 passed after the
+- Run 030 failed on the causes of section 2.2. Run 032 passed after the
   fixes (closed).
 - ``held-fault`` saw neither fault in the working tree at 4f93c23, because
   its fault runs had no plusargs. Run 030's logs were lost with its
@@ -828,7 +844,7 @@ item that is still open says so.
   because the probe keeps the level's tb/pending rows. The probes sign
   nothing off.
 
-6.2 Bench Revision
+7.2 Bench Revision
 ------------------
 
 - Releases 1.0 to 1.3 accept a second commit directly behind a commit cut
@@ -840,7 +856,7 @@ item that is still open says so.
   (``+skip_distance_one``). Those runs sign nothing off, and they fail on
   the tb/pending rows under which nothing fails there. This item stays
   open for releases 1.0 to 1.3, whose host must keep to the workaround of
-  section 1.2.
+  section 2.2.
 - ``make lockstep`` compares release 1.2's and release 1.3's sources, each
   with ECO 2, and passes 12 of 12 runs. Without ECO 2 it fails 1 of 12 on
   the commit run's bench verdict, which the lock-step run cannot tell from
@@ -869,7 +885,7 @@ item that is still open says so.
   one of flow/decks.mk, which it repeats so that the released targets stay
   unchanged.
 
-6.3 Release 1.3
+7.3 Release 1.3
 ---------------
 
 - Over a correction phase the block draws 112.1 mW, above the goal of
@@ -901,7 +917,7 @@ item that is still open says so.
   port list against the top's. They follow the released files, which stay
   unchanged.
 
-6.4 Releases 1.0 to 1.2
+7.4 Releases 1.0 to 1.2
 -----------------------
 
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release

@@ -54,7 +54,7 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 029     hist_top_eco2,    routed    +0.089   0.00     +0.040  0         0     \-           eco2.rst
         hist_top_lp_eco2            +0.671            +0.066
 030     all nine          sign-off  +0.089   0.00     +0.040  0         0     \-           eco2.rst (FAIL, section
-                                                                                           1.2 of the Release Notes)
+                                                                                           2.2 of the Release Notes)
 031     releases 1.0      rebuild   \-       \-       \-      \-        \-    \-           release14.rst (manifest)
         to 1.3
 032     all nine          sign-off  +0.089   0.00     +0.040  0         0     \-           release14.rst (PASS at
