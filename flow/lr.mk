@@ -61,3 +61,11 @@ $(LR_SYNTH)/hist_top.v: $(LR_SYNTH)/inputs.sha256
 .PHONY: synth-part-lr synth-top-lr
 synth-part-lr: $(LRP_SYNTH)/hist_part.v
 synth-top-lr: $(LR_SYNTH)/hist_top.v
+
+# ----------------------------------------------------------------------------
+# Released levels against their manifest
+# ----------------------------------------------------------------------------
+
+# Release 1.4's ECO tops join the manifest, which is written again from a
+# clean build of release 1.4's commit
+RELEASED_DIRS += $(E2_DIR) $(E2L_DIR)
