@@ -62,6 +62,7 @@ include flow/mutants_probe.mk
 include tools/lp.mk
 include flow/lr.mk
 include tools/lr.mk
+include flow/lr_part.mk
 
 
 # ----------------------------------------------------------------------------
