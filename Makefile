@@ -63,6 +63,7 @@ include tools/lp.mk
 include flow/lr.mk
 include tools/lr.mk
 include flow/lr_part.mk
+include flow/lr_top.mk
 
 
 # ----------------------------------------------------------------------------
