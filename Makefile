@@ -64,6 +64,7 @@ include flow/lr.mk
 include tools/lr.mk
 include flow/lr_part.mk
 include flow/lr_top.mk
+include flow/lr_checks.mk
 
 
 # ----------------------------------------------------------------------------
@@ -160,13 +161,38 @@ signoff-release-1.4:
 	$(MAKE) handoff-lp-eco2 || status=1; \
 	exit $$status
 
+# Release 2.0 is the long-range derivative, laid out on its own floorplan
+# from release 1.4's low-power sources with the patches of lr/. Its first
+# whole runs are expected to fail on what the records list as open.
+.PHONY: signoff-part-lr signoff-top-lr signoff-release-2.0
+signoff-part-lr: final-part-lr $(LR_SRC)/applied.txt
+	signoff run signoff/hist_part_lr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_part_lr
+
+signoff-top-lr: final-top-lr $(LR_SYNTH)/hist_top.v
+	signoff run signoff/hist_top_lr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top_lr
+
+signoff-release-2.0:
+	status=0; \
+	$(MAKE) final-part-lr || status=1; \
+	$(MAKE) final-top-lr || status=1; \
+	$(MAKE) held-lr || status=1; \
+	$(MAKE) ir-part-lr || status=1; \
+	$(MAKE) signoff-part-lr || status=1; \
+	$(MAKE) ir-top-lr || status=1; \
+	$(MAKE) signoff-top-lr || status=1; \
+	$(MAKE) checks-lr || status=1; \
+	$(MAKE) power-correct-lr || status=1; \
+	$(MAKE) check-ir-correct-lr || status=1; \
+	exit $$status
+
 # The bench's ring checks are first seen to fail on faulty sources. Release
 # 1.1 is ECO 1 on the released routed top, which reads the parasitics of the
 # top's sign-off run, so it follows release 1.0. The correlation of the
 # grade's timing reads release 1.1's sign-off runs. Once every release is
 # built, releases 1.0 to 1.3 are compared with their manifest. The coverage
 # and mutant figures that the failing commit run hides at the released
-# levels are measured last, by probe runs that sign nothing off.
+# levels are measured by probe runs that sign nothing off. Release 2.0
+# comes last.
 signoff: final-part final-top
 	status=0; \
 	$(MAKE) eco2-src || status=1; \
@@ -184,6 +210,7 @@ signoff: final-part final-top
 	$(MAKE) compare-released || status=1; \
 	$(MAKE) compare-released-fault || status=1; \
 	$(MAKE) mutants-probe || status=1; \
+	$(MAKE) signoff-release-2.0 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
