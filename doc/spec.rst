@@ -1014,3 +1014,19 @@ nearest ``core_clk`` leaf, because a register whose clock pin is tied is
 an unclocked pin that sign-off rejects. The groups stand at a regular pitch
 over the partition's logic region and along the top strip, never in a lane
 channel.
+
+The groups stand as listed below, by the lower-left corner of each group's
+first cell (runs 039 and 040). The partition's groups are written to
+reports/spares.txt of its build folder, and the top's to the same file of
+the top's.
+
+========== ====== ===================================== ============================
+Level      Groups x (um)                                y (um)
+========== ====== ===================================== ============================
+partition  32     50.88 to 969.60, about 131 apart      1,009.26, 1,217.16,
+                                                        1,425.06 and 1,636.74
+top        20     115.68 to 4,211.52, about 215.5 apart 1,852.20
+========== ====== ===================================== ============================
+
+The equivalence check accepts the spare flip-flops, so every group keeps
+one (run 039).

@@ -63,6 +63,19 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 034     CI, 25 steps      \-        \-       \-       \-      \-        \-    \-           release14.rst (12 min)
 035     CI, 34 steps      \-        \-       \-       \-      \-        \-    \-           release14.rst (13.5 min)
 036     CI, 34 steps      \-        \-       \-       \-      \-        \-    \-           release14.rst (13.5 min)
+037     all nine          sign-off  +0.089   0.00     +0.040  0         0     \-           lr.rst (clean build of
+                                                                                           1.4, manifest)
+038     hist_part_lr,     synthesis \-       \-       \-      \-        \-    886,948      lr.rst
+        hist_top_lr
+039     hist_part_lr      placement +0.52    0.00     -0.23   \-        \-    948,396      lr.rst
+039     hist_part_lr      routed    +0.464   0.00     +0.068  0         0     \-           lr.rst
+040     hist_top_lr       placement +0.533   0.00     \-      \-        \-    \-           lr.rst
+040     hist_top_lr       routed    +0.079   0.00     +0.104  0         0     \-           lr.rst
+041     hist_part_lr      sign-off  +0.464   0.00     +0.068  0         0     \-           lr.rst (FAIL on record)
+042     hist_part_lr      sign-off  +0.464   0.00     +0.068  0         0     \-           lr.rst (PASS), mutants.rst
+043     hist_top_lr       sign-off  +0.079   0.00     +0.104  0         0     \-           lr.rst (FAIL)
+044     both 2.0 levels   checks    \-       \-       \-      \-        \-    \-           lr.rst
+045     CI, 41 steps      \-        \-       \-       \-      \-        \-    \-           lr.rst (17 min)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

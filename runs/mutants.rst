@@ -347,3 +347,35 @@ hist_top_lp_eco2 103 stuck at 1
 
 No draw picked a mutant in ECO 2's new term. The two bench faults of
 ``make bench-faults`` stand for it (runs/eco2.rst, section 5).
+
+Release 2.0 Survivors
+=====================
+
+The sign-off's mutant check ran on ``hist_part_lr`` in run 042, the
+partition's recording run (SIGNOFF PASS), with the release 2.0 bench. It
+caught 27 of 30 drawn mutants and 17 of 20 control mutants. Eight further
+draws changed only the SRAMs' idle pins, unused reads or scan mode and were
+set aside and redrawn by the command's rule. The survivors are listed below.
+
+==================== ================================================ ======================================
+Level, number        Mutant                                           Outcome
+==================== ================================================ ======================================
+hist_part_lr 16      bit 9 of ``FRAMES_DONE`` stuck at 0              A long counter, as P16. No run has
+                                                                      512 frames.
+hist_part_lr 21      engine 0's last-write flag inverted              No effect, as ``hist_part_lp`` 21.
+hist_part_lr 24      engine 0's SRAM wait valid never reset           No effect, as ``hist_part_lp`` 23. The
+                                                                      root gate is held open through reset.
+hist_part_lr 98      pixel 0's read enable of the readout stuck on    No effect, as ``hist_part_lp`` 99.
+(control)
+hist_part_lr 106     engine 0's last divider stage valid never reset  No effect, as ``hist_part_lp`` 108.
+(control)
+hist_part_lr 108     the load of ``bg_pixel`` and ``bg_rate`` from    Both engines finish their pixels in
+(control)            engine 1 alone inverted                          the same cycle, so that branch is never
+                                                                      taken, and the mutant reloads the two
+                                                                      registers only while ``bg_valid`` is
+                                                                      low. Only the held-data check sees
+                                                                      that, and the sign-off bench cannot
+                                                                      hold it (Release Notes, section 7).
+==================== ================================================ ======================================
+
+The top's figures come from its whole run (runs/lr.rst).

@@ -56,6 +56,25 @@ hist_part_lp,setup_slack_ns,0.632453
 hist_part_lp,synth_cells,15789
 hist_part_lp,timed_endpoints,13660
 hist_part_lp,wire_length_um,872064
+hist_part_lr,bench_correct_cycles,2085
+hist_part_lr,bench_cycles,36261
+hist_part_lr,bench_hits_per_cycle,16
+hist_part_lr,bench_part_hits_per_cycle,4
+hist_part_lr,bench_workload_end_ns,258676
+hist_part_lr,bench_workload_start_ns,9622.1
+hist_part_lr,cell_area_um2,343814
+hist_part_lr,core_area_um2,1.82532e+06
+hist_part_lr,die_area_um2,1.83661e+06
+hist_part_lr,excepted_endpoints,724
+hist_part_lr,exceptions,6
+hist_part_lr,hold_slack_ns,0.067752
+hist_part_lr,max_delays_ns,58.695
+hist_part_lr,period_ns,8.695
+hist_part_lr,power_mw,25.7613
+hist_part_lr,setup_slack_ns,0.464177
+hist_part_lr,synth_cells,15763
+hist_part_lr,timed_endpoints,13872
+hist_part_lr,wire_length_um,912435
 hist_top,bench_correct_cycles,1061
 hist_top,bench_cycles,18592
 hist_top,bench_hits_per_cycle,16
