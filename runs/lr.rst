@@ -295,3 +295,31 @@ minutes at 4 threads, with the flow of ``hist_part_lr`` through
 placement, its equivalence proof, its floorplan and scan checks, bench,
 coverage and mutants at both release 2.0 levels, lock, design and bench at
 release 1.4's levels, and an early run at every level.
+
+9. Open and Weak
+================
+
+The items below are open or weak after this pass.
+
+- ``hist_top_lr`` fails ``structure``, ``equiv``, ``rtl``, ``placement``,
+  ``faults`` and ``record`` (section 5, signoff/pending).
+- The correction window's power and drop of release 2.0 were not finished
+  (section 6), and the top's figures over that window are not known.
+- No clean-clone ``make signoff`` has run with release 2.0 in it, and the
+  release runs and hand-off views of release 2.0 are not written.
+- The top's routed setup slack is +0.079 ns, and its flow holds ring_clk
+  hold with an uncertainty of its own of 0.30 ns, which hides 0.4 to
+  0.55 ns of skew in the ring tree. The partition's fast-corner hold slack
+  is +0.068 ns.
+- The top's block skew is 0.464 ns in run 044. The spare flip-flops are
+  clock sinks and set the earliest arrivals.
+- The release 2.0 flow copies parts of released scripts that cannot be
+  edited: the grade's grid (about 130 lines in flow/lr/top_pdn.tcl), the
+  partition's floorplan and pin procedures, the low-power stage wrapper and
+  parts of the floorplan and scan checks. The duplicates check lists 26
+  such pairs against 6614a2d.
+- The model's correction and readout bounds are those of one engine
+  walking every pixel (4 x bins + 64 cycles), which at 1,024 bins is
+  looser than the RTL's 2,085 cycles, as it was at 512.
+- Mutant 108 of ``hist_part_lr`` is seen only by the held-data check
+  (runs/mutants.rst).
