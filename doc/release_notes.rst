@@ -114,7 +114,7 @@ from the same checkout (``make signoff-release-1.0``, ``make final-eco1``,
 distance-1 rows of tb/pending alone, which are the ``bench`` commit run
 and ``gatesim``, ``coverage`` and ``mutants`` of ``hist_top``,
 ``hist_top_eco1``, ``hist_part_125``, ``hist_top_125`` and
-``hist_top_lp``. signoff/pending does not exist. Section 6 lists what was
+``hist_top_lp``. tb/pending does not exist. Section 6 lists what was
 run in a reduced form and the known weaknesses.
 
 2.3 Targets and Results

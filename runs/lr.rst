@@ -210,7 +210,7 @@ segment and then the four partitions. A second driver on it, and a flag
 ``u_return.cut`` that drives more than one scan input, both point at the
 top's stitch of chain 8, and the six registers of the top node that
 differ are ring_clk registers of that chain. The stitch was not traced in
-this pass, so the three failures are listed in signoff/pending as one
+this pass, so the three failures are listed in tb/pending as one
 open cause. The legality check's log ends in an index error. The routed
 DEF still holds the four regions and groups with which the flow holds the
 stream merge's slices over their partitions. The partition's flow takes its
@@ -302,7 +302,7 @@ release 1.4's levels, and an early run at every level.
 The items below are open or weak after this pass.
 
 - ``hist_top_lr`` fails ``structure``, ``equiv``, ``rtl``, ``placement``,
-  ``faults`` and ``record`` (section 5, signoff/pending).
+  ``faults`` and ``record`` (section 5, tb/pending).
 - The correction window's power and drop of release 2.0 were not finished
   (section 6), and the top's figures over that window are not known.
 - No clean-clone ``make signoff`` has run with release 2.0 in it, and the
