@@ -26,6 +26,12 @@ LR_ENV         = TOP_BUILD=$(LR_DIR) PART_VIEWS=$(LR_PART_VIEWS) TOP_NETLIST=$(L
 # which global placement reads as released.
 LR_RENAMED_2_3_scan_swap := 2_floorplan=2_3_scan_swap
 
+# The released stitch writes 3_2_1_scan_stitch, and a stage of its own
+# then takes off the scan ports' former nets and the placement regions
+# (flow/lr/top_stitch_tidy.tcl) and writes 3_2_scan_stitch, which detailed
+# placement reads as released.
+LR_RENAMED_3_2_1_scan_stitch := 3_2_scan_stitch=3_2_1_scan_stitch
+
 # $1 checkpoint, $2 stage script, $3 further inputs
 define lr_top_stage
 $(LR_STAMPS)/$1.sha256: $2 $3 $(LR_COMMON) layout-inputs
@@ -46,7 +52,8 @@ $(eval $(call lr_top_stage,2_3_scan_swap,flow/top/scan_swap.tcl,$(LR_DIR)/2_2_pd
 $(eval $(call lr_top_stage,2_4_spares,flow/lr/top_spares.tcl,$(LR_DIR)/2_3_scan_swap.odb))
 $(eval $(call lr_top_stage,2_floorplan,flow/lr/top_slices.tcl,$(LR_DIR)/2_4_spares.odb))
 $(eval $(call lr_top_stage,3_1_global_place,flow/top/global_place.tcl,$(LR_DIR)/2_floorplan.odb))
-$(eval $(call lr_top_stage,3_2_scan_stitch,flow/top/scan_stitch.tcl,$(LR_DIR)/3_1_global_place.odb))
+$(eval $(call lr_top_stage,3_2_1_scan_stitch,flow/top/scan_stitch.tcl,$(LR_DIR)/3_1_global_place.odb))
+$(eval $(call lr_top_stage,3_2_scan_stitch,flow/lr/top_stitch_tidy.tcl,$(LR_DIR)/3_2_1_scan_stitch.odb))
 $(eval $(call lr_top_stage,3_place,flow/top/detail_place.tcl,flow/common/flow_rules.tcl $(LR_DIR)/3_2_scan_stitch.odb))
 $(eval $(call lr_top_stage,4_cts,flow/top/cts.tcl,$(TOP_TIMING) $(LR_DIR)/3_place.odb))
 $(eval $(call lr_top_stage,5_1_global_route,flow/top/global_route.tcl,$(TOP_TIMING) $(LR_DIR)/4_cts.odb))
@@ -57,6 +64,26 @@ $(LR_DIR)/taps.txt: $(LR_DIR)/2_2_pdn.odb
 $(LR_DIR)/reports/spares.txt: $(LR_DIR)/2_4_spares.odb
 $(LR_DIR)/3_place.def: $(LR_DIR)/3_place.odb
 $(LR_DIR)/6_final.def $(LR_DIR)/6_final.v: $(LR_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Netlist of the routed DEF
+# ----------------------------------------------------------------------------
+
+# Written by OpenROAD from the DEF, with the DEF's net names, for the scan
+# check: the layout tool's own netlist renames a net that carries a port's
+# name, and hid a second driver on scan_out[8] in run 043.
+LR_DEF_NETLIST := $(LR_DIR)/6_final_def.v
+LR_DEF_LEFS    := $(TOP_KIT_DIR)/lef/sg13g2_tech.lef $(TOP_KIT_DIR)/lef/sg13g2_stdcell.lef \
+                  $(LR_PART_VIEWS)/hist_part.lef
+
+$(LR_STAMPS)/def_netlist.sha256: flow/lr/def_netlist.tcl $(LR_DIR)/6_final.def layout-inputs
+	@$(call layout_stamp,$@,flow/lr/def_netlist.tcl $(LR_DIR)/6_final.def $(LR_DEF_LEFS),openroad)
+
+$(LR_DEF_NETLIST): $(LR_STAMPS)/def_netlist.sha256
+	@mkdir -p $(LR_LOGS)
+	NETLIST_LEFS="$(LR_DEF_LEFS)" NETLIST_DEF=$(LR_DIR)/6_final.def NETLIST_OUT=$@ \
+		openroad -exit -no_init -no_splash flow/lr/def_netlist.tcl > $(LR_LOGS)/def_netlist.log 2>&1 \
+		|| { tail -n 20 $(LR_LOGS)/def_netlist.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Parasitics and timing as sign-off reads them
@@ -180,5 +207,6 @@ floorplan-top-lr: $(LR_DIR)/2_floorplan.odb
 place-top-lr: $(LR_DIR)/3_place.odb
 cts-top-lr: $(LR_DIR)/4_cts.odb
 route-top-lr: $(LR_DIR)/5_1_global_route.odb
-final-top-lr: $(LR_DIR)/6_final.odb $(LR_SPEFS) $(LR_DIR)/reports/6_final_timing.rpt $(LR_DIR)/6_final.gds
+final-top-lr: $(LR_DIR)/6_final.odb $(LR_SPEFS) $(LR_DIR)/reports/6_final_timing.rpt $(LR_DIR)/6_final.gds \
+	$(LR_DEF_NETLIST)
 image-top-lr: $(LR_PLACED_IMAGE) $(LR_ROUTED_IMAGE)

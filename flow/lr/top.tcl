@@ -57,11 +57,27 @@ proc repair_timing {args} {
   uplevel 1 [list released_repair_timing {*}$args]
 }
 
-# The ring clock's tree moves by up to 0.22 ns between the estimate and the
-# extracted layout, which the shift paths of the top node missed by 13 ps
-# at the slow corner. Its hold uncertainty is raised in the flow alone, so
-# that repair pads those paths, which have 50 ns for setup, and leaves the
-# core clock's paths as they are.
+# The released stage builds the ring clock's tree with no bound on skew,
+# which the tree builder then spends on timing: the ring tree over the top
+# node's 921 registers came out with 0.5 ns of skew. A call that builds
+# the ring tree gets the bound ring_max_skew (flow/lr/top_settings.tcl).
+rename clock_tree_synthesis released_clock_tree_synthesis
+proc clock_tree_synthesis {args} {
+  set at [lsearch -exact $args -clk_nets]
+  if {$at >= 0 && [info exists ::ring_max_skew] && [lsearch -exact $args -max_skew] < 0} {
+    set ring [[[ord::get_db_block] findBTerm ring_clk] getNet]
+    if {[$ring getName] in [lindex $args $at+1]} {
+      lappend args -max_skew $::ring_max_skew
+      puts "lr: clock trees on [lindex $args $at+1] bounded to a skew of $::ring_max_skew ns"
+    }
+  }
+  uplevel 1 [list released_clock_tree_synthesis {*}$args]
+}
+
+# A ring clock hold uncertainty over the constraints' can be set for the
+# flow alone (ring_hold_uncertainty), so that repair pads the ring clock's
+# paths, which have 50 ns for setup, and leaves the core clock's as they
+# are.
 rename read_sdc released_read_sdc
 proc read_sdc {args} {
   uplevel 1 [list released_read_sdc {*}$args]

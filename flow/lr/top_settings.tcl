@@ -44,10 +44,16 @@ set aspect_max       2.4
 # Timing
 # ----------------------------------------------------------------------------
 
-# Least hold margin of every repair, and the ring clock's hold uncertainty
-# in the flow (0.05 ns in the constraints)
+# Most that the exposure controller's cells may fill of the region between
+# the two slices beside the exposure ports (flow/lr/top_slices.tcl): the
+# gap of about 841 x 125 um takes its 64,000 um2 at about 60%
+set exposure_fill_max     0.70
+set exposure_region       0
+
+# Least hold margin of every repair, and the bound on skew of the trees
+# built with the ring clock's (flow/lr/top.tcl)
 set hold_margin_min       0.10
-set ring_hold_uncertainty 0.30
+set ring_max_skew         0.20
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -124,6 +124,79 @@ foreach part [partition_insts] {
   puts $report [format "%-8s %4d registers in x %8.2f to %8.2f um, y %8.2f to %8.2f um" $name [llength $members] \
     [to_um $x0] [to_um $x1] [to_um $part_top] [to_um [$core yMax]]]
 }
+
+# ----------------------------------------------------------------------------
+# Exposure controller
+# ----------------------------------------------------------------------------
+
+# The controller reads the four slices' background rates and the node's
+# tables, and drives the exposure ports on the north edge. Left free, the
+# placer spreads it along the strip after the four slices' pins, and its
+# own paths then run through long buffer chains. Its cells that no slice
+# holds stand in a region from the west edge of the slice west of the
+# ports to the east edge of the slice east of them, over both slices,
+# whose own cells stay in their regions. Held to the gap between the two
+# slices alone (842 um), the node's table wires into it and the
+# controller's wires out to the far partitions overflowed the strip.
+if {$exposure_region} {
+set exp_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match exp_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend exp_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+if {[llength $exp_x] == 0} {
+  error "no exp_* port to place the exposure controller by"
+}
+set exp_mean [expr {[tcl::mathop::+ {*}$exp_x] / [llength $exp_x]}]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+set west_gap  [$core xMin]
+set east_gap  [$core xMax]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {[$box xMax] <= $exp_mean && [$box xMax] >= $west_gap} {
+      set west_gap  [$box xMax]
+      set west_edge [$box xMin]
+    } elseif {[$box xMin] >= $exp_mean && [$box xMin] <= $east_gap} {
+      set east_gap  [$box xMin]
+      set east_edge [$box xMax]
+    } elseif {[$box xMax] > $exp_mean && [$box xMin] < $exp_mean} {
+      error "slice region [$region getName] covers the exposure ports"
+    }
+  }
+}
+set held {}
+dict for {inst parts} $owners {
+  if {[llength [lsort -unique $parts]] == 1} {
+    lappend held $inst
+  }
+}
+set members {}
+set area    0.0
+foreach inst [$block getInsts] {
+  if {[string match u_exposure.* [$inst getName]] && [$inst getName] ni $held} {
+    lappend members $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+}
+set region_area [expr {[to_um [expr {$east_edge - $west_edge}]] * [to_um [expr {[$core yMax] - $part_top}]]}]
+if {[llength $members] == 0 || $area > $exposure_fill_max * $region_area} {
+  error [format "exposure region: %d cells of %.0f um2 in %.0f um2" [llength $members] $area $region_area]
+}
+set region [odb::dbRegion_create $block exposure]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $west_edge $part_top $east_edge [$core yMax]
+set group [odb::dbGroup_create $region exposure]
+foreach inst $members {
+  $group addInst $inst
+}
+puts $report [format "%-8s %4d cells of %.0f um2 in x %8.2f to %8.2f um, y %8.2f to %8.2f um (%.0f%% of it)" \
+  u_exposure [llength $members] $area [to_um $west_edge] [to_um $east_edge] [to_um $part_top] [to_um [$core yMax]] \
+  [expr {100.0 * $area / $region_area}]]
+}
 close $report
 puts [exec cat $build_dir/reports/slices.rpt]
 
