@@ -14,7 +14,7 @@ LR_CHECK_MODELS := $(subst 512x16,1024x16,$(CHECK_MODELS))
 # The routed netlists by default, the placed ones while the layouts are
 # under way
 LRP_SCAN_NETLIST  ?= $(LRP_DIR)/6_final.v
-LR_SCAN_NETLIST   ?= $(LR_DIR)/6_final.v
+LR_SCAN_NETLIST   ?= $(LR_DIR)/6_final_def.v
 LRP_RESET_NETLIST ?= $(LRP_DIR)/6_final.v
 LR_RESET_NETLIST  ?= $(LR_DIR)/6_final.v
 
@@ -142,9 +142,10 @@ check-clock-lr:
 	$(call need_tool,PNR)
 	@mkdir -p $(LR_CHECKS)/clock
 	@status=0; for corner in slow fast; do \
-		CLOCK_CORNER=$$corner FLAT_SCRIPT=scripts/clock_metrics.tcl $(LR_FLAT_ENV) \
+		CLOCK_CORNER=$$corner FLAT_SCRIPT=scripts/clock_metrics_lr.tcl $(LR_FLAT_ENV) \
 			$(PNR) scripts/flat_lr.tcl > $(LR_CHECKS)/clock/$$corner.log 2>&1 || status=1; \
 		grep -h -e '^clock_metrics' -e "^$$corner " -e '^     ' $(LR_CHECKS)/clock/$$corner.log || status=1; \
+		grep -q '^clock_metrics: PASS on ring_clk' $(LR_CHECKS)/clock/$$corner.log || status=1; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -165,21 +165,42 @@ extra_rules = false
 # The top's faults, planted in the routed top, its parasitics and drop runs,
 # and in the long-range copy of the sources
 
+# The scan check reads the netlist that OpenROAD writes from the routed DEF,
+# which keeps the DEF's net names, so the scan faults are planted in it.
+
 # The scan input of the top's first scan flop tied low, which cuts its chain
 [[fault]]
 name    = "scan_chain_cut"
-build   = "python3 tests/faults/plant.py tie-pin build/hist_top_lr/6_final.v sg13g2_sdfrbpq_1 SCD 1\\'b0"
+build   = "python3 tests/faults/plant.py tie-pin build/hist_top_lr/6_final_def.v sg13g2_sdfrbpq_1 SCD 1\\'b0"
 command = "make check-scan-top-lr"
 says    = "stops after"
-needs   = ["build/hist_top_lr/6_final.v", "build/hist_part_lr/6_final.v"]
+needs   = ["build/hist_top_lr/6_final_def.v", "build/hist_part_lr/6_final.v"]
 
-# The flag CUT taken out of chain 8 and left beside it
+# The flag CUT taken out of chain 8 and left beside it, its successor found
+# through the hold repair's delay cell
 [[fault]]
 name    = "cut_flag_unchained"
-build   = "python3 tests/faults/plant.py unchain build/hist_top_lr/6_final.v --instance 'u_return.cut$_DFF_PN0_'"
+build   = "python3 tests/faults/plant.py unchain build/hist_top_lr/6_final_def.v --instance 'u_return.cut$_DFF_PN0_'"
 command = "make check-scan-top-lr"
 says    = "chain 8: FAIL, u_return.cut not on it"
-needs   = ["build/hist_top_lr/6_final.v", "build/hist_part_lr/6_final.v"]
+needs   = ["build/hist_top_lr/6_final_def.v", "build/hist_part_lr/6_final.v"]
+
+# A second buffer on the net of scan_out[8], as the stitch left one in run 043
+[[fault]]
+name    = "scan_out_second_driver"
+build   = "python3 tests/faults/plant.py second-driver build/hist_top_lr/6_final_def.v 'scan_out[8]'"
+command = "make check-scan-top-lr"
+says    = "drivers: FAIL, scan_out[8] has 2 drivers"
+needs   = ["build/hist_top_lr/6_final_def.v", "build/hist_part_lr/6_final.v"]
+
+# A chain through a register's data input: the successor of a scan flop
+# takes its Q on D, and its scan input is tied low
+[[fault]]
+name    = "chain_through_data"
+build   = "python3 tests/faults/plant.py through-data build/hist_top_lr/6_final_def.v"
+command = "make check-scan-top-lr"
+says    = "stops after"
+needs   = ["build/hist_top_lr/6_final_def.v", "build/hist_part_lr/6_final.v"]
 
 # The patch applies to the released source, from which the copy is made
 [[fault]]
@@ -211,6 +232,16 @@ name    = "partition_clock_slow"
 build   = "python3 tests/faults/plant.py scale-spef build/hist_part_lr/6_final_slow.spef 4"
 command = "make check-clock-lr"
 says    = "skew FAIL (0.8)"
+needs   = ["build/hist_top_lr/6_final.v", "build/hist_part_lr/6_final.v", "build/hist_top_lr/6_final_slow.spef",
+           "build/hist_top_lr/6_final_fast.spef", "build/hist_part_lr/6_final_slow.spef", "build/hist_part_lr/6_final_fast.spef"]
+
+# Forty times the wire capacitance of one branch of the top's ring_clk tree
+# at the slow corner
+[[fault]]
+name    = "ring_branch_heavy"
+build   = "python3 tests/faults/plant.py scale-spef build/hist_top_lr/6_final_slow.spef 40 --nets '^clknet_2_1\\w*_ring_clk$'"
+command = "make check-clock-lr"
+says    = "clock_metrics: FAIL on ring_clk at the slow corner"
 needs   = ["build/hist_top_lr/6_final.v", "build/hist_part_lr/6_final.v", "build/hist_top_lr/6_final_slow.spef",
            "build/hist_top_lr/6_final_fast.spef", "build/hist_part_lr/6_final_slow.spef", "build/hist_part_lr/6_final_fast.spef"]
 

@@ -53,6 +53,7 @@ def tie_pin(args):
 
 FLOP_CELL = re.compile(r"sg13g2_s?df\w*$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+BUFFER_CELL = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 
 
 def pin_of(match, pin):
@@ -95,7 +96,8 @@ def unchain(args):
     """Take one scan flop out of its chain. Its successor's scan input moves
     to the flop's own scan input net, and the flop's scan input is tied low,
     so the chain stays whole and one flop shorter while the flop keeps its
-    function."""
+    function. The successor is the scan input that the flop's Q drives,
+    directly or through buffers and delay cells that drive nothing else."""
     path = Path(args.netlist)
     text = path.read_text()
     flops = []
@@ -107,9 +109,22 @@ def unchain(args):
     successors = {}
     for name, scan_data, _ in flops:
         successors.setdefault(scan_data[2], []).append((name, scan_data))
+    # Buffers and delay cells with one load, which hold repair puts between
+    # a Q and the next scan input: the chain is followed through them
+    through = {}
+    loads = {}
+    for match in INSTANCE.finditer(text):
+        for pin in re.finditer(r"\.(\w+)\(([^()]*)\)", match.group(3)):
+            if pin.group(1) not in ("X", "Y", "Q", "Q_N"):
+                loads[pin.group(2).strip()] = loads.get(pin.group(2).strip(), 0) + 1
+        source, sink = pin_of(match, "A"), pin_of(match, "X")
+        if BUFFER_CELL.search(match.group(1)) and source and sink:
+            through[source[2]] = sink[2]
     for name, scan_data, output in flops:
         if args.instance and name != args.instance:
             continue
+        while output not in successors and output in through and loads.get(output) == 1:
+            output = through[output]
         if scan_data[2].startswith("1'b") or len(successors.get(output, [])) != 1:
             continue
         successor, successor_data = successors[output][0]
@@ -120,6 +135,51 @@ def unchain(args):
         print(f"plant: {name} taken out of its chain, {successor}.SCD now on {scan_data[2]}, {name}.SCD tied to 1'b0")
         return
     fail(f"no scan flop {args.instance or ''} whose Q drives exactly one scan input in {path}")
+
+
+def second_driver(args):
+    """Add a buffer that drives a port's net, fed from the net of the first
+    tie cell, so that the port has two drivers."""
+    path = Path(args.netlist)
+    text = path.read_text()
+    assign = re.search(r"^\s*assign\s+" + re.escape(args.port) + r"\s*=\s*(\S+?)\s*;", text, re.MULTILINE)
+    net = assign.group(1) if assign else args.port
+    tie = re.search(r"^\s*sg13g2_tielo\s+\S+\s*\(\s*\.L_LO\(([^()]*)\)\s*\)\s*;", text, re.MULTILINE)
+    end = text.rfind("endmodule")
+    if not tie or end < 0 or not re.search(r"\(" + re.escape(net) + r"\)", text):
+        fail(f"no driven net of {args.port} and no tie cell to feed a second driver in {path}")
+    line = f" sg13g2_buf_1 fault_second_driver (.A({tie.group(1).strip()}),\n    .X({net}));\n"
+    path.write_text(text[:end] + line + text[end:])
+    print(f"plant: fault_second_driver added on {net}, the net of {args.port}")
+
+
+def through_data(args):
+    """Move a chain through a register's data input: the successor of a
+    scan flop (the one named, else the first that fits) takes the flop's Q
+    on D, in place of its own data, and its scan input is tied low."""
+    path = Path(args.netlist)
+    text = path.read_text()
+    flops = []
+    for match in INSTANCE.finditer(text):
+        scan_data = pin_of(match, "SCD")
+        data = pin_of(match, "D")
+        output = pin_of(match, "Q")
+        if FLOP_CELL.search(match.group(1)) and scan_data and data and output:
+            flops.append((match.group(2).lstrip("\\"), scan_data, data, output[2]))
+    by_scan = {}
+    for name, scan_data, data, _ in flops:
+        by_scan.setdefault(scan_data[2], []).append((name, scan_data, data))
+    for name, _, _, output in flops:
+        if args.instance and name != args.instance:
+            continue
+        if len(by_scan.get(output, [])) != 1:
+            continue
+        successor, successor_scan, successor_data = by_scan[output][0]
+        edits = [(successor_data[0], successor_data[1], output), (successor_scan[0], successor_scan[1], "1'b0")]
+        path.write_text(replace_spans(text, edits))
+        print(f"plant: {successor}.D now on {output} (was {successor_data[2]}), its SCD tied to 1'b0")
+        return
+    fail(f"no scan flop {args.instance or ''} whose Q drives exactly one scan input directly in {path}")
 
 
 # ----------------------------------------------------------------------------
@@ -150,26 +210,38 @@ def move_instance(args):
 # ----------------------------------------------------------------------------
 
 def scale_spef(args):
-    """Multiply every capacitance of a SPEF."""
+    """Multiply every capacitance of a SPEF, or only those of the nets whose
+    names match a pattern."""
     path = Path(args.spef)
+    pattern = re.compile(args.nets) if args.nets else None
+    names = {}
     out = []
     section = None
+    in_scope = pattern is None
     changed = 0
+    nets = 0
     for line in path.read_text().splitlines():
         words = line.split()
+        if section == "*NAME_MAP" and len(words) == 2 and words[0][1:].isdigit():
+            names[words[0]] = words[1]
+            out.append(line)
+            continue
         if line.startswith("*D_NET") and len(words) == 3:
-            line = f"*D_NET {words[1]} {float(words[2]) * args.factor:g}"
+            in_scope = pattern is None or bool(pattern.search(names.get(words[1], words[1])))
+            nets += in_scope
+            if in_scope:
+                line = f"*D_NET {words[1]} {float(words[2]) * args.factor:g}"
         elif line.startswith("*"):
             section = words[0] if words else None
-        elif section == "*CAP" and len(words) in (3, 4):
+        elif section == "*CAP" and len(words) in (3, 4) and in_scope:
             words[-1] = f"{float(words[-1]) * args.factor:g}"
             line = " ".join(words)
             changed += 1
         out.append(line)
     if not changed:
-        fail(f"no capacitance in {path}")
+        fail(f"no capacitance {'of a net matching ' + args.nets + ' ' if args.nets else ''}in {path}")
     path.write_text("\n".join(out) + "\n")
-    print(f"plant: {changed} capacitances of {path} multiplied by {args.factor}")
+    print(f"plant: {changed} capacitances of {nets} nets of {path} multiplied by {args.factor}")
 
 
 # ----------------------------------------------------------------------------
@@ -219,6 +291,16 @@ def main():
     command.add_argument("--instance", help="instance name without its escape, else the first that fits")
     command.set_defaults(run=unchain)
 
+    command = commands.add_parser("second-driver")
+    command.add_argument("netlist")
+    command.add_argument("port", help="port bit, such as scan_out[8]")
+    command.set_defaults(run=second_driver)
+
+    command = commands.add_parser("through-data")
+    command.add_argument("netlist")
+    command.add_argument("--instance", help="scan flop whose successor takes its Q on D, without its escape")
+    command.set_defaults(run=through_data)
+
     command = commands.add_parser("move-instance")
     command.add_argument("deff", metavar="def")
     command.add_argument("instance")
@@ -229,6 +311,7 @@ def main():
     command = commands.add_parser("scale-spef")
     command.add_argument("spef")
     command.add_argument("factor", type=float)
+    command.add_argument("--nets", help="pattern of the net names to scale, else every net")
     command.set_defaults(run=scale_spef)
 
     command = commands.add_parser("scale-drop")
