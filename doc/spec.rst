@@ -972,31 +972,70 @@ alone. The flow reports this path class on its own at every stage.
 17.6 Floorplan
 --------------
 
-The plan for the partition is two rows of two SRAMs (402.61 um wide,
-385.37 um tall) near the south edge, flush with the west and east edges,
-the lower row mirrored so that both rows face a common lane channel, and
-the logic region north of them. Each lane stands at its SRAM's read-data
-pins. The partition is sized for 52% utilization of standard cells and
-SRAMs over its core, and its size follows from the estimate below. The
-measured sizes replace it at RTL freeze.
+Both levels are sized from their placed contents. The partition's width
+follows the block and its height the utilization; the top's outline
+follows from the partition's abstract, as in section 10.2.
+
+The partition holds two rows of two SRAMs (402.61 x 385.37 um each) at the
+south edge, flush with the west and east core edges, which leaves a gap of
+244.43 um in each row. The lower row is mirrored, so that both rows face a
+lane channel of 121.15 um, and each lane is placed at its SRAM's
+read-data pins. The logic region lies north of the SRAMs.
 
 ====================================== ================== ================
-Quantity                               Derivation         Estimate
+Quantity                               Derivation         Value
 ====================================== ================== ================
-standard cells, placed                 release 1.3 and    345,000 um2
-                                       the wider bins
-four SRAMs                             4 x 402.61 x       620,600 um2
+core width                             4 partitions and   1,049.76 um,
+                                       3 channels of      2,187 sites
+                                       about 30 um in a
+                                       die about 4,300 um
+placed standard cells                  placed layout      327,781 um2
+four SRAMs                             4 x 402.61 x       620,615 um2
                                        385.37
-partition core at 52%                  965,600 / 0.52     1,860,000 um2
-partition core                                            1,050 x 1,780 um
-block die                                                 4,290 x 1,950 um
+placed total                                              948,396 um2
+core at 52%                            948,396 / 0.52     1,823,838 um2
+core height                            1,823,838 /        1,738.80 um,
+                                       1,049.76, in rows  460 rows
+                                       of 3.78 um
+core                                   1,049.76 x         52.0% used
+                                       1,738.80
+partition die                          core and margins   1,051.68 x
+                                                          1,746.36 um,
+                                                          1,836,612 um2
 ====================================== ================== ================
 
 The block keeps the structure of sections 10.2, 11 and 12 on the new
-outline: the partitions in a row along the south edge with channels of at
-most 30 um, the top strip along the north edge, the clock trunk from the
-south-west corner along the south strip, and five TopMetal2 taps per rail
-on the north edge with both buses whole.
+outline: the partitions in a row along the south edge, the top strip along
+the north edge, the clock trunk from the south-west corner along the south
+strip, and five TopMetal2 taps per rail on the north edge with both buses
+whole.
+
+====================================== ================== ================
+Quantity                               Derivation         Value
+====================================== ================== ================
+side margins                           to the site grid   2 x 10.08 um
+channels                               widest of 12 to    3 x 29.76 um
+                                       30 um
+die width                              2 x 10.08 +        4,316.16 um
+                                       4 x 1,051.68 +
+                                       3 x 29.76
+south strip                            margin row and 10  41.58 um
+                                       rows of 3.78 um
+top strip                              130 um in whole    128.52 um
+                                       rows
+die height                             41.58 + 1,746.36   1,916.46 um
+                                       + 128.52
+block die                              4,316.16 x         8,271,748 um2,
+                                       1,916.46           2.25 to 1
+top strip use                          placed top cells   about 40%
+                                       over its area
+====================================== ================== ================
+
+No channel from 12 to 30 um puts a partition and a channel on a whole
+number of strap steps (36.48 um), so the widest, 29.76 um, is taken, and
+each partition strap gets a TopMetal2 strap of its own net and width.
+The figures are those of the placed layouts of both levels at RTL freeze,
+as recorded for release 2.0.
 
 17.7 Spare Cells
 ----------------

@@ -232,7 +232,7 @@ power at the virus load        25.76 mW          106.79 mW         estimate 103
                                                                    to 110 mW
 synthesized cells              15,763            7,669             32,000 and
                                                                    20,000
-die area                       1,836,636 um2     8,271,710 um2     at freeze
+die area                       1,836,612 um2     8,271,748 um2     at freeze
 ============================== ================= ================= ==============
 
 The mutant check passed at both levels. The partition's survivors are
@@ -281,11 +281,19 @@ below.
 ================ ======================= ============== =====================
 Level            Die                     Area           Utilization
 ================ ======================= ============== =====================
-``hist_part_lr`` 1,051.68 x 1,746.36 um  1,836,636 um2  52.0% of the core
+``hist_part_lr`` 1,051.68 x 1,746.36 um  1,836,612 um2  52.0% of the core
                                                         (948,396 um2 placed)
-``hist_top_lr``  4,316.16 x 1,916.46 um  8,271,710 um2  partitions at 52.0%,
+``hist_top_lr``  4,316.16 x 1,916.46 um  8,271,748 um2  partitions at 52.0%,
                                                         channels of 29.76 um
 ================ ======================= ============== =====================
+
+The areas are the sign-off's placement figures, 1,836,611.88 um2 in run
+042 (1.83661e+06 in runs/signoff.csv) and 8,271,747.99 um2 in run 043,
+which are the products of the dimensions beside them. An earlier version of
+this table and of section 5 gave 1,836,636 and 8,271,710 um2. Those two
+figures were written into the record by hand, match neither run's output
+nor the dimensions, and were corrected when the tables were checked
+against the runs' reports.
 
 8. Continuous Integration (Run 045)
 ===================================
