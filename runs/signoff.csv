@@ -189,3 +189,22 @@ hist_top_lp_eco2,setup_slack_ns,0.67139
 hist_top_lp_eco2,synth_cells,7646
 hist_top_lp_eco2,timed_endpoints,14044
 hist_top_lp_eco2,wire_length_um,1.0928e+06
+hist_top_lr,bench_correct_cycles,2085
+hist_top_lr,bench_cycles,36261
+hist_top_lr,bench_hits_per_cycle,16
+hist_top_lr,bench_part_hits_per_cycle,4
+hist_top_lr,bench_workload_end_ns,258676
+hist_top_lr,bench_workload_start_ns,9622.1
+hist_top_lr,cell_area_um2,266842
+hist_top_lr,core_area_um2,8.22996e+06
+hist_top_lr,die_area_um2,8.27175e+06
+hist_top_lr,excepted_endpoints,5206
+hist_top_lr,exceptions,9
+hist_top_lr,hold_slack_ns,0.088905
+hist_top_lr,max_delays_ns,58.695
+hist_top_lr,period_ns,8.695
+hist_top_lr,power_mw,106.606
+hist_top_lr,setup_slack_ns,0.819903
+hist_top_lr,synth_cells,7669
+hist_top_lr,timed_endpoints,14094
+hist_top_lr,wire_length_um,1.47081e+06
