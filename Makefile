@@ -55,6 +55,7 @@ include flow/lp_top.mk
 include flow/lp_checks.mk
 include flow/lp_ir.mk
 include flow/lp_decks.mk
+include flow/lr_decks.mk
 include flow/eco2.mk
 include flow/lockstep.mk
 include flow/bench_faults.mk
@@ -181,8 +182,8 @@ signoff-release-2.0:
 	$(MAKE) ir-top-lr || status=1; \
 	$(MAKE) signoff-top-lr || status=1; \
 	$(MAKE) checks-lr || status=1; \
-	$(MAKE) power-correct-lr || status=1; \
-	$(MAKE) check-ir-correct-lr || status=1; \
+	$(MAKE) handoff-lr || status=1; \
+	$(MAKE) handoff-check-lr || status=1; \
 	exit $$status
 
 # The bench's ring checks are first seen to fail on faulty sources. Release
@@ -224,6 +225,7 @@ include flow/handoff_eco1.mk
 include flow/handoff_125.mk
 include flow/handoff_lp.mk
 include flow/handoff_eco2.mk
+include flow/handoff_lr.mk
 
 # ----------------------------------------------------------------------------
 # Generated records
