@@ -495,18 +495,100 @@ release it starts from.
 10. Release 2.0, Long-Range Derivative
 ======================================
 
-Release 2.0 is in progress and is not released. It holds 1,024 bins a
-pixel and runs at 115 MHz only. The ports that change width are
-``pix_bin[159:0]``, with channel ``c`` in bits ``10c+9:10c``, and
-``hist_tuser[11:0]``, and a frame is 4,096 beats with ``hist_tlast`` on
-bin 1,023 of pixel 3 (Interface Specification, section 12).
+Release 2.0 holds 1,024 bins a pixel in the kit's 1024x16 and runs at
+115 MHz only. The block keeps release 1.4's function, port names, clocks,
+modes, ring protocol and register map, with the changes below
+(Specification, section 17; Interface Specification, section 12). Its
+figures come from the runs of its sign-off (runs 046 to 054).
 
-The timing generator must leave at least 5,260 core cycles between a frame
-strobe and the next shot strobe, against 2,700 in release 1.4, because
-readout now ends up to 5,210 cycles after the frame strobe. A first shot
-strobe sooner than that skips the next frame. After a core reset the
-clearing pass takes 1,024 cycles, and the background window covers bins
-960 to 1,023 until the host writes ``BG_FIRST`` and ``BG_LAST``.
+10.1 Ports and Frames
+---------------------
 
-The block's outline, pins, taps, chains, views and power are given here
-once the derivative's layout reaches RTL freeze.
+=============================== ================== =========================
+Item                            Release 1.4        Release 2.0
+=============================== ================== =========================
+``pix_bin``                     ``[143:0]``, 9     ``[159:0]``, 10 bits a
+                                bits a channel     channel, channel ``c`` in
+                                                   bits ``10c+9:10c``
+``hist_tuser``                  ``[10:0]``         ``[11:0]``, bin in bits
+                                                   ``9:0``, pixel in
+                                                   ``11:10``
+beats a frame                   2,048              4,096, ``hist_tlast`` on
+                                                   bin 1,023 of pixel 3
+clearing pass after core reset  512 cycles         1,024 cycles
+least frame strobe to next shot 2,700 cycles       5,260 cycles
+strobe
+background window at reset      bins 448 to 511    bins 960 to 1,023
+(``BG_FIRST``, ``BG_LAST``)                        (0x03C0, 0x03FF)
+=============================== ================== =========================
+
+The timing generator must leave at least 5,260 core cycles between a
+frame strobe and the next shot strobe, because readout ends up to 5,210
+cycles after the frame strobe. A first shot strobe sooner than that skips
+the next frame. From reset the background window covers the top 64 bins,
+until the host writes ``BG_FIRST`` and ``BG_LAST`` and commits them
+(Interface Specification, section 12.4).
+
+10.2 Outline and Pins
+---------------------
+
+The block is 4,316.16 x 1,916.46 um (8,271,748 um2), with four partitions
+of 1,051.68 x 1,746.36 um in a row along the south edge, channels of
+29.76 um, a south strip of 41.58 um and a top strip of 128.52 um
+(Specification, section 17.6). The supply taps stand on the north edge,
+five per rail: VDD at x = 432, 1,295, 2,158, 3,021 and 3,885 um, each VSS
+tap 44 um east of its VDD tap, at y = 1,904.46 um on TopMetal2. Signals use
+Metal1 to TopMetal1.
+
+The top's pins, generated from its hand-off LEF by ``make records-lr``, are
+listed below. Each pixel's ``pix_bin``, ``pix_valid`` and ``pix_ready``
+stand on the south edge under the partition that serves it.
+
+.. include:: pin_table_lr.rst
+
+10.3 Hand-off Views
+-------------------
+
+The ``handoff-lr`` target writes both levels' views into
+build/handoff_lr/hist_part_lr/ and build/handoff_lr/hist_top_lr/ under the
+names of section 9.1, with the level's cell name (``hist_part``,
+``hist_top``): GDS, DEF, netlist, LEF, Liberty at the slow, typical and
+fast corners (one session a corner, at the sign-off's RC), SPEF of the
+slow and fast corners, SDC of ``func`` and ``shift``, the workload
+activity of both netlists from one run, and the drop results of each rail
+in ir/. ``handoff-check-lr`` reads them back: the views against the DEF,
+the SDCs by timing both modes, the GDS against the DEF, the activity by
+its clocks, the power by two timers and each drop run against the
+handed-off DEF.
+
+The workload's accumulation window runs from 9,622.1 to 258,676 ns at
+8.695 ns. The block draws 106.61 mW in it, a partition 25.76 mW (run
+047). Over the second gap's correction phase (160,480 to 178,438 ns) the
+block draws 118.37 mW and a partition 28.53 mW (run 049), so a chip that
+budgets the block's supply should take the correction phase's figures for
+its length, as for release 1.3. The worst static drop summed over both
+levels is 0.260% on VDD and 0.203% on VSS at that power.
+
+10.4 Spare Cells
+----------------
+
+Both levels carry spare cells for metal-only changes (Specification,
+section 17.7). A group holds, side by side on one row, a tie-low and a
+tie-high cell and one each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``. The
+partition has 32 groups on an 8 by 4 grid over its logic region, at
+x = 50.88 to 969.60 um and y = 1,009.26 to 1,636.74 um; the top has 20
+along the middle row of the top strip, at y = 1,852.20 um, every 215.5 um
+from x = 115.68 um. Each level lists its groups with the cell positions in
+reports/spares.txt of its build folder.
+
+Every spare's instance name starts with ``spare_``, every data input is on
+one of the group's tie cells, the flip-flop's reset is tied high and its
+clock pin is on a ``core_clk`` leaf, and every output is open. They are on
+no scan chain. A metal-only change finds the nearest group by query,
+disconnects the inputs it needs from the tie nets, connects them and the
+output to the nets to change, and reroutes only the touched nets
+(incremental global routing, the touched nets' wires taken off, detailed
+routing). No cell moves or is added, so the base layers stay as released.
+A spare flip-flop is clocked already; one taken into use must be added
+to the scan chains by the change, or listed as unchained.

@@ -271,3 +271,13 @@ handoff-lr: $(LRH_HANDOFF)
 
 clean-handoff-lr:
 	rm -rf $(LRH_DIR)
+
+# ----------------------------------------------------------------------------
+# Generated records
+# ----------------------------------------------------------------------------
+
+# The pin table of the integration notes' section on release 2.0, from the
+# top's hand-off LEF
+.PHONY: records-lr
+records-lr: $(LRH_VIEWS)/hist_top.lef
+	python3 scripts/pin_table.py $(LRH_VIEWS)/hist_top.lef --out doc/pin_table_lr.rst
