@@ -2,15 +2,19 @@
 Release Notes
 ==========================================================
 
-Bangor-HIST has five releases and a sixth in progress, all built from one checkout. Releases 1.0
+Bangor-HIST has six releases, all built from one checkout. Releases 1.0
 and 1.1 run ``core_clk`` at 115 MHz, releases 1.2 and 1.3 at 125 MHz, and
 release 1.3 stops the clocks of idle registers. Release 1.4 is releases 1.1
-and 1.3 with a commit fault of the top fixed by ECO 2. The sign-off state
+and 1.3 with a commit fault of the top fixed by ECO 2. Release 2.0 is the
+long-range derivative with 1,024 bins a pixel. The sign-off state
 of every level is given in `Bangor-HIST Lidar Histogrammer
 <../README.rst>`_, section 3, and every run is listed in the Run Table.
 
-1. Release 2.0 (in progress)
-============================
+1. Release 2.0
+==============
+
+1.1 Changes
+-----------
 
 Release 2.0 is the long-range derivative: release 1.4's low-power function
 (release 1.3 with ECO 1 and ECO 2) with 1,024 bins of 16-bit counts a pixel
@@ -20,10 +24,92 @@ Its function, widths, frame timing, registers, read path, floorplan and
 spare cells are in the Specification, section 17, and the Interface
 Specification, section 12. The RTL and bench changes are patches in lr/,
 applied to a copy after release 1.4's low-power list, so releases 1.0 to
-1.4 rebuild unchanged.
+1.4 rebuild unchanged. RTL freeze is at ab0778b (RTL) and 75a46ce (bench),
+and no later change touched lr/.
 
-The release is built to RTL freeze. Its state, the runs behind each figure
-and what is open are in the README and the run records of release 2.0.
+After the first full pass (runs 037 to 045) the top's layout changed in
+three ways, each from a failing check (Runs 046 to 054: Release 2.0 to
+Sign-off, sections 1 to 3):
+
+- A stage after the scan stitch takes off the nets that keep a scan port's
+  name after the stitch moved the port, with their tie-off buffers. Run
+  043's second driver on ``scan_out[8]`` and its six differing registers
+  of ``u_node`` came from one such net, which a repair had connected to.
+- The same stage takes off the slice regions after global placement, so
+  that the legality check reads a DEF without regions.
+- The ring clock's tree is built to a skew bound of 0.20 ns in place of a
+  ring_clk hold uncertainty of 0.30 ns that the flow had added, which
+  took the top's routed setup slack from +0.079 to +0.820 ns.
+
+1.2 Runs
+--------
+
+Release 2.0 is signed off by run 052, a clean-clone ``make signoff
+THREADS=10 SIGNOFF_FLAGS=--record`` of 46fc074 beside the project, so
+that the locked limits were compared, and by the release runs of run 053
+in the same clone. Run 052 took 149 minutes and gave SIGNOFF PASS at
+``hist_part_lr`` (30 checks) and ``hist_top_lr`` (31), the verdicts of
+run 032 at the nine levels of releases 1.0 to 1.4, ``compare-released``
+122 of 122 (release 1.4's entries against a build other than run 037,
+which wrote them) with both of its faults seen, and every own check and
+hand-off read-back passing. The release runs gave SIGNOFF PASS at both
+levels (31 and 32 checks). Its layouts are byte for byte those of the
+working tree's runs. Run 047 is the top's whole run in the
+working tree on the same layout, run 049 the own checks with the power and
+drop of both windows, run 050 the hand-off views, run 051 the kit's decks
+and run 054 CI.
+
+1.3 Targets and Results
+-----------------------
+
+The targets of release 2.0 against its figures are listed in the README,
+section 4. The limits are those of release 1.4 with the derivative's
+goals: 2,112 correction cycles at most, and the die areas measured at RTL
+freeze, 1,836,700 um2 for the partition and 8,271,800 um2 for the block.
+
+1.4 Closed Items
+----------------
+
+- ``hist_top_lr`` passes ``structure``, ``equiv``, ``rtl``, ``placement``
+  and ``faults``, which failed in run 043, and records its figures.
+- The scan check of the top reads the netlist written from the routed DEF
+  and fails on any net with two drivers; the clock check reports ring_clk
+  beside core_clk at both levels. Each new rule is seen to fail on a fault.
+- The correction window's power and drop are measured at both levels: the
+  block draws 118.37 mW there against 106.61 mW in the virus window, and
+  the summed drop stays at 0.325% at 1.25 times that power.
+- The hand-off views of both levels are built by make and read back.
+- Specification section 17.6 gives the measured floorplan, and the record's
+  die areas were corrected to the sign-off's figures.
+
+1.5 Make Targets
+----------------
+
+=============================== ===========================================
+Target                          Result
+=============================== ===========================================
+``signoff-release-2.0``         both levels' layouts, held data, power and
+                                drop runs, sign-off, own checks with the
+                                correction window, and hand-off views
+``lr-src``                      the patched copy in build/hist_top_lr/src
+``synth-part-lr``,              netlists of both levels
+``synth-top-lr``
+``final-part-lr``,              routed databases, GDS, SPEF, timing
+``final-top-lr``                reports, the partition's views and the
+                                top's netlist written from its DEF
+``signoff-part-lr``,            the sign-off of each level
+``signoff-top-lr``
+``checks-lr``                   floorplan, scan, reset, flat timing, clock,
+                                held data, drop of both windows
+``handoff-lr``,                 views of both levels in build/handoff_lr,
+``handoff-check-lr``            and their read-back
+``records-lr``                  the pin table of the Integration Notes,
+                                section 10.2
+``drc-full-part-lr``,           the kit's whole DRC deck and the strict
+``drc-full-top-lr``,            antenna deck on each level's GDS
+``antenna-strict-part-lr``,
+``antenna-strict-top-lr``
+=============================== ===========================================
 
 2. Release 1.4
 ==============
@@ -998,3 +1084,31 @@ item that is still open says so.
   corner, as in the releases.
 - Every layout stage's content stamp holds the thread count, so a make
   call with another ``THREADS`` than the last redoes the layout.
+
+7.5 Release 2.0
+---------------
+
+- The top's routed setup slack is +0.820 ns, but its worst paths still run
+  through long wires inside the exposure controller, which the placer
+  spreads along the strip. Two regions that held the controller by the
+  exposure ports overflowed global routing (23,000 and 73,000 tracks), so
+  the layout keeps the placer's spread.
+- Extraction spreads the ring tree past its bound of 0.20 ns: 0.38 ns over
+  the top node's registers at the slow corner, 0.44 ns across the block,
+  within the limit of 0.8 ns.
+- The partition's fast-corner hold slack is +0.068 ns, and flat timing's
+  +0.058 ns at a pixel input.
+- The correction window draws 118.37 mW, over the power estimate of 103
+  to 110 mW made for the virus window.
+- The release 2.0 flow copies parts of released scripts that cannot be
+  edited, among them the grade's grid in flow/lr/top_pdn.tcl, the
+  partition's floorplan and pin procedures, and the grouping of the clock
+  check in scripts/clock_metrics_lr.tcl. ``duplicates`` lists these pairs.
+- The scan check reads the top's netlist written from the DEF, but the
+  partition's from the layout tool; a port-name clash inside the
+  partition would show only in the sign-off's ``structure``.
+- Partition mutant 108 is seen only by the held-data check, as
+  ``hist_part_lp``'s P108; the partition keeps six survivors and the top
+  two, each listed with its reason.
+- The model's correction and readout bounds are those of one engine
+  walking every pixel, which is loose at 1,024 bins, as it was at 512.

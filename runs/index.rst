@@ -76,6 +76,21 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 043     hist_top_lr       sign-off  +0.079   0.00     +0.104  0         0     \-           lr.rst (FAIL)
 044     both 2.0 levels   checks    \-       \-       \-      \-        \-    \-           lr.rst
 045     CI, 41 steps      \-        \-       \-       \-      \-        \-    \-           lr.rst (17 min)
+046     hist_top_lr       global    \-       \-       \-      73,416,   \-    \-           release20.rst (two
+                          route                               23,184                         exposure regions)
+046     hist_top_lr       routed    +0.820   0.00     +0.089  0         0     \-           release20.rst
+047     hist_top_lr       sign-off  +0.820   0.00     +0.089  0         0     \-           release20.rst (PASS but
+                                                                                           the stale pending rows)
+048     hist_top_lr       gatesim   +0.079   0.00     +0.104  0         0     \-           release20.rst (run 043
+                                                                                           rebuilt)
+049     both 2.0 levels   checks    \-       \-       \-      \-        \-    \-           release20.rst (drop of
+                                                                                           both windows)
+050     both 2.0 levels   hand-off  \-       \-       \-      \-        \-    \-           release20.rst
+051     hist_top_lr       decks     \-       \-       \-      \-        0     \-           release20.rst
+052     all eleven        sign-off  +0.820   0.00     +0.089  0         0     \-           release20.rst (PASS,
+                                                                                           149 min)
+053     both 2.0 levels   release   +0.820   0.00     +0.089  0         0     \-           release20.rst (PASS)
+054     CI, 41 steps      \-        \-       \-       \-      \-        \-    \-           release20.rst (17 min)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

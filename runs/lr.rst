@@ -331,3 +331,6 @@ The items below are open or weak after this pass.
   looser than the RTL's 2,085 cycles, as it was at 512.
 - Mutant 108 of ``hist_part_lr`` is seen only by the held-data check
   (runs/mutants.rst).
+
+These items are taken up in the record "Runs 046 to 054: Release 2.0 to
+Sign-off".

@@ -378,4 +378,17 @@ hist_part_lr 108     the load of ``bg_pixel`` and ``bg_rate`` from    Both engin
                                                                       hold it (Release Notes, section 7).
 ==================== ================================================ ======================================
 
-The top's figures come from its whole run (runs/lr.rst).
+The top's mutant check ran in run 047, the top's whole run on its new
+layout (Runs 046 to 054: Release 2.0 to Sign-off, section 4), and caught
+29 of 30 drawn mutants and 19 of 20 control mutants, with the survivors of
+run 043 at the same numbers:
+
+==================== ================================================ ======================================
+Level, number        Mutant                                           Outcome
+==================== ================================================ ======================================
+hist_top_lr 21       bit 3 of the top node's ``FLAG_CLEAR`` address   No effect at the ports, as T20 of
+                     compare stuck at 0                               release 1.3.
+hist_top_lr 103      the readout end qualified by the READOUT phase   No effect, as T103 of release 1.3.
+(control)            stuck at 1                                       Readout of pixel 3 can only end in
+                                                                      that phase.
+==================== ================================================ ======================================
