@@ -640,3 +640,60 @@ After ``core_rst_n`` rises, the core leaves reset within 4 core cycles,
 ``pix_ready`` rises, the 1,024-cycle CLEAR phase runs, and the partition
 waits in SYNC for a frame strobe. The sixteen exposure updates that follow
 a core reset leave ``exp_*`` before CLEAR ends, as in release 1.4.
+
+13. Node Identification (Release 2.1)
+=====================================
+
+Release 2.1 (levels ``hist_top_lr_eco3`` and ``hist_part_lr_eco3``) is
+release 2.0 with a new tag in ``NODE_ID``, so that a host can tell the
+long-range block from a 512-bin one before it writes a register. Its
+ports, its other registers and every behaviour of the ring, the latency
+and the done bits included, are those of release 2.0 (section 12).
+
+13.1 Tag
+--------
+
+``NODE_ID`` (address 0x0F, read only) reads ``{tag, node number}``: the
+tag in bits 15 to 8, zero in bits 7 to 3 and the node number in bits 2
+to 0. In release 2.1 the tag is 0x4C at every node, so the five nodes read
+0x4C00 (the top node, node 0) and 0x4C01 to 0x4C04 (the partitions' nodes
+1 to 4). A write to ``NODE_ID`` is taken, sets done and changes nothing, as
+in every release.
+
+============ ============================= ========= ===============================
+Release      Levels                        Tag       ``NODE_ID`` at nodes 0 to 4
+============ ============================= ========= ===============================
+1.0          ``hist_top``                  0x48      0x4800 to 0x4804
+1.1          ``hist_top_eco1``             0x48      0x4800 to 0x4804
+1.2          ``hist_top_125``              0x48      0x4800 to 0x4804
+1.3          ``hist_top_lp``               0x48      0x4800 to 0x4804
+1.4          ``hist_top_eco2``,            0x48      0x4800 to 0x4804
+             ``hist_top_lp_eco2``
+2.0          ``hist_top_lr``               0x48      0x4800 to 0x4804
+2.1          ``hist_top_lr_eco3``          0x4C      0x4C00 to 0x4C04
+============ ============================= ========= ===============================
+
+The tag differs from 0x48 in bit 10 of the read value only. A host reads
+node 0's ``NODE_ID`` before any write: 0x4C00 means release 2.1, with the
+long-range frame, window fields and frame gap of section 12, and 0x4800
+means a release from 1.0 to 2.0, which the host tells apart by the other
+means of the integration notes.
+
+13.2 When the Tag Reads
+-----------------------
+
+A read of ``NODE_ID`` returns the tag at any time that a packet is taken:
+
+- After a core reset alone, from the first packet on: ``NODE_ID`` is no
+  status register, so the core's reset does not affect it (section 8.5).
+- In mid-traffic, between other reads, writes and commits, and while the
+  core runs a frame.
+- After a ring reset, the first packet that a node takes is the first
+  whose start byte is sampled at edge ``R + 2`` or later (section 8.3). A
+  read of ``NODE_ID`` with its start byte at ``R + 2`` returns the tag. A
+  read with its start byte at ``R + 1`` is taken by no node: it leaves the
+  ring unchanged, with done clear, and returns no tag.
+
+A read addressed to no node, and every byte of a packet that passes a node
+without being taken there, leaves that node unchanged: the new tag bit is
+driven only into a read's data at the node that takes it.
