@@ -98,7 +98,16 @@ STICKY_FLAGS    = {
 # A start byte before this many ring cycles after a ring reset is dropped
 RING_RESET_DROP = 2
 
-NODE_ID_BASE    = 0x4800
+# NODE_ID reads the tag in its high byte and the node number in its low
+# byte. The tag is 0x4C in release 2.1 and 0x48 in every earlier one.
+NODE_ID_TAG     = 0x48
+NODE_ID_TAGS    = (0x48, 0x4C)
+NODE_ID_BASE    = NODE_ID_TAG << 8
+
+
+def node_id(node, tag=NODE_ID_TAG):
+    return (tag << 8) | node
+
 
 # Staged registers: address -> (reset value, write mask)
 TOP_STAGED      = {
@@ -404,10 +413,14 @@ class _Frame:
 # ----------------------------------------------------------------------------
 
 class HistTop:
-    def __init__(self, release="1.0", bins=BINS):
+    def __init__(self, release="1.0", bins=BINS, node_id_tag=NODE_ID_TAG):
         if release not in RELEASES:
             raise ValueError(f"release {release!r} is not one of {RELEASES}")
+        if node_id_tag not in NODE_ID_TAGS:
+            raise ValueError(f"NODE_ID tag {node_id_tag!r} is not one of "
+                             f"{[hex(tag) for tag in NODE_ID_TAGS]}")
         self.release = release
+        self.node_id_tag = node_id_tag
         self.sticky = STICKY_FLAGS[release]
         self.sizes = Sizes(bins)
         self.staged = reset_values(TOP_STAGED)
@@ -785,7 +798,7 @@ class HistTop:
         if address == RING_FLAGS:
             return self.ring_flags
         if address == NODE_ID:
-            return NODE_ID_BASE | TOP_NODE
+            return node_id(TOP_NODE, self.node_id_tag)
         return self.status.get(address, 0)
 
     def _top_write(self, address, value):
@@ -798,7 +811,7 @@ class HistTop:
         if address in part.staged:
             return part.staged[address]
         if address == NODE_ID:
-            return NODE_ID_BASE | part.node
+            return node_id(part.node, self.node_id_tag)
         if address == PHASE:
             return self.phase
         return part.status.get(address, 0)

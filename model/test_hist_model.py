@@ -15,18 +15,20 @@ import hist_model as hm
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
-# Bin counts of the releases, with the background window's reset values
+# Bin counts of the releases, with the background window's reset values,
+# and the tags of NODE_ID
 BIN_COUNTS = (hm.BINS, hm.LONG_RANGE_BINS)
 RESET_WINDOW = {512: (0x01C0, 0x01FF), 1024: (0x03C0, 0x03FF)}
+NODE_ID_TAGS = (0x48, 0x4C)
 
 
 def exact_rate(n, d):
     return -math.log1p(-n / d) * 32768
 
 
-def settled_model(release="1.0", bins=hm.BINS):
+def settled_model(release="1.0", bins=hm.BINS, tag=hm.NODE_ID_TAG):
     """A model past CLEAR, waiting in SYNC with the reset updates applied."""
-    model = hm.HistTop(release, bins)
+    model = hm.HistTop(release, bins, tag)
     model.run(model.sizes.clear_cycles + hm.CLEAR_GUARD + 1)
     return model
 
@@ -61,27 +63,34 @@ def ring_commit(model, hooks=None):
 
 
 class SizedCases:
-    """Cases that run once for each bin count."""
+    """Cases that run once for each bin count and NODE_ID tag."""
 
     bins = hm.BINS
+    tag = hm.NODE_ID_TAG
 
     @property
     def sizes(self):
         return hm.Sizes(self.bins)
 
     def model(self, release="1.0"):
-        return hm.HistTop(release, self.bins)
+        return hm.HistTop(release, self.bins, self.tag)
 
     def settled(self, release="1.0"):
-        return settled_model(release, self.bins)
+        return settled_model(release, self.bins, self.tag)
+
+    def node_id(self, node):
+        return (self.tag << 8) | node
 
 
 def at_each_size(cases):
-    """Add a test class of the cases for every bin count."""
+    """Add a test class of the cases for every bin count and tag."""
     for bins in BIN_COUNTS:
-        name = f"{cases.__name__}{bins}"
-        globals()[name] = type(name, (cases, unittest.TestCase),
-                               {"bins": bins})
+        for tag in NODE_ID_TAGS:
+            name = f"{cases.__name__}{bins}"
+            if tag != hm.NODE_ID_TAG:
+                name += f"Tag{tag:02X}"
+            globals()[name] = type(name, (cases, unittest.TestCase),
+                                   {"bins": bins, "tag": tag})
     return cases
 
 
@@ -116,6 +125,30 @@ class TestSizes(unittest.TestCase):
         for bins in (0, 32, 1000, 1536):
             with self.assertRaises(ValueError):
                 hm.Sizes(bins)
+
+
+class TestNodeIdTag(unittest.TestCase):
+    def test_default_is_released(self):
+        model = hm.HistTop()
+        self.assertEqual(model.node_id_tag, 0x48)
+        self.assertEqual([ring_read(model, node, hm.NODE_ID)[1]
+                          for node in range(5)],
+                         [0x4800, 0x4801, 0x4802, 0x4803, 0x4804])
+        self.assertEqual(hm.NODE_ID_BASE, 0x4800)
+
+    def test_release_21(self):
+        model = hm.HistTop("1.1", hm.LONG_RANGE_BINS, 0x4C)
+        self.assertEqual([ring_read(model, node, hm.NODE_ID)[1]
+                          for node in range(5)],
+                         [0x4C00, 0x4C01, 0x4C02, 0x4C03, 0x4C04])
+        for node in range(5):
+            self.assertEqual(hm.node_id(node, 0x4C) ^ hm.node_id(node),
+                             1 << 10)
+
+    def test_tag_checked(self):
+        for tag in (0x00, 0x49, 0x4800, -1):
+            with self.assertRaises(ValueError):
+                hm.HistTop(node_id_tag=tag)
 
 
 # ----------------------------------------------------------------------------
@@ -549,8 +582,60 @@ class TestRing(SizedCases):
         model = self.settled()
         for node in range(5):
             byte0, value = ring_read(model, node, hm.NODE_ID)
-            self.assertEqual(value, 0x4800 | node)
-            self.assertTrue(byte0 & hm.BYTE0_DONE)
+            self.assertEqual(value, self.node_id(node))
+            self.assertEqual(byte0, hm.BYTE0_DONE | node)
+
+    def test_node_id_in_core_reset(self):
+        model = self.settled()
+        model.core_reset()
+        for node in range(5):
+            self.assertEqual(ring_read(model, node, hm.NODE_ID),
+                             (hm.BYTE0_DONE | node, self.node_id(node)))
+        model.core_release()
+        for node in range(5):
+            self.assertEqual(ring_read(model, node, hm.NODE_ID)[1],
+                             self.node_id(node))
+
+    def test_node_id_in_traffic(self):
+        model = self.settled()
+        ring_write(model, 0, hm.BG_HIGH, 0x1234)
+        ring_write(model, 2, hm.BG_FIRST, 0x0040)
+        self.assertTrue(ring_commit(model)[0] & hm.BYTE0_DONE)
+        model.cycle(frame=True)
+        model.cycle(shot=True, hits={0: 3, 9: 3})
+        for node in range(5):
+            self.assertEqual(ring_read(model, node, hm.NODE_ID)[1],
+                             self.node_id(node))
+            ring_write(model, node, hm.NODE_ID, 0xFFFF)
+            ring_read(model, node, hm.BG_HIGH if node == 0 else hm.PHASE)
+        self.assertEqual(ring_read(model, 0, hm.BG_HIGH)[1], 0x1234)
+        self.assertEqual(ring_read(model, 2, hm.BG_FIRST)[1], 0x0040)
+        for node in range(5):
+            self.assertEqual(ring_read(model, node, hm.NODE_ID)[1],
+                             self.node_id(node))
+
+    def test_node_id_after_ring_reset(self):
+        # A read whose start byte comes at R + 1 is taken by no node and
+        # leaves unchanged, one at R + 2 returns the tag
+        model = self.model("1.1")
+        for node in range(5):
+            read = hm.packet(hm.CMD_READ, node, hm.NODE_ID, 0x5AC3)
+            for offset in (1, 2):
+                with self.subTest(node=node, offset=offset):
+                    cycles = idle(offset) + cycles_of(read) + idle(1)
+                    out = model.ring_stream(cycles, after_ring_reset=True)
+                    answer = out[offset:offset + hm.PACKET_BYTES]
+                    if offset == 1:
+                        self.assertEqual(out, [(False, False, data)
+                                               for _, _, data in cycles])
+                    else:
+                        self.assertEqual(
+                            answer,
+                            [(True, True, read[0] | hm.BYTE0_DONE),
+                             (True, False, hm.NODE_ID),
+                             (True, False, self.tag),
+                             (True, False, node)])
+                    self.assertEqual(flags(model), 0)
 
     def test_reset_values(self):
         model = self.settled()
@@ -576,7 +661,7 @@ class TestRing(SizedCases):
 
         reply = ring_write(model, 1, hm.NODE_ID, 0x1234)
         self.assertTrue(reply[0] & hm.BYTE0_DONE)
-        self.assertEqual(ring_read(model, 1, hm.NODE_ID)[1], 0x4801)
+        self.assertEqual(ring_read(model, 1, hm.NODE_ID)[1], self.node_id(1))
         self.assertEqual(ring_read(model, 1, 0x77), (hm.BYTE0_DONE | 1, 0))
 
     def test_pass_through(self):
