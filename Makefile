@@ -66,6 +66,7 @@ include tools/lr.mk
 include flow/lr_part.mk
 include flow/lr_top.mk
 include flow/lr_checks.mk
+include flow/eco3.mk
 
 
 # ----------------------------------------------------------------------------
