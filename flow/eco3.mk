@@ -330,3 +330,12 @@ final-part-lr-eco3: $(E3P_DIR)/6_final.odb $(E3P_DIR)/6_final_def.v $(E3P_DIR)/6
 final-top-lr-eco3: $(E3_DIR)/6_final.odb $(E3_DIR)/6_final_def.v $(E3_DIR)/6_final.gds $(E3_SPEFS) \
 	$(E3_DIR)/reports/6_final_timing.rpt $(E3_SYNTH)/hist_top.v
 image-eco3: doc/img/hist_part_lr_eco3_change.png doc/img/hist_top_lr_eco3_change.png
+
+# ----------------------------------------------------------------------------
+# Released levels against their manifest
+# ----------------------------------------------------------------------------
+
+# Release 2.0's levels join the manifest, which is written again from a
+# clean build of release 2.0's commit, so that every later build shows them
+# unchanged
+RELEASED_DIRS += $(LRP_DIR) $(LR_DIR)

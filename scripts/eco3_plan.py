@@ -29,7 +29,8 @@
 #    group's inv, nand2 and nor2, each kind at most once, on tapped nets that pass
 #    the layer rule; a mux2 then gives the pin its new value. The fewest
 #    gates win, then the shortest taps from the cut pin (to the nearest pin
-#    or wire point of each tapped net), then the shallowest cut.
+#    or wire point of each tapped net), then the shallowest cut. A tapped
+#    net must stay within the library's fanout limit of 8 with its new loads.
 # 5. Groups. Spare groups whose needed gates are unused, nearest the cut
 #    pin first. The round takes the first that routes clean.
 #
@@ -578,6 +579,16 @@ def plan(args):
             mux = {"S": select_net, "A0": cut_net, "A1": other} if polarity else \
                 {"S": select_net, "A1": cut_net, "A0": other}
             all_taps = list(dict.fromkeys(taps + extra))
+            # Each tapped net stays within the library's fanout limit with
+            # its new loads, and the cut net loses one load and gains one
+            added = {}
+            for kind, pins in gates + [("mux2", mux)]:
+                for net in pins.values():
+                    if not net.startswith("@"):
+                        added[net] = added.get(net, 0) + 1
+            added[cut_net] = added.get(cut_net, 0) - 1
+            if any(len(loads.get(net, [])) + count > args.max_fanout for net, count in added.items()):
+                continue
             cost = (len(kinds), sum(distance_from(net, *near) for net in all_taps), depth)
             options.append((cost, depth, cut_inst, cut_pin, cut_net, select, constant, gates + [("mux2", mux)],
                             all_taps))
@@ -637,6 +648,7 @@ def main():
     parser.add_argument("--candidates", type=int, default=80, help="tap candidates, nearest first")
     parser.add_argument("--groups", type=int, default=4, help="spare groups listed, nearest first")
     parser.add_argument("--show", type=int, default=8, help="term options listed, best first")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit, with the new loads")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
