@@ -137,6 +137,33 @@ def unchain(args):
     fail(f"no scan flop {args.instance or ''} whose Q drives exactly one scan input in {path}")
 
 
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
+
+
+def undo_cut(args):
+    """Put the cut pin of an ECO round back on its old net, as the round's
+    report names it ('cut: INSTANCE/PIN moves from OLD to NEW'), so that the
+    new term no longer reaches its register."""
+    report = Path(args.round).read_text()
+    cut = re.search(r"^cut: (\S+)/(\w+) moves from (\S+) to (\S+)$", report, re.MULTILINE)
+    if not cut:
+        fail(f"no cut in {args.round}")
+    inst, pin, old, new = cut.groups()
+    path = Path(args.netlist)
+    text = path.read_text()
+    for match in INSTANCE.finditer(text):
+        if match.group(2).lstrip("\\") != inst:
+            continue
+        found = pin_of(match, pin)
+        if not found or found[2].lstrip("\\").strip() != new:
+            fail(f"{inst}/{pin} is not on {new} in {path}")
+        path.write_text(replace_spans(text, [(found[0], found[1], verilog_name(old))]))
+        print(f"plant: {inst}/{pin} moved back from {new} to {old}")
+        return
+    fail(f"no instance {inst} in {path}")
+
+
 def second_driver(args):
     """Add a buffer that drives a port's net, fed from the net of the first
     tie cell, so that the port has two drivers."""
@@ -290,6 +317,11 @@ def main():
     command.add_argument("netlist")
     command.add_argument("--instance", help="instance name without its escape, else the first that fits")
     command.set_defaults(run=unchain)
+
+    command = commands.add_parser("undo-cut")
+    command.add_argument("netlist")
+    command.add_argument("round", help="the round's report, which names the cut")
+    command.set_defaults(run=undo_cut)
 
     command = commands.add_parser("second-driver")
     command.add_argument("netlist")
