@@ -67,6 +67,7 @@ include flow/lr_part.mk
 include flow/lr_top.mk
 include flow/lr_checks.mk
 include flow/eco3.mk
+include flow/eco3_checks.mk
 
 
 # ----------------------------------------------------------------------------
@@ -187,14 +188,37 @@ signoff-release-2.0:
 	$(MAKE) handoff-check-lr || status=1; \
 	exit $$status
 
+# Release 2.1 is ECO 3 on release 2.0's routed partition and top, which
+# reads release 2.0's sign-off parasitics, so it follows release 2.0. The
+# partition goes first, since the top reads its views, GDS and whole run.
+.PHONY: signoff-part-lr-eco3 signoff-top-lr-eco3 signoff-release-2.1
+signoff-part-lr-eco3: final-part-lr-eco3
+	signoff run signoff/hist_part_lr_eco3.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_part_lr_eco3
+
+signoff-top-lr-eco3: final-top-lr-eco3
+	signoff run signoff/hist_top_lr_eco3.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hist_top_lr_eco3
+
+signoff-release-2.1:
+	status=0; \
+	$(MAKE) final-part-lr-eco3 || status=1; \
+	$(MAKE) final-top-lr-eco3 || status=1; \
+	$(MAKE) ir-part-lr-eco3 || status=1; \
+	$(MAKE) signoff-part-lr-eco3 || status=1; \
+	$(MAKE) ir-top-lr-eco3 || status=1; \
+	$(MAKE) signoff-top-lr-eco3 || status=1; \
+	$(MAKE) checks-lr-eco3 || status=1; \
+	$(MAKE) handoff-lr-eco3 || status=1; \
+	$(MAKE) handoff-check-lr-eco3 || status=1; \
+	exit $$status
+
 # The bench's ring checks are first seen to fail on faulty sources. Release
 # 1.1 is ECO 1 on the released routed top, which reads the parasitics of the
 # top's sign-off run, so it follows release 1.0. The correlation of the
-# grade's timing reads release 1.1's sign-off runs. Once every release is
-# built, releases 1.0 to 1.3 are compared with their manifest. The coverage
-# and mutant figures that the failing commit run hides at the released
-# levels are measured by probe runs that sign nothing off. Release 2.0
-# comes last.
+# grade's timing reads release 1.1's sign-off runs. The coverage and mutant
+# figures that the failing commit run hides at the released levels are
+# measured by probe runs that sign nothing off. Releases 2.0 and 2.1 come
+# last. Once every release is built, releases 1.0 to 2.0 are compared with
+# their manifest.
 signoff: final-part final-top
 	status=0; \
 	$(MAKE) eco2-src || status=1; \
@@ -209,10 +233,11 @@ signoff: final-part final-top
 	$(MAKE) signoff-release-1.2 || status=1; \
 	$(MAKE) signoff-release-1.3 || status=1; \
 	$(MAKE) signoff-release-1.4 || status=1; \
-	$(MAKE) compare-released || status=1; \
-	$(MAKE) compare-released-fault || status=1; \
 	$(MAKE) mutants-probe || status=1; \
 	$(MAKE) signoff-release-2.0 || status=1; \
+	$(MAKE) signoff-release-2.1 || status=1; \
+	$(MAKE) compare-released || status=1; \
+	$(MAKE) compare-released-fault || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
