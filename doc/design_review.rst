@@ -362,3 +362,51 @@ D3   The background window's reset value     moderate  Reset values 0x03C0 and 0
 The tests of this table are listed with the runs that ran them in the
 records of release 2.0. A test that has not run yet is named there as
 open.
+
+9. Review of ECO 3
+==================
+
+ECO 3 (release 2.1) sets ``NODE_ID``'s tag to 0x4C, a change of data bit
+10 of the read value only, by a metal-only round on release 2.0's routed
+partition and top with the spare cells that release 2.0 placed. Its plan
+was reviewed against the requirements, the whole plan and the released
+project, where release 2.0's databases were not on hand in release 1.0's
+routed top, which has the same ``ring_node`` and router. One spare group
+(inverter, nand2, nor2 and mux2) was found to suffice for the term if it
+is gated by the read select. Each finding was fixed in the plan.
+
+The findings of the review of ECO 3 are listed below.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+E1   Bit 10 of the read value is no net of   serious   Cut and tap points are chosen by query     ``frozen`` of both ECO levels with Metal5
+     its own: the read and byte multiplexers           on nets whose wiring has no shape above    and above held by ``layers``, the
+     merge into out_data[2]'s D input, so              Metal4 (scripts/eco3_plan.py); a tapped    ``nets_rerouted`` goal, ``make
+     the term must cut or tap an existing              net keeps its wiring and only the new      check-gds-layers-eco3`` and its
+     net. Such nets run on Metal1 to                   branch is routed, with every other wire    moved-cell fault, and the round's report
+     Metal5, so rerouting one removes                  held (flow/eco3/route.tcl); the round      of each level, which checks that every
+     Metal5 shapes and Via4, and                       stops before any edit if no point serves;  tapped net keeps all its shapes
+     ``layers`` and the layer comparison               the DEF is written before extraction;
+     fail. A database saved after                      the nets rerouted are bounded by name
+     extraction loses the router's patches,            from the round's report.
+     so thousands of nets count as
+     rerouted.
+E2   The round's first edit is refused,      serious   The round clears ``dont_touch`` on exactly The round's report of each level
+     because release 2.0 set                           the gates and tie nets that it takes       (flow/eco3/edit.tcl), the spare report of
+     ``dont_touch`` on every spare gate, tie           (found by query) and sets it again on the  each ECO database (flow/eco3/final.tcl)
+     cell and ``spare_*`` net, and the                 tie nets that still tie a spare; the ECO   and the integration notes, section 11.3
+     layout tool refuses to connect or                 database has it on every spare left. The
+     disconnect them.                                  integration notes' procedure gains the
+                                                       step.
+E3   A tag read in the first ring cycle      serious   After a ring reset the first tag read has  The node_id checks of the release 2.1
+     after a ring reset cannot return the              its start byte at R + 2, and a read at R + bench's ring run (``bench`` and
+     tag: a packet whose start byte is                 1 expects the packet unchanged with done   ``gatesim`` of both ECO levels), ``make
+     sampled before R + 2 is taken by no               clear (Interface Specification, section    check-node-id-lr-eco3`` on the ECO
+     node, so a bench that expects it at R             13.2). After a core reset the tag reads    netlists and ``node-id-released-lr-eco3``
+     or R + 1 fails on correct RTL and on              normally.                                  on release 2.0's
+     both ECO netlists.
+==== ======================================= ========= ========================================== ==========================================
+
+The tests of this table are listed with the runs that ran them in the
+records of release 2.1.

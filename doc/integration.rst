@@ -592,3 +592,86 @@ output to the nets to change, and reroutes only the touched nets
 routing). No cell moves or is added, so the base layers stay as released.
 A spare flip-flop is clocked already; one taken into use must be added
 to the scan chains by the change, or listed as unchained.
+
+11. Release 2.1, Node Identification
+====================================
+
+Release 2.1 (levels ``hist_top_lr_eco3`` and ``hist_part_lr_eco3``) is
+release 2.0 with one change: ``NODE_ID`` reads 0x4C and the node number at
+every node, 0x4C00 at the top node and 0x4C01 to 0x4C04 at the partitions'
+nodes (Interface Specification, section 13). The change is metal-only:
+the chip keeps release 2.0's base layers, and Metal5, TopMetal1 and
+TopMetal2 with their vias are release 2.0's too. Ports, pins, pin order,
+outline, placement, clock tree, supply taps, timing arcs and every other
+register and behaviour are release 2.0's, so section 10 holds for release
+2.1 as written.
+
+11.1 Host Rule
+--------------
+
+A host reads node 0's ``NODE_ID`` before any write. 0x4C00 means release
+2.1: 4,096-beat frames, 10-bit window fields with their reset values and a
+least frame gap of 5,260 cycles (section 10 and the Interface
+Specification, section 12). 0x4800 means a release from 1.0 to 2.0. Of
+these, only release 2.0 has the long-range frame; a host that must tell it
+from a 512-bin block still reads a window field's reset value, as before.
+
+The read follows the ring's rules: after a ring reset the first packet
+that any node takes is the first whose start byte is sampled at edge
+``R + 2`` or later, and an earlier read comes back unchanged with done
+clear. After a core reset alone, the tag reads from the first packet on.
+
+11.2 Spare Cells after ECO 3
+----------------------------
+
+ECO 3 took the cells below; every other spare cell, tie cell and spare net
+of release 2.0 is left, with ``dont_touch`` set again, and each ECO
+database's reports/spares.txt lists every spare as taken or left.
+
+========= ========= ===================================== ========================================
+Level     Group     Cells taken                           Left
+========= ========= ===================================== ========================================
+partition spare_26  ``spare_26_mux2_1``                   the group's inverter, nand2, nor2 and
+                                                          flip-flop; the other 31 groups whole
+                                                          (287 of 288 spare and tie cells)
+top       spare_8   ``spare_8_inv``, ``spare_8_nand2``,   the group's nor2 and flip-flop; the
+                    ``spare_8_mux2``                      other 19 groups whole (157 of 160)
+========= ========= ===================================== ========================================
+
+In the partition the nearest group, ``spare_18``, was tried first: its
+mux's output could not be reached under a held clock wire, so the round
+took the next group. Section 10.4 gives the groups' places.
+
+11.3 Procedure for a Metal-Only Change
+--------------------------------------
+
+Release 2.1's round (flow/eco3) is the procedure for later metal-only
+changes, at either level:
+
+1. Query before any edit. Write a netlist from the routed DEF, with the
+   DEF's net names, and find the nets that carry the new term's parts by
+   their function. Cut and tap only nets whose wiring has no shape above
+   Metal4, and stop if no such point serves. A tapped net keeps its
+   wiring; only a cut net, whose pins change, is routed again.
+2. Take the nearest spare group that holds the gates, found by query, and
+   check that each gate is unused: every input on a ``spare_*`` tie net,
+   the output open.
+3. Clear ``dont_touch`` on exactly the gates and tie nets taken. Release
+   2.0 set it on every spare gate, tie cell and ``spare_*`` net, and the
+   layout tool refuses to connect or disconnect them otherwise.
+4. Take the gates' inputs off their tie nets, connect them and the
+   outputs, and move the cut pin. Take the wiring off the cut net and off
+   each tie net that lost pins.
+5. Route only the change, on Metal1 to Metal4, in a session read from the
+   DEF in which every other net is special with its wiring held. Repair
+   antennas on the changed nets by rerouting only, since a diode is a
+   base-layer cell. Check that each tapped net keeps every shape.
+6. Put the change's wiring into the edited DEF, read the database from it,
+   set ``dont_touch`` again on every spare left, and write the spare
+   report. Extract only then, since extraction drops the router's patches.
+7. Compare each level's merged GDS with the released one layer by layer:
+   only Metal1 to Metal4 and Via1 to Via3 may change.
+
+A gate that the change takes must keep its inputs' nets within the
+library's fanout limit of 8. A spare flip-flop taken into use must also
+join the scan chains, which ECO 3 did not need.

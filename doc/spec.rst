@@ -1069,3 +1069,87 @@ top        20     115.68 to 4,211.52, about 215.5 apart 1,852.20
 
 The equivalence check accepts the spare flip-flops, so every group keeps
 one (run 039).
+
+18. Node Identification, ECO 3 (Release 2.1)
+============================================
+
+18.1 Function
+-------------
+
+Release 2.1 is release 2.0 with ``NODE_ID``'s tag 0x4C in place of 0x48,
+so that a host can tell the long-range block from a 512-bin one before it
+writes a register (Interface Specification, section 13). ``ring_node``
+holds the tag for both levels, so one RTL patch (eco/eco3) covers all five
+nodes, and the new read value differs from release 2.0's in data bit 10
+only, in the high byte of a read of address 0x0F at the node that takes
+it. Every other read, the ring's latency, the done bits, the flags and all
+else are release 2.0's. The tag of each release is:
+
+======= =================================== =====
+Release Levels                              Tag
+======= =================================== =====
+1.0     ``hist_part``, ``hist_top``         0x48
+1.1     ``hist_top_eco1``                   0x48
+1.2     ``hist_part_125``, ``hist_top_125`` 0x48
+1.3     ``hist_part_lp``, ``hist_top_lp``   0x48
+1.4     ``hist_top_eco2``,                  0x48
+        ``hist_top_lp_eco2``
+2.0     ``hist_part_lr``, ``hist_top_lr``   0x48
+2.1     ``hist_part_lr_eco3``,              0x4C
+        ``hist_top_lr_eco3``
+======= =================================== =====
+
+The patched copy of the sources is synthesized at both levels with release
+2.0's settings, only as the equivalence reference. No layout is built from
+it.
+
+18.2 Layout
+-----------
+
+The change is metal-only at both levels: no cell is added, removed, moved,
+resized or swapped, filler cells included, and the new term takes spare
+gates and existing cells' pins only. Metal5, TopMetal1 and TopMetal2 and
+their vias stay as released, so only Metal1 to Metal4 and Via1 to Via3
+change. One scripted round (flow/eco3) runs at both levels on release
+2.0's routed databases, after a plan (scripts/eco3_plan.py) made from
+release 2.0's routed DEF and a netlist written from it.
+
+Synthesis folded the tag's zero bits into each node's read multiplexer, so
+bit 10 has no net of its own. With A the decode of address 0x0F, H the
+high byte of a read at the node (valid, framed, byte index 2, access, not
+a write) and T = A and H, the plan found the following in release 2.0's
+netlists:
+
+- Partition: out_data[2]'s D input is a nand4 of four and-or terms
+  (``u_ring._0357_``). One of them takes bit 10 of a status word, the
+  passing byte and the held low byte. The net ``u_ring._0096_`` (an or4) carries not-T. The term
+  enters at the nand4's input A (net ``u_ring._0137_``): a spare mux2 passes
+  the old net while T is 0 and not-T, which is 0, while T is 1.
+- Top: D comes through a buffer from an o21ai (``u_node._2226_``) whose
+  input A2 carries the data of bit 10 through a long buffered wire, on
+  Metal5. The decode A is on one net (``u_node._0711_``), also on Metal5,
+  so it can be neither tapped nor cut. The term enters behind that buffer's
+  input (net ``u_node._0612_``, on Metal1 to Metal4), where the node's own
+  logic already gates the value with H, so A alone selects: not-A is
+  built from ``net2438`` (upper address nibble not zero) and
+  ``u_node._0459_`` (lower nibble 0xF) by a spare inverter and nand2, and a
+  spare mux2 passes the old net while A is 0 and not-A, which is 0, while
+  A is 1.
+
+The round clears ``dont_touch`` on exactly the spares and tie nets that it
+takes, routes only the changed nets on Metal1 to Metal4 with every other
+wire held, and writes the database and DEF before extraction (Design
+Review, section 9, findings E1 and E2). A path that the change makes fail
+is mended by rewiring or another spare gate, never by a new cell. The
+partition's abstract equals release 2.0's, pin by pin and obstruction by
+obstruction, so the top's placement of its four instances stands; the
+top's GDS merges the ECO partition's.
+
+18.3 Figures Kept
+-----------------
+
+The ECO levels keep release 2.0's limits, die-area goals included. Their
+own goals are: cells added, removed, moved and resized 0; nets rerouted at
+most those that the round names (5 in the partition, 8 in the top); and
+setup and hold slack at every corner and mode no more than 5 ps below
+release 2.0's sign-off figures.
