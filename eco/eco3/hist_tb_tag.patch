@@ -248,11 +248,18 @@
    //  Main
    // ==========================================================================
  
-@@ -3803,6 +4009,7 @@
+@@ -3803,8 +4009,14 @@
      else if (test_name == "exposure")    test_exposure();
      else if (test_name == "random")      test_random();
      else if (test_name == "cut")         test_cut();
 +    else if (test_name == "node_id")     test_node_id();
      else                                 fail($sformatf("unknown test %s", test_name));
  
++    // The ring run also carries the node_id checks, because sign-off takes
++    // no more than twelve bench runs
++    if (test_name == "ring")
++      test_node_id();
++
      // A run may add the cut test after its own one
+     if (test_name != "cut" && $test$plusargs("cut"))
+       test_cut();
