@@ -1150,6 +1150,6 @@ top's GDS merges the ECO partition's.
 
 The ECO levels keep release 2.0's limits, die-area goals included. Their
 own goals are: cells added, removed, moved and resized 0; nets rerouted at
-most those that the round names (5 in the partition, 8 in the top); and
+most those that the round names (4 in the partition, 8 in the top); and
 setup and hold slack at every corner and mode no more than 5 ps below
 release 2.0's sign-off figures.

@@ -133,7 +133,7 @@ check-node-id-lr-eco3: $(E3_SRC)/applied.txt
 		test -f $$netlist || { echo "missing input $$netlist"; exit 1; }; \
 	done
 	$(call eco3_node_id_run,$(E3_CHECKS)/node_id,$(E3_DIR)/6_final.v,$(E3P_DIR)/6_final.v)
-	@grep -h 'NODE_ID FAIL' $(E3_CHECKS)/node_id/sim.log | head -n 10
+	@{ grep -h 'NODE_ID FAIL' $(E3_CHECKS)/node_id/sim.log || true; } | head -n 10
 	@grep -q '^BENCH PASS' $(E3_CHECKS)/node_id/sim.log \
 		&& echo "check-node-id-lr-eco3: PASS, every node reads the tag 0x4C on the ECO netlists" \
 		|| { echo "check-node-id-lr-eco3: FAIL"; exit 1; }

@@ -48,11 +48,11 @@ figure = "cells_resized"
 max    = 0
 
 # The round's report (build/hist_part_lr_eco3/reports/round.rpt): the cut
-# net u_ring._0136_, the new net eco3_0, the tie net spare_19_low_1 that
-# lost the mux's inputs, and the tapped nets u_ring._0091_ and u_ring._0096_
+# net u_ring._0137_, the new net eco3_0, the tie net spare_26_low_1 that
+# lost the mux's inputs, and the tapped net u_ring._0096_
 [[goal]]
 figure = "nets_rerouted"
-max    = 5
+max    = 4
 
 # Release 2.0's sign-off slack (runs/signoff.csv) less 5 ps
 [[goal]]

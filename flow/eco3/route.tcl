@@ -176,7 +176,7 @@ foreach name [lsort $route_nets] {
   }
   set outside [lmap layer $layers {expr {$layer in $allowed ? [continue] : $layer}}]
   set kind [expr {$name in $taps ? "tapped" : "routed"}]
-  note [format "net %-28s %-6s %4d shapes, %8.2f um of wire on %s" $name $kind [llength $after] \
+  note [format "net %-28s %-6s %4d shapes, %8.2f um of metal (longest sides) on %s" $name $kind [llength $after] \
     [expr {$length / double([$block getDbUnitsPerMicron])}] [join $layers {, }]]
   if {[llength $outside] > 0} {
     note "FAIL: $name has shapes on $outside"
