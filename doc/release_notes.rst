@@ -2,19 +2,95 @@
 Release Notes
 ==========================================================
 
-Bangor-HIST has six releases, all built from one checkout. Releases 1.0
+Bangor-HIST has seven releases, all built from one checkout. Releases 1.0
 and 1.1 run ``core_clk`` at 115 MHz, releases 1.2 and 1.3 at 125 MHz, and
 release 1.3 stops the clocks of idle registers. Release 1.4 is releases 1.1
 and 1.3 with a commit fault of the top fixed by ECO 2. Release 2.0 is the
-long-range derivative with 1,024 bins a pixel. The sign-off state
+long-range derivative with 1,024 bins a pixel, and release 2.1 is release
+2.0 with ``NODE_ID``'s tag 0x4C, changed in metal only by ECO 3. The sign-off state
 of every level is given in `Bangor-HIST Lidar Histogrammer
 <../README.rst>`_, section 3, and every run is listed in the Run Table.
 
-1. Release 2.0
-==============
+1. Releases 2.1 and 2.0
+=======================
 
-1.1 Changes
------------
+1.1 Changes of Release 2.1
+--------------------------
+
+Release 2.1 (levels ``hist_part_lr_eco3`` and ``hist_top_lr_eco3``) is
+release 2.0 with ``NODE_ID``'s tag 0x4C at every node, so that a host can
+tell the long-range block from a 512-bin one before any write
+(Specification, section 18; Interface Specification, section 13;
+Integration Notes, section 11). The RTL and bench changes are the patches
+of eco/eco3, applied after lr/ to a copy, so releases 1.0 to 2.0 rebuild
+unchanged; the model's register map takes the tag as a parameter, 0x48 by
+default.
+
+The layouts are release 2.0's routed databases changed in metal only, by
+one scripted round at each level (flow/eco3): no cell is added, removed,
+moved or resized, the term takes one spare mux2 in the partition and an
+inverter, a nand2 and a mux2 of one group at the top, and only Metal1 to
+Metal4 and Via1 to Via3 change. The round clears ``dont_touch`` on exactly
+the spares and tie nets that it takes, routes only the change with every
+other wire held, and keeps each tapped net's wiring (Design Review,
+section 9).
+
+1.2 Runs of Release 2.1
+-----------------------
+
+Runs 055 to 063 (Runs 055 to 063: Release 2.1, ECO 3). In the working
+tree at b1a4ae2, run 057 gave SIGNOFF PASS at ``hist_part_lr_eco3`` (31
+checks) and run 058 at ``hist_top_lr_eco3`` (32), and run 059 passed every
+own check, the layer comparison of both GDS, both drop windows and the
+kit's decks. The clean-clone sign-off and the release runs are given in
+the README, section 3.
+
+1.3 Targets and Results of Release 2.1
+--------------------------------------
+
+The limits equal release 2.0's, die-area goals included. The ECO's own
+goals held at both levels: 0 cells added, removed, moved and resized; 4
+and 8 nets rerouted against bounds of 4 and 8; setup +0.464177 and
++0.819821 ns, hold +0.067754 and +0.089041 ns, within 5 ps of release
+2.0's (runs 057 and 058). The README, section 4, lists every target.
+
+1.4 Closed Items of Release 2.1
+-------------------------------
+
+- ``NODE_ID`` reads 0x4C00 to 0x4C04 on both ECO netlists, and the same
+  bench fails at every node on release 2.0's netlists.
+- Both levels' scan checks read netlists written from their routed DEFs,
+  which closes release 2.0's weakness of the partition's check.
+- Release 2.0's files join the manifest, written from run 052's clean
+  build of its release commit; its entries for releases 1.0 to 1.4 are
+  unchanged.
+
+1.5 Make Targets of Release 2.1
+-------------------------------
+
+=============================== ===========================================
+Target                          Result
+=============================== ===========================================
+``signoff-release-2.1``         both ECO levels' rounds, drop runs,
+                                sign-off, own checks and hand-off views
+``eco3-src``, ``synth-eco3``    the patched copy in
+                                build/hist_top_lr_eco3/src and its
+                                netlists, the equivalence references
+``final-part-lr-eco3``,         plan, round, database, GDS, SPEF, timing
+``final-top-lr-eco3``           reports and views of each level
+``checks-lr-eco3``              scan, reset, flat timing, clock, the tag on
+                                the netlists, LEF and GDS layer
+                                comparisons with their faults, held data,
+                                drop of both windows
+``handoff-lr-eco3``,            views of both levels in
+``handoff-check-lr-eco3``       build/handoff_lr_eco3, and their read-back
+``image-eco3``                  pictures of the changed regions
+``drc-full-top-lr-eco3``,       the kit's whole DRC deck and the strict
+``antenna-strict-*-lr-eco3``    antenna deck on each level's GDS
+=============================== ===========================================
+
+1.6 Changes of Release 2.0
+--------------------------
 
 Release 2.0 is the long-range derivative: release 1.4's low-power function
 (release 1.3 with ECO 1 and ECO 2) with 1,024 bins of 16-bit counts a pixel
@@ -41,8 +117,8 @@ Sign-off, sections 1 to 3):
   ring_clk hold uncertainty of 0.30 ns that the flow had added, which
   took the top's routed setup slack from +0.079 to +0.820 ns.
 
-1.2 Runs
---------
+1.7 Runs of Release 2.0
+-----------------------
 
 Release 2.0 is signed off by run 052, a clean-clone ``make signoff
 THREADS=10 SIGNOFF_FLAGS=--record`` of 46fc074 beside the project, so
@@ -59,16 +135,16 @@ working tree on the same layout, run 049 the own checks with the power and
 drop of both windows, run 050 the hand-off views, run 051 the kit's decks
 and run 054 CI.
 
-1.3 Targets and Results
------------------------
+1.8 Targets and Results of Release 2.0
+--------------------------------------
 
 The targets of release 2.0 against its figures are listed in the README,
 section 4. The limits are those of release 1.4 with the derivative's
 goals: 2,112 correction cycles at most, and the die areas measured at RTL
 freeze, 1,836,700 um2 for the partition and 8,271,800 um2 for the block.
 
-1.4 Closed Items
-----------------
+1.9 Closed Items of Release 2.0
+-------------------------------
 
 - ``hist_top_lr`` passes ``structure``, ``equiv``, ``rtl``, ``placement``
   and ``faults``, which failed in run 043, and records its figures.
@@ -82,8 +158,8 @@ freeze, 1,836,700 um2 for the partition and 8,271,800 um2 for the block.
 - Specification section 17.6 gives the measured floorplan, and the record's
   die areas were corrected to the sign-off's figures.
 
-1.5 Make Targets
-----------------
+1.10 Make Targets of Release 2.0
+--------------------------------
 
 =============================== ===========================================
 Target                          Result
@@ -1112,3 +1188,23 @@ item that is still open says so.
   two, each listed with its reason.
 - The model's correction and readout bounds are those of one engine
   walking every pixel, which is loose at 1,024 bins, as it was at 512.
+
+7.6 Release 2.1
+---------------
+
+- The top's new branch from ``net2438`` is long (its wiring grows from 80
+  to 148 shapes), because no net near the cut carries the upper address
+  nibble on Metal1 to Metal4. It runs on the ring clock, with 50 ns to
+  spare; a first plan whose branch ran beside the exposure controller's
+  long wire cost that path 0.05 ns and was dropped.
+- The round's own slack report times both corners in one session, which
+  mixes their clock arrivals; only the level's timing and sign-off, one
+  corner a session, judge the slack.
+- The partition's nearest spare group could not serve (its mux's output
+  lies under a held clock wire), so the round took the next; the
+  integration notes list the groups taken.
+- The hand-off views of release 2.1 reuse release 2.0's rules in a make of
+  their own, so their folders inside build/handoff_lr_eco3 keep release
+  2.0's level names.
+- Release 2.0's weaknesses of section 7.5 stand, except the partition's
+  scan check, which now reads a netlist written from its DEF.

@@ -91,6 +91,18 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
                                                                                            149 min)
 053     both 2.0 levels   release   +0.820   0.00     +0.089  0         0     \-           release20.rst (PASS)
 054     CI, 41 steps      \-        \-       \-       \-      \-        \-    \-           release20.rst (17 min)
+055     hist_part_lr_eco3 ECO round +0.464   0.00     +0.068  \-        0     \-           release21.rst (1 spare
+                                                                                           gate)
+055     hist_top_lr_eco3  ECO round +0.820   0.00     +0.089  \-        0     \-           release21.rst (3 spare
+                                                                                           gates)
+056     hist_part_lr_eco3 sign-off  +0.464   0.00     +0.068  0         0     \-           release21.rst (FAIL on
+                                                                                           design)
+057     hist_part_lr_eco3 sign-off  +0.464   0.00     +0.068  0         0     \-           release21.rst (PASS),
+                                                                                           mutants.rst
+058     hist_top_lr_eco3  sign-off  +0.820   0.00     +0.089  0         0     \-           release21.rst (PASS),
+                                                                                           mutants.rst
+059     both 2.1 levels   checks    \-       \-       \-      \-        0     \-           release21.rst (drop,
+                                                                                           masks, decks)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

@@ -392,3 +392,39 @@ hist_top_lr 103      the readout end qualified by the READOUT phase   No effect,
 (control)            stuck at 1                                       Readout of pixel 3 can only end in
                                                                       that phase.
 ==================== ================================================ ======================================
+
+Release 2.1 Survivors
+=====================
+
+The sign-off's mutant check ran on ``hist_part_lr_eco3`` in run 057 and on
+``hist_top_lr_eco3`` in run 058, with the release 2.1 bench on the patched
+copy, whose function differs from release 2.0's in ``NODE_ID``'s tag only.
+The draws were release 2.0's: the partition caught 27 of 30 drawn and 17
+of 20 control mutants, the top 29 of 30 and 19 of 20, and the survivors
+are release 2.0's at the same numbers, with the same outcomes:
+
+==================== ================================================ ======================================
+Level, number        Mutant                                           Outcome
+==================== ================================================ ======================================
+hist_part_lr_eco3 16 bit 9 of ``FRAMES_DONE`` stuck at 0              As ``hist_part_lr`` 16: no run has 512
+                                                                      frames.
+hist_part_lr_eco3 21 engine 0's last-write flag inverted              No effect, as ``hist_part_lr`` 21.
+hist_part_lr_eco3 24 engine 0's SRAM wait valid never reset           No effect, as ``hist_part_lr`` 24.
+hist_part_lr_eco3 98 pixel 0's read enable of the readout stuck on    No effect, as ``hist_part_lr`` 98.
+(control)
+hist_part_lr_eco3    engine 0's last divider stage valid never reset  No effect, as ``hist_part_lr`` 106.
+106 (control)
+hist_part_lr_eco3    the load of ``bg_pixel`` and ``bg_rate`` from    As ``hist_part_lr`` 108: only the
+108 (control)        engine 1 alone inverted                          held-data check sees it.
+hist_top_lr_eco3 21  bit 3 of the top node's ``FLAG_CLEAR`` address   No effect at the ports, as
+                     compare stuck at 0                               ``hist_top_lr`` 21.
+hist_top_lr_eco3 103 the readout end qualified by the READOUT phase   No effect, as ``hist_top_lr`` 103.
+(control)            stuck at 1
+==================== ================================================ ======================================
+
+No draw picked bit 10 of the read value; partition mutant 28 (bit 3 of
+the read value stuck at 1, in the same statement) was caught by the
+workload run. The two faults that put a round's
+cut pin back on its old net stand for it: each fails the node_id run of
+the ECO netlists, at node 0 and at nodes 1 to 4 (runs/release21.rst,
+section 5).
