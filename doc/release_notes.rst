@@ -42,8 +42,14 @@ Runs 055 to 063 (Runs 055 to 063: Release 2.1, ECO 3). In the working
 tree at b1a4ae2, run 057 gave SIGNOFF PASS at ``hist_part_lr_eco3`` (31
 checks) and run 058 at ``hist_top_lr_eco3`` (32), and run 059 passed every
 own check, the layer comparison of both GDS, both drop windows and the
-kit's decks. The clean-clone sign-off and the release runs are given in
-the README, section 3.
+kit's decks. Release 2.1 is signed off by run 061, a clean-clone ``make
+signoff THREADS=10 SIGNOFF_FLAGS=--record`` of c629225 beside the project,
+so that the locked limits were compared (188 minutes): SIGNOFF PASS at
+both 2.1 levels (31 and 32 checks) and at both 2.0 levels, the verdicts
+of releases 1.0 to 1.4 unchanged, ``compare-released`` 148 of 148 with
+both faults seen, and every own check and read-back passing. The release
+runs of run 062 in the same clone gave SIGNOFF PASS (32 and 33 checks),
+and CI passed 47 of 47 steps in a clean clone of 2d93256 (run 063).
 
 1.3 Targets and Results of Release 2.1
 --------------------------------------

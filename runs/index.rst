@@ -103,6 +103,11 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
                                                                                            mutants.rst
 059     both 2.1 levels   checks    \-       \-       \-      \-        0     \-           release21.rst (drop,
                                                                                            masks, decks)
+060     both 2.1 levels   hand-off  \-       \-       \-      \-        \-    \-           release21.rst
+061     all thirteen      sign-off  +0.820   0.00     +0.089  0         0     \-           release21.rst (PASS,
+                                                                                           188 min)
+062     both 2.1 levels   release   +0.820   0.00     +0.089  0         0     \-           release21.rst (PASS)
+063     CI, 47 steps      \-        \-       \-       \-      \-        \-    \-           release21.rst (19 min)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

@@ -182,3 +182,66 @@ At c629225's layouts, in the working tree:
 - Kit decks on the merged GDS: the whole DRC deck found 0 markers in the
   block (6 M2.c1 inside the kit's 1024x16, not counted); the strict
   antenna deck found 0 at the top and 0 in the partition.
+
+6. Hand-off Views (Run 060)
+===========================
+
+``make handoff-lr-eco3 handoff-check-lr-eco3`` in the working tree at
+c629225's layouts: release 2.0's hand-off rules, in a make of their own on
+the ECO layouts, drop runs, sources and design, built the views of both
+levels in build/handoff_lr_eco3 (GDS, LEF, Liberty at three corners,
+netlists, DEF, SPEF, SDC of both modes, workload activity and the drop
+results per rail) and read them back: views, GDS, SDC, activity and power
+passed, and each drop run was tied to the handed-off DEF (VDD 2.654 mV,
+0.22%, at the top; 0.444 mV, 0.04%, in the partition). The folders inside
+keep release 2.0's level names, hist_part_lr and hist_top_lr.
+
+7. Whole Sign-off from a Clean Clone (Runs 061 and 062)
+=======================================================
+
+Run 061 is ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` in a clean
+clone of c629225 beside the project, so that the locked limits were
+compared. It took 188 minutes and ended with make's status 0.
+
+- ``hist_part_lr_eco3``: SIGNOFF PASS, 31 checks; ``hist_top_lr_eco3``:
+  SIGNOFF PASS, 32 checks, with every fault seen. Their routed DEFs are
+  byte for byte those of the working tree (run 055), and their figures
+  equal runs 057 and 058's.
+- Release 2.0: SIGNOFF PASS at ``hist_part_lr`` (30) and ``hist_top_lr``
+  (31); release 1.4: PASS at ``hist_part``, ``hist_part_lp`` (30 each),
+  ``hist_top_eco2`` and ``hist_top_lp_eco2`` (32 each); releases 1.0 to
+  1.3: ``hist_top``, ``hist_top_eco1``, ``hist_part_125``,
+  ``hist_top_125`` and ``hist_top_lp`` OPEN on the distance-1 rows alone,
+  as in runs 032 and 052.
+- ``compare-released``: 148 of 148 files equal to the manifest, release
+  2.0's 26 entries among them, against a build other than run 052, which
+  wrote them; ``compare-released-fault`` saw the moved DEF component and
+  the moved GDS shape.
+- Every own check passed: ``checks-lr-eco3`` (scan, reset, flat timing,
+  clock, the tag on the netlists and on release 2.0's, LEF and GDS layer
+  comparisons with their faults, held data, drop of both windows), and
+  ``handoff-lr-eco3`` with its read-back, as every earlier release's.
+
+Run 062 is the release runs of both 2.1 levels in the same clone
+(``signoff run --release -j 6``): SIGNOFF PASS at ``hist_part_lr_eco3`` (32 checks)
+and ``hist_top_lr_eco3`` (33), ``record`` included.
+
+8. CI (Run 063)
+===============
+
+``bash .ci/run`` in a clean clone of 2d93256 with an empty HOME at 4
+threads, beside run 061: 47 of 47 steps in 18 minutes 38 seconds. Bench,
+coverage and mutants ran at both release 2.1 levels, lock, design and
+bench at release 2.0's, and early runs at both ECO levels.
+
+9. Open and Weak
+================
+
+Nothing of release 2.1 is open. The weaknesses of the Release Notes,
+section 7.6, stand: the top's tap of ``net2438`` is a long branch, the
+round's own slack report mixes the corners, the partition's nearest spare
+group could not serve, and the hand-off folders keep release 2.0's level
+names. ``duplicates`` lists twelve pairs against b47544a: the planner's
+Liberty and netlist readers against ECO 2's scripts/eco_gate.py, which is
+released, shared procedures of the round's three scripts, and make rules
+that repeat release 2.0's shape.

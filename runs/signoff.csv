@@ -75,6 +75,25 @@ hist_part_lr,setup_slack_ns,0.464177
 hist_part_lr,synth_cells,15763
 hist_part_lr,timed_endpoints,13872
 hist_part_lr,wire_length_um,912435
+hist_part_lr_eco3,bench_correct_cycles,2085
+hist_part_lr_eco3,bench_cycles,36261
+hist_part_lr_eco3,bench_hits_per_cycle,16
+hist_part_lr_eco3,bench_part_hits_per_cycle,4
+hist_part_lr_eco3,bench_workload_end_ns,258676
+hist_part_lr_eco3,bench_workload_start_ns,9622.1
+hist_part_lr_eco3,cell_area_um2,343814
+hist_part_lr_eco3,core_area_um2,1.82532e+06
+hist_part_lr_eco3,die_area_um2,1.83661e+06
+hist_part_lr_eco3,excepted_endpoints,724
+hist_part_lr_eco3,exceptions,6
+hist_part_lr_eco3,hold_slack_ns,0.067754
+hist_part_lr_eco3,max_delays_ns,58.695
+hist_part_lr_eco3,period_ns,8.695
+hist_part_lr_eco3,power_mw,25.7615
+hist_part_lr_eco3,setup_slack_ns,0.464177
+hist_part_lr_eco3,synth_cells,15772
+hist_part_lr_eco3,timed_endpoints,13872
+hist_part_lr_eco3,wire_length_um,913019
 hist_top,bench_correct_cycles,1061
 hist_top,bench_cycles,18592
 hist_top,bench_hits_per_cycle,16
@@ -208,3 +227,22 @@ hist_top_lr,setup_slack_ns,0.819903
 hist_top_lr,synth_cells,7669
 hist_top_lr,timed_endpoints,14094
 hist_top_lr,wire_length_um,1.47081e+06
+hist_top_lr_eco3,bench_correct_cycles,2085
+hist_top_lr_eco3,bench_cycles,36261
+hist_top_lr_eco3,bench_hits_per_cycle,16
+hist_top_lr_eco3,bench_part_hits_per_cycle,4
+hist_top_lr_eco3,bench_workload_end_ns,258676
+hist_top_lr_eco3,bench_workload_start_ns,9622.1
+hist_top_lr_eco3,cell_area_um2,266842
+hist_top_lr_eco3,core_area_um2,8.22996e+06
+hist_top_lr_eco3,die_area_um2,8.27175e+06
+hist_top_lr_eco3,excepted_endpoints,5206
+hist_top_lr_eco3,exceptions,9
+hist_top_lr_eco3,hold_slack_ns,0.089041
+hist_top_lr_eco3,max_delays_ns,58.695
+hist_top_lr_eco3,period_ns,8.695
+hist_top_lr_eco3,power_mw,106.607
+hist_top_lr_eco3,setup_slack_ns,0.819821
+hist_top_lr_eco3,synth_cells,7672
+hist_top_lr_eco3,timed_endpoints,14094
+hist_top_lr_eco3,wire_length_um,1.47185e+06
