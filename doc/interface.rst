@@ -154,8 +154,12 @@ undefined while ``hist_tvalid`` is low.
 
 A low ``hist_tready`` may be held for any number of cycles. The stream then
 waits and no data is lost or reordered. Correction goes on while the stream
-waits. If the wait lasts past the next frame's first shot strobe, the
-next frame is skipped (Specification, section 2.1).
+waits. The partitions end readout (Specification, section 2.1) while up to
+nine beats of the frame, its last included, still wait between the SRAMs
+and the port. The next frame's first shot strobe skips that frame if it
+comes while more than nine beats of the frame remain to be transferred. It
+does not if it comes after the last beat's transfer, and in between it may
+do either.
 
 7. Exposure Updates
 ===================
@@ -185,22 +189,24 @@ bounds the internal figure from above.
 
 A packet is four bytes on consecutive ``ring_clk`` cycles, the first one
 flagged by ``ring_in_start``. A byte with ``ring_in_valid`` low is no byte.
-Packets may come back to back. A packet whose bytes are not consecutive is
-cut short, with the outcome given in section 8.6.
+A valid byte outside a packet is dropped (section 8.2). Packets may come
+back to back. A packet whose bytes are not consecutive is cut short, with
+the outcome given in section 8.6.
 
 ==== ============================================================
 Byte Content
 ==== ============================================================
-0    ``[7:6]`` command, ``[5]`` done, ``[4]`` core-in-reset,
-     ``[3]`` reserved, ``[2:0]`` node
+0    ``[7:6]`` command, ``[5]`` done, ``[4]`` core-in-reset, which a
+     node sets (section 8.5) and never clears, ``[3]`` reserved, passed
+     unchanged, ``[2:0]`` node
 1    register address
 2    data ``[15:8]``
 3    data ``[7:0]``
 ==== ============================================================
 
 The commands are listed below. Node 0 is the top, and nodes 1 to 4 are
-partitions 0 to 3. Nodes 5 to 7 name no node, so such a packet returns
-unchanged.
+partitions 0 to 3. Nodes 5 to 7 name no node, so a read, write or no-op
+to them returns unchanged.
 
 ======= =========== =========================================================
 Code    Command     Effect
@@ -209,9 +215,10 @@ Code    Command     Effect
                     register's value and sets done.
 ``01``  write       The addressed node writes bytes 2 and 3 into the
                     register and sets done.
-``10``  commit      A broadcast. The top sets done if it accepts the
-                    commit, and each node then copies its staged
-                    registers. See section 8.4.
+``10``  commit      A broadcast, whatever its node field and done bit.
+                    The top sets done if it accepts the commit, and each
+                    node then copies its staged registers. See section
+                    8.4.
 ``11``  no-op       Passes unchanged.
 ======= =========== =========================================================
 
@@ -265,8 +272,8 @@ Otherwise it leaves done clear and sets the sticky flag ``REFUSED``.
 The top decides on byte 0. For a commit whose start byte is sampled at
 edge ``C``, an accepted commit sampled at edge ``C'`` is still on the ring
 for ``C - C'`` from 1 to 9, and also at 10 if it returns with done set,
-since the top then loads its holding copy in that cycle. From ``C' + 11``
-on, ``PENDING`` refuses the commit until the apply. A second commit is
+since its request is then still to be raised. From ``C' + 11`` on,
+``PENDING`` refuses the commit until the apply. A second commit is
 refused at every one of these distances, whether the first commit is whole
 or cut short (section 8.6). It returns with done clear, sets ``REFUSED``,
 and copies nothing at the partitions, so the first commit applies with its
@@ -275,21 +282,35 @@ the core reset's release allows commits again.
 
 Each partition node copies its staged registers into its holding copy when
 a commit passes with done set. A partition node whose holding copy is in
-reset clears done instead. When the packet returns, the top copies its
-own staged registers and raises the commit request if done is still set
-and no core reset was seen since it accepted the commit. Otherwise the top
-sets the sticky flag ``CANCELLED``. The returning packet shows the outcome
-in its done bit.
+reset clears done instead. The packet returns at edge ``M = C + 10``
+(section 8.7). If done is still set and no core reset was seen since the
+top accepted the commit, the top copies its own staged registers into its
+holding copy at edge ``M`` and raises the commit request at edge
+``M + 1``. The copy takes every write to a top register whose byte 3 is
+sampled at ``ring_in`` up to edge ``M - 2``, and none sampled later.
+Otherwise the top sets the sticky flag ``CANCELLED``. The returning packet
+shows the top's decision at edge ``M`` in its done bit.
 
 The core applies a raised request at the next frame strobe that it sends
 to the partitions. All nodes copy holding into committed registers in the
-cycle of that strobe at the partitions. ``PENDING`` stays set from the
-commit packet's return until the acknowledge reaches the ring domain.
+cycle of that strobe at the partitions. The request raised at edge
+``M + 1`` is applied by a frame strobe sampled at ``frame_strobe`` from the
+third ``core_clk`` edge after ``M + 1`` on, and not by an earlier one. Where
+a ``core_clk`` edge meets ``M + 1``, the first applying strobe is one edge
+later. ``PENDING`` stays set from the request until the acknowledge
+reaches the ring domain.
 
 A write to a staged register while a commit is pending changes only the
-staged copy, and the pending commit applies the values it copied. A ring
-reset while a commit is pending leaves the holding copies and the request
-alone, so the commit still applies.
+staged copy, and the pending commit applies the values it copied.
+
+A reset of either domain asserted before edge ``M + 1`` drops the commit
+whole: no request is raised, and no node applies it. A ring reset asserted
+after edge ``M + 1`` leaves the holding copies and the request alone, so
+the commit still applies. A core reset returns them to their reset values
+at any time (section 10). A reset asserted within a flop's setup and hold
+window of edge ``M + 1`` either drops the commit or leaves it pending, and
+never applies a part of it. In every case the next commit is accepted or
+refused by the rules above.
 
 Releases 1.0 to 1.3 differ at ``C - C' = 1``, which arises only behind a
 commit cut after byte 0, since the second commit's start byte then makes
@@ -298,6 +319,14 @@ the cut. The top of those releases accepts the second commit and sets no
 copy twice, and neither commit applies. Release 1.4 refuses the second
 commit as at every other distance, with done clear and ``REFUSED`` set, and
 the first commit applies at the next frame strobe as usual.
+
+Releases 1.0 to 1.4, 2.0 and 2.1 copy the top's staged registers at edge
+``M + 1``, taking writes sampled up to edge ``M - 1``. In those releases a
+core reset asserted between edges ``M`` and ``M + 1`` leaves
+every later commit refused and cancelled until one returns, a ring reset
+asserted there makes the commit apply the top's reset values, and a reset
+within a flop's window of either edge can apply the partitions' new values
+with the top's old ones. Releases 1.5 and 2.2 behave as stated above.
 
 8.5 Status Reads
 ----------------
@@ -341,8 +370,8 @@ no-op   Passes unchanged.
 ======= ===================================================================
 
 Note that the done bit of a cut write does not show that anything was
-written. As with whole packets, a cut packet to nodes 5 to 7 or with done
-already set passes unchanged.
+written. As with whole packets, a cut read, write or no-op to nodes 5 to 7
+or with done already set passes unchanged.
 
 A packet cut after byte 0 has no address byte. Each node then decodes the
 value that ``ring_in_data`` held in the cycle after byte 0 as the address.
@@ -409,6 +438,8 @@ clocks: ``ring_clk`` has a period of 50 ns and ``core_clk`` one of
   ``PENDING`` reads clear from capture edge ``r + 2``. Where a ``ring_clk``
   edge meets ``A``, that edge may take the change or miss it, so the clear
   comes from capture edge ``r + 2`` or ``r + 3``, ``r`` being that edge.
+  A commit sampled at ``C >= r + 1`` is accepted, at ``C >= r + 2`` where a
+  ``ring_clk`` edge meets ``A``.
 - ``PENDING`` cleared by the core reset. The reset is asserted through both
   synchronizers at once, so every capture edge after the fall of
   ``core_rst_n`` sees ``PENDING`` clear. An edge at the fall itself may see
@@ -427,7 +458,12 @@ clocks: ``ring_clk`` has a period of 50 ns and ``core_clk`` one of
   cycle later.
 - Commits after the core reset. The top counts 16 ring cycles from the same
   release, and accepts a commit sampled at ``C >= r + 17``, refusing it at
-  ``C <= r + 16``, with the same window of one edge.
+  ``C <= r + 16``, with the same window of one edge. A core reset that
+  is asserted at edge ``C + 1`` refuses the commit (``REFUSED``), and one
+  that falls after edge ``C + 1`` and before edge ``M`` cancels it
+  (``CANCELLED``). Section 8.4 gives the outcome of a later fall. A fall
+  within a flop's setup and hold window of edge ``C + 1`` never lets the
+  commit apply, and may set either flag, both or neither.
 - In test mode both synchronizers are bypassed. The views are released at
   the first ``ring_clk`` edge ``r`` after the rise, answers are normal from
   ``e + 2n + 1 >= r + 1``, and commits are accepted from ``C >= r + 15``.
@@ -454,7 +490,7 @@ Address Name            Access   Reset      Function
                                             ``[2]`` CANCELLED, ``[3]`` CUT from
                                             release 1.1 (ring domain)
 0x03    ``FLAG_CLEAR``  write    \-         writing a 1 to bit 1, 2 or 3 clears the
-                                            matching sticky flag
+                                            matching sticky flag, reads 0
 0x08    ``FRAMES_OUT``  status   0x0000     frames streamed (``hist_tlast`` beats), wraps
 0x09    ``EXP_COUNT``   status   0x0000     exposure updates sent, wraps
 0x0F    ``NODE_ID``     read     0x4800     ``0x48`` and node number 0
@@ -515,7 +551,11 @@ Reset           Effect
 
 After ``core_rst_n`` rises, the core leaves reset within 4 core cycles,
 ``pix_ready`` rises, the 512-cycle CLEAR phase runs, and the partition
-waits in SYNC for a frame strobe.
+waits in SYNC for a frame strobe. With ``P`` the first cycle in which
+``pix_ready`` is high, a frame strobe sampled at the port from cycle
+``P + 509`` on starts ACCUM. One sampled from ``P - 1`` to ``P + 508`` is
+ignored and counted in ``STROBES_IGNORED``, and an earlier one has no
+effect.
 
 11. Requests on One Resource
 ============================
@@ -638,8 +678,11 @@ Address Name                Access   Reset      Function
 
 After ``core_rst_n`` rises, the core leaves reset within 4 core cycles,
 ``pix_ready`` rises, the 1,024-cycle CLEAR phase runs, and the partition
-waits in SYNC for a frame strobe. The sixteen exposure updates that follow
-a core reset leave ``exp_*`` before CLEAR ends, as in release 1.4.
+waits in SYNC for a frame strobe. With ``P`` as in section 10, a frame
+strobe sampled at the port from cycle ``P + 1,021`` on starts ACCUM, and
+one sampled from ``P - 1`` to ``P + 1,020`` is ignored and counted. The
+sixteen exposure updates that follow a core reset leave ``exp_*`` before
+CLEAR ends, as in release 1.4.
 
 13. Node Identification (Release 2.1)
 =====================================

@@ -52,9 +52,10 @@ READOUT    Corrected bins are streamed and cleared. It overlaps CORRECT:
 ========== ================================================================
 
 After READOUT ends (the last bin of pixel 3 is cleared) the partition
-returns to ACCUM. If a shot strobe arrived at any time from the closing
-frame strobe until then, the next frame has lost shots, so the partition
-goes to SYNC instead and starts accumulating at the next frame strobe. The
+returns to ACCUM. If a shot strobe arrived after the cycle of the closing
+frame strobe, up to and including the cycle in which that last bin is
+cleared, the next frame has lost shots, so the partition goes to SYNC
+instead and starts accumulating at the next frame strobe. The
 frame in between is neither corrected nor streamed, and the status counter
 ``FRAMES_SKIPPED`` counts it.
 
@@ -201,9 +202,10 @@ for 1.0). It is computed exactly as follows, with integers throughout.
 The result saturates at 65,535 from a rate of 2.0 upward, that is from
 ``p = n/D`` of about 0.865. Because ``q`` is rounded down, the result is
 never above the exact estimate by more than 1 LSB. It lies at most 2 LSB
-below it for ``p`` up to 0.6 and at most 4 LSB below it up to saturation. The divider is a pipelined restoring divider and
-the logarithm a normalized table with linear interpolation, both
-pipelined for the core clock with no multicycle paths.
+below it for ``p`` up to 0.6 and at most 4.2 LSB below it up to
+saturation. The divider is a pipelined restoring divider and the logarithm
+a normalized table with linear interpolation, both pipelined for the core
+clock with no multicycle paths.
 
 4.3 Background Report
 ---------------------
@@ -246,6 +248,12 @@ filtered background ``F_c`` (16 bits, reset to 0) and an attenuation code
 An update is sent for every report, changed or not. The two thresholds
 form the hysteresis band. ``SHOTS`` and ``SPADS`` are tables of 16
 entries in the top's registers, indexed by the attenuation code.
+
+The thresholds are compared one cycle before the tables are read. At a
+frame strobe that applies a commit, the update on ``exp_*`` in cycle 4,
+counted from that strobe at ``frame_strobe``, therefore takes its code
+from the old ``BG_HIGH`` and ``BG_LOW`` and its entries from the new
+``SHOTS`` and ``SPADS``.
 
 After every core reset the controller sends one update for each channel,
 in channel order 0 to 15, with ``A_c = 0`` and the committed tables'

@@ -212,6 +212,10 @@ class TestRate(unittest.TestCase):
         rng = random.Random(7)
         pairs = [(n, d) for d in (47893, 77218, 0x10000, 103195)
                  for n in range(1, min(d, 0x10000))]
+
+        # Worst case below the estimate, from a scan of every q
+        pairs.append((63893, 74177))
+
         for _ in range(40000):
             d = rng.randint(2, (1 << 23) - 1)
             pairs.append((rng.randint(1, min(d - 1, 0xFFFF)), d))
@@ -220,7 +224,8 @@ class TestRate(unittest.TestCase):
     def test_accuracy(self):
         # The error stays within 2 LSB up to p = 0.6. Above that the floor in
         # q costs up to 0.5 / (1 - p) LSB, and near saturation the error
-        # reaches about 3.9 LSB, always towards a lower rate.
+        # reaches 4.14 LSB (n = 63,893, D = 74,177), always towards a lower
+        # rate.
         worst_low = worst_high = 0.0
         for n, d in self.sample():
             rate = hm.coates_rate(n, d)
@@ -232,7 +237,7 @@ class TestRate(unittest.TestCase):
             else:
                 worst_high = max(worst_high, error)
         self.assertLessEqual(worst_low, 2.0)
-        self.assertLessEqual(worst_high, 4.0)
+        self.assertLessEqual(worst_high, 4.2)
 
     def test_saturation_point(self):
         for d in (1000, 0x10000, 75000):
