@@ -13,7 +13,7 @@
    output logic       commit_request,
    input  logic       commit_acknowledge
  );
-@@ -153,23 +153,39 @@
+@@ -153,24 +153,34 @@
      end
    end
  
@@ -30,30 +30,24 @@
    end
  
 -  // The request toggles after the top holding copy has loaded
-+  // The top holding copy loads at the return edge, and the request toggles
-+  // one edge later. holding_load is cleared by either reset, so a reset
-+  // asserted near the return edge forces it low instead of leaving it
-+  // between states, and a reset before the toggle drops the commit whole.
++  // The top holding copy loads at the return edge and the request toggles
++  // one edge later. The toggle also needs out_start, which holds the
++  // commit's start byte in that cycle and which the ring reset clears, so a
++  // ring reset before the toggle drops the commit whole. A ring reset near
++  // the return edge can leave holding_load unresolved, but out_start is
++  // then held clear.
 +  logic holding_load;
-+  logic commit_rst_n;
 +
 +  assign holding_enable = commit_load;
-+  assign commit_rst_n   = core_ring_rst_n && ring_rst_n;
-+
-+  always_ff @(posedge ring_clk or negedge commit_rst_n) begin
-+    if (!commit_rst_n) begin
-+      holding_load <= 1'b0;
-+    end else begin
-+      holding_load <= commit_load;
-+    end
-+  end
 +
    always_ff @(posedge ring_clk or negedge core_ring_rst_n) begin
      if (!core_ring_rst_n) begin
--      holding_load   <= 1'b0;
+       holding_load   <= 1'b0;
        commit_request <= 1'b0;
      end else begin
--      holding_load   <= commit_load;
-       commit_request <= commit_request ^ holding_load;
+       holding_load   <= commit_load;
+-      commit_request <= commit_request ^ holding_load;
++      commit_request <= commit_request ^ (holding_load && out_start);
      end
    end
+ 
