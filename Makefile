@@ -68,6 +68,8 @@ include flow/lr_top.mk
 include flow/lr_checks.mk
 include flow/eco3.mk
 include flow/eco3_checks.mk
+include flow/eco4.mk
+include flow/eco4_checks.mk
 
 
 # ----------------------------------------------------------------------------
@@ -211,14 +213,40 @@ signoff-release-2.1:
 	$(MAKE) handoff-check-lr-eco3 || status=1; \
 	exit $$status
 
+# Releases 1.5 and 2.2 are ECO 4 on the routed tops of releases 1.4 and
+# 2.1, whose partitions, whole runs and drop runs they read, so each
+# follows its released line.
+.PHONY: signoff-release-1.5 signoff-release-2.2
+signoff-release-1.5:
+	status=0; \
+	$(MAKE) final-eco4 || status=1; \
+	$(MAKE) ir-eco4 || status=1; \
+	$(MAKE) signoff-eco4 || status=1; \
+	$(MAKE) checks-eco4 || status=1; \
+	$(MAKE) final-lp-eco4 || status=1; \
+	$(MAKE) ir-lp-eco4 || status=1; \
+	$(MAKE) signoff-lp-eco4 || status=1; \
+	$(MAKE) checks-lp-eco4 || status=1; \
+	exit $$status
+
+signoff-release-2.2:
+	status=0; \
+	$(MAKE) final-top-lr-eco4 || status=1; \
+	$(MAKE) ir-top-lr-eco4 || status=1; \
+	$(MAKE) signoff-top-lr-eco4 || status=1; \
+	$(MAKE) checks-lr-eco4 || status=1; \
+	$(MAKE) handoff-lr-eco4 || status=1; \
+	$(MAKE) handoff-check-lr-eco4 || status=1; \
+	exit $$status
+
 # The bench's ring checks are first seen to fail on faulty sources. Release
 # 1.1 is ECO 1 on the released routed top, which reads the parasitics of the
 # top's sign-off run, so it follows release 1.0. The correlation of the
 # grade's timing reads release 1.1's sign-off runs. The coverage and mutant
 # figures that the failing commit run hides at the released levels are
-# measured by probe runs that sign nothing off. Releases 2.0 and 2.1 come
-# last. Once every release is built, releases 1.0 to 2.0 are compared with
-# their manifest.
+# measured by probe runs that sign nothing off. Releases 2.0 and 2.1
+# follow, then ECO 4's releases 1.5 and 2.2. Once every release is built,
+# releases 1.0 to 2.0 are compared with their manifest.
 signoff: final-part final-top
 	status=0; \
 	$(MAKE) eco2-src || status=1; \
@@ -236,6 +264,8 @@ signoff: final-part final-top
 	$(MAKE) mutants-probe || status=1; \
 	$(MAKE) signoff-release-2.0 || status=1; \
 	$(MAKE) signoff-release-2.1 || status=1; \
+	$(MAKE) signoff-release-1.5 || status=1; \
+	$(MAKE) signoff-release-2.2 || status=1; \
 	$(MAKE) compare-released || status=1; \
 	$(MAKE) compare-released-fault || status=1; \
 	exit $$status

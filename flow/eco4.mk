@@ -179,11 +179,15 @@ $(E4R_DIR)/6_final.def: $(E4R_DIR)/stamps/round.sha256
 $(E4R_DIR)/stamps/final.sha256: flow/eco3/final.tcl $(E4R_DIR)/6_final.def $(E4R_LEFS) layout-inputs
 	@$(call layout_stamp,$@,flow/eco3/final.tcl $(E4R_DIR)/6_final.def $(E4R_LEFS),$(PNR_LR))
 
-$(E4R_DIR)/6_final.odb: $(E4R_DIR)/stamps/final.sha256
-	ECO_LEFS="$(E4R_LEFS)" ECO_DEF=$(E4R_DIR)/6_final.def ECO_ROUND=$(E4R_DIR)/reports/round.rpt ECO_SPARE_PREFIX=spare_ \
+# ECO 3's final stage, given the spares that both rounds took, so that its
+# report lists release 2.1's as taken too
+$(E4R_DIR)/6_final.odb: $(E4R_DIR)/stamps/final.sha256 $(E3_DIR)/reports/round.rpt
+	grep -h '^spare taken: ' $(E3_DIR)/reports/round.rpt $(E4R_DIR)/reports/round.rpt > $(E4R_DIR)/reports/taken.txt
+	ECO_LEFS="$(E4R_LEFS)" ECO_DEF=$(E4R_DIR)/6_final.def ECO_ROUND=$(E4R_DIR)/reports/taken.txt ECO_SPARE_PREFIX=spare_ \
 		ECO_OUT=$(E4R_DIR)/6_final $(PNR_LR) flow/eco3/final.tcl > $(E4R_DIR)/logs/final.log 2>&1 \
 		|| { tail -n 20 $(E4R_DIR)/logs/final.log; exit 1; }
-	mv $(E4R_DIR)/6_final_spares.txt $(E4R_DIR)/reports/spares.txt
+	sed '1s/^# Spare cells after ECO 3,/# Spare cells after ECO 4,/' $(E4R_DIR)/6_final_spares.txt > $(E4R_DIR)/reports/spares.txt
+	rm $(E4R_DIR)/6_final_spares.txt
 
 $(E4R_DIR)/6_final.v: $(E4R_DIR)/6_final.odb
 
