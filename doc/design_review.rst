@@ -410,3 +410,76 @@ E3   A tag read in the first ring cycle      serious   After a ring reset the fi
 
 The tests of this table are listed with the runs that ran them in the
 records of release 2.1.
+
+10. Review of ECO 4
+===================
+
+ECO 4 (releases 1.5 and 2.2) changes the top's commit return so that a
+reset of either domain near a commit's return drops the commit whole or
+leaves it whole. Its plan (Specification, section 19, and Interface
+Specification, section 8) was reviewed against the requirements alone,
+after the faults of releases 1.4 and 2.1 that it mends (N1 to N3) were
+shown on those releases. Findings N4 to N6 came from the first trials of
+the change, N7 to N12 from the review.
+
+The findings of the review of ECO 4 are listed below.
+
+==== ======================================= ========= ========================================== ==========================================
+No.  Failing case                            Severity  Fix                                        Test or run
+==== ======================================= ========= ========================================== ==========================================
+N1   Releases 1.4 and 2.1: a core reset      serious   The flight ends at M on the load or cancel The ECO 4 bench's core_reset run, swept
+     asserted between M and M + 1 clears               term, not on ``holding_load``.             across M and M + 1, on the RTL
+     ``holding_load`` before it ends the                                                          (``bench``), the ECO netlists
+     flight, so every later commit is                                                             (``gatesim``, ``check-commit-reset-*``)
+     refused and cancelled until one                                                              and the released netlists, where it
+     returns.                                                                                     fails (``reset-released-*``)
+N2   Releases 1.4 and 2.1: a ring reset      serious   The top's holding copy loads at M from the The ECO 4 bench's ring_reset run, swept
+     asserted between M and M + 1 clears               load term; the request toggles at M + 1    as above, with the exposure updates'
+     the staged registers before the top's             only while ``out_start``, which the ring   ``SHOTS`` value checked
+     copy loads at M + 1, so the commit                reset clears, holds the commit's start
+     applies the top's reset values.                   byte, so such a reset drops the commit.
+N3   Releases 1.4 and 2.1: either reset      serious   A ring reset near M holds ``out_start``    The crossing tables of the three ECO
+     within a flop's window of M or M + 1              clear, so no request follows whatever      configurations, with a reason for each
+     can leave ``holding_load`` or the                 ``holding_load`` and the copy resolve to;  path; no two-state run shows a window
+     request toggled without the top's                 a ring reset near M + 1 finds the copy
+     copy, so the partitions apply new                 loaded at M; a core reset clears the
+     values and the top old ones.                      request and every copy.
+N4   Ending the flight on any returning      serious   The flight ends on the load term or on a   The commit run's rounds with a refused
+     commit lets a refused commit ahead of             cancel, which needs ``reset_seen`` while a commit ahead of the first accepted one
+     the accepted one end it, and the                  flight is on; ``reset_seen`` clears at the after a core reset (88 errors on the
+     accepted one then returns cancelled.              acceptance.                                first trial)
+N5   Clearing ``holding_load`` with the      serious   The toggle is gated by ``out_start``       ``eco4_plan`` stops on a net that must
+     ring reset moves its reset pin off a              instead, and no reset pin changes.         lose a pin and reaches TopMetal
+     net that reaches Metal5 in release
+     2.1's top, which a metal-only round
+     on Metal1 to Metal4 cannot reroute.
+N6   The request's output, a tapped net,     serious   Every net of release 2.2's change is       The round's report (every net routed
+     reaches Metal5, and a router limited              routed again on Metal1 to Metal5, with     clean, layers listed), ``frozen`` with
+     to Metal4 took 30 to 37 of its 56                 TopMetal1 and TopMetal2 held; gates whose  TopMetal1, TopMetal2 and their vias
+     shapes off in each of four groups.                inputs must change are rebuilt from        held, ``nets_rerouted`` of 14
+                                                       spares.
+N7   A commit at distance 10 behind a        none      ``commit_allow`` holds ``holding_load``    The commit run's second commit at
+     loaded commit finds neither                       low since ECO 2 (Specification, section    distance 10 on all three ECO levels
+     ``in_flight`` nor ``PENDING`` set.                16); section 19.1 now lists the terms.
+N8   A refused commit that returns while     none      A done-clear return cancels the flight     As N4
+     another is in flight would end it as              only with ``reset_seen`` set, which the
+     cancelled.                                        acceptance clears; section 8.4 says so.
+N9   A core reset asserted within            minor     Not fixed. The clear's two paths from      None: no two-state run shows a logic
+     ``in_flight``'s window at M: the clear            ``reset_seen`` need a consensus term       hazard. Listed in the Release Notes'
+     takes ``reset_seen`` through two                  (the returning commit with done set)       weaknesses
+     paths of opposite sense, so a hazard              built as one gate, from a second spare
+     can keep ``in_flight`` set and refuse             group at release 2.2 and new cells at
+     the first commit after the reset once.            release 1.5.
+N10  The plan does not list the paths        minor     Each ECO configuration lists them with a   ``crossings`` of the three ECO levels,
+     from one reset's registers to the                 reason (section 19.1 names where).         which prints them as not verified
+     other's.
+N11  The register table says that each       minor     The table gives reset values: the core     Review of the text
+     register is cleared, but the core                 reset sets ``reset_seen``.
+     reset sets ``reset_seen``.
+N12  ``NODE_ID`` cannot tell release 2.2     minor     No new feature: the tags stay those of     Review of the text
+     from 2.1, or 1.5 from 1.4, whose                  releases 2.1 and 1.4, and the Interface
+     ports differ at M - 1.                            Specification, section 13, says so.
+==== ======================================= ========= ========================================== ==========================================
+
+The tests of this table are listed with the runs that ran them in the
+records of releases 1.5 and 2.2.

@@ -675,3 +675,61 @@ changes, at either level:
 A gate that the change takes must keep its inputs' nets within the
 library's fanout limit of 8. A spare flip-flop taken into use must also
 join the scan chains, which ECO 3 did not need.
+
+12. Releases 1.5 and 2.2, Commit Return across Resets
+=====================================================
+
+Release 1.5 (levels ``hist_top_eco4`` and ``hist_top_lp_eco4``) is release
+1.4, and release 2.2 (level ``hist_top_lr_eco4``) is release 2.1, each
+with the top's commit return changed so that a reset of either domain near
+a commit's return drops the commit whole or leaves it whole (Interface
+Specification, section 8.4; Specification, section 19). The partitions,
+their views and their GDS are those of releases 1.4 and 2.1. Ports, pins,
+pin order, outline, clock tree, supply taps and timing arcs are the
+released tops'. Release 2.2 is metal-only, with changed wiring on Metal1
+to Metal5 and Via1 to Via4, and keeps every cell in place. Release 1.5
+adds one mux2 to each top, placed in free sites beside the return stage,
+and changes the fill around it.
+
+12.1 Host Rules
+---------------
+
+A write to a top register is taken by a commit if its byte 3 is sampled at
+``ring_in`` up to edge ``M - 2``, that is for a write whose start byte is
+sampled up to ``C + 5``. A host that writes every register before it sends
+the commit is not affected.
+
+After a reset of either domain that may have met a commit's return, the
+host reads ``RING_FLAGS``. With ``PENDING`` set, the commit applies at the
+next frame strobe. With ``PENDING`` clear, no node applied it: after a
+ring reset the host writes the staged registers again, which the reset
+returned to their reset values, and commits again. After a core reset the
+committed configuration is the reset one, and the host commits again once
+the core has been out of reset for 16 ring cycles.
+
+12.2 Spare Cells after ECO 4
+----------------------------
+
+Release 2.2 took four gates of one group of the top; release 1.5's tops
+have no spare cells. The database's reports/spares.txt lists every spare
+of the top as taken or left, with the cells that ECO 3 took.
+
+======= ========= ====================================== ======================================
+Release Group     Cells taken                            Left
+======= ========= ====================================== ======================================
+2.1     spare_8   ``spare_8_inv``, ``spare_8_nand2``,    the group's nor2 and flip-flop
+                  ``spare_8_mux2``
+2.2     spare_16  ``spare_16_inv``, ``spare_16_nand2``,  the group's flip-flop; the other 18
+                  ``spare_16_nor2``, ``spare_16_mux2``   groups whole (153 of 160 cells left)
+======= ========= ====================================== ======================================
+
+12.3 Procedure for a Metal-Only Change
+--------------------------------------
+
+Release 2.2's round (flow/eco4) follows section 11.3 with two changes.
+Where a net that the change must tap reaches Metal5, a router limited to
+Metal4 takes part of its kept wiring off, so every net of the change loses
+its wiring and is routed again on Metal1 to Metal5, and only TopMetal1,
+TopMetal2 and their vias stay as released. A gate whose input must change
+but whose input net keeps its wiring is rebuilt from spare gates beside
+it, and its loads move to the spare's output.

@@ -288,8 +288,11 @@ top accepted the commit, the top copies its own staged registers into its
 holding copy at edge ``M`` and raises the commit request at edge
 ``M + 1``. The copy takes every write to a top register whose byte 3 is
 sampled at ``ring_in`` up to edge ``M - 2``, and none sampled later.
-Otherwise the top sets the sticky flag ``CANCELLED``. The returning packet
-shows the top's decision at edge ``M`` in its done bit.
+If done was cleared or a core reset was seen, the top sets the sticky flag
+``CANCELLED`` instead. A refused commit whose start byte came ahead of the
+accepted one's returns during the flight with done clear, and while no
+core reset was seen since the acceptance it passes and ends nothing. The
+returning packet shows the top's decision at edge ``M`` in its done bit.
 
 The core applies a raised request at the next frame strobe that it sends
 to the partitions. All nodes copy holding into committed registers in the
@@ -714,13 +717,18 @@ Release      Levels                        Tag       ``NODE_ID`` at nodes 0 to 4
              ``hist_top_lp_eco2``
 2.0          ``hist_top_lr``               0x48      0x4800 to 0x4804
 2.1          ``hist_top_lr_eco3``          0x4C      0x4C00 to 0x4C04
+1.5          ``hist_top_eco4``,            0x48      0x4800 to 0x4804
+             ``hist_top_lp_eco4``
+2.2          ``hist_top_lr_eco4``          0x4C      0x4C00 to 0x4C04
 ============ ============================= ========= ===============================
 
 The tag differs from 0x48 in bit 10 of the read value only. A host reads
-node 0's ``NODE_ID`` before any write: 0x4C00 means release 2.1, with the
-long-range frame, window fields and frame gap of section 12, and 0x4800
-means a release from 1.0 to 2.0, which the host tells apart by the other
-means of the integration notes.
+node 0's ``NODE_ID`` before any write: 0x4C00 means release 2.1 or 2.2,
+with the long-range frame, window fields and frame gap of section 12, and
+0x4800 means a release from 1.0 to 2.0 or 1.5, which the host tells apart
+by the other means of the integration notes. The tag does not tell
+releases 1.5 and 2.2 from 1.4 and 2.1, whose commits differ only as
+section 8.4 gives.
 
 13.2 When the Tag Reads
 -----------------------

@@ -1161,3 +1161,93 @@ own goals are: cells added, removed, moved and resized 0; nets rerouted at
 most those that the round names (4 in the partition, 8 in the top); and
 setup and hold slack at every corner and mode no more than 5 ps below
 release 2.0's sign-off figures.
+
+19. Commit Return across Resets, ECO 4 (Releases 1.5 and 2.2)
+==============================================================
+
+19.1 Function
+-------------
+
+Release 1.5 is release 1.4 (``hist_top_eco4`` and ``hist_top_lp_eco4``)
+and release 2.2 is release 2.1 (``hist_top_lr_eco4``) with the top's
+commit return changed so that a reset of either domain near a commit's
+return drops the commit whole or leaves it whole (Interface Specification,
+section 8.4). Only the top changes, and the partitions are those of
+releases 1.4 and 2.1. The commit's return stage (``ring_return``) holds
+one commit's state in four registers, each reset by one domain to the
+value listed below.
+
+================== ============ ======= ====================================
+Register           Reset by     Value   Role
+================== ============ ======= ====================================
+``in_flight``      ring reset   0       an accepted commit is on the ring
+``reset_seen``     core reset   1       a core reset since the last
+                                        acceptance
+``holding_load``   core reset   0       the commit returned with done set
+                                        at ``M``
+``commit_request`` core reset   0       toggles once for each commit to
+                                        apply
+================== ============ ======= ====================================
+
+The top refuses a commit while the request is pending, while
+``in_flight``, ``holding_load`` or the acceptance of the last edge is set,
+and for 16 ring cycles after the core reset, so a commit at distance 10
+behind one that returns with done set is refused in the cycle of
+``holding_load``.
+
+Three terms change. The top's holding copy loads at the return edge ``M``
+from the return stage's load term, instead of one edge later from
+``holding_load``, so the copy is taken before a reset can reach the
+staged registers. The flight ends at ``M`` on the same term, loaded or
+cancelled, so a core reset after ``M`` can no longer leave it set. The
+request toggles at ``M + 1`` only while ``out_start`` still holds the
+commit's start byte, and ``out_start`` is a ring-domain register that the
+ring reset clears. A ring reset asserted before ``M + 1`` therefore drops
+the commit, and one asserted near ``M`` leaves ``out_start`` clear while it
+may leave ``holding_load`` or the holding copy unresolved, so no part of the
+commit is ever applied. A core reset clears the request, the holding
+copies and the committed registers in any case. The paths that remain from
+a register of one reset to one of the other are listed in each ECO level's
+sign-off configuration (signoff/hist_top_*_eco4.toml, the crossing table
+of the commit logic), each with its reason.
+
+The copy now takes a top write whose byte 3 is sampled up to ``M - 2``,
+one edge earlier than before. The request's edge, ``PENDING``, the flags,
+the ring's latency and every other outcome are those of releases 1.4 and
+2.1. The patched copies of the sources (eco/eco4) are synthesized with the
+released settings, only as equivalence references.
+
+19.2 Layout
+-----------
+
+One scripted round (flow/eco4) runs on each released routed top, after a
+plan (scripts/eco4_plan.py) made from the released routed netlist. The
+plan follows each load of ``holding_load`` forward to the registers and
+clock gates that it reaches, takes the one that reaches only the clear of
+``in_flight`` and the one that reaches only the holding clock gate's
+enable, and finds the xor2 that toggles the request.
+
+- Release 1.5, both tops: the two loads move to the load term, and one new
+  mux2 beside the request register passes the old toggle while
+  ``out_start`` is set and the request's own output while it is clear. The
+  steps are those of ECO 2: the gate is placed and legalized with every
+  other cell locked, and the nets whose pins change are routed again.
+- Release 2.2: ``holding_load``'s nets and the request's output reach
+  Metal5, so they keep their wiring and no pin moves off them. One spare
+  group rebuilds the two gates with the load term in place of
+  ``holding_load`` (a nor2, and an inv and a nand2 for the clock gate's
+  nand2b) and takes over their loads, and its mux2 gates the toggle. The
+  round is metal-only, as ECO 3: no cell is added, removed, moved or
+  resized. The nets of the change are routed again on Metal1 to Metal5
+  with every other wire held, since a Metal4 router took the kept wiring
+  off a tapped net that reaches Metal5. TopMetal1 and TopMetal2 and their
+  vias stay as released.
+
+19.3 Figures Kept
+-----------------
+
+The ECO levels keep the released tops' limits. Their own goals are: at
+release 1.5 at most 5 cells added (the gate, hold buffers and diodes) and
+none removed; at release 2.2 no cell added, removed, moved or resized; nets
+rerouted at most 14; and setup and hold slack no more than 5 ps below the
+released tops' sign-off figures.
