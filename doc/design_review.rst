@@ -470,9 +470,10 @@ N9   A core reset asserted within            minor     Not fixed. The clear's tw
      paths of opposite sense, so a hazard              built as one gate, from a second spare
      can keep ``in_flight`` set and refuse             group at release 2.2 and new cells at
      the first commit after the reset once.            release 1.5.
-N10  The plan does not list the paths        minor     Each ECO configuration lists them with a   ``crossings`` of the three ECO levels,
-     from one reset's registers to the                 reason (section 19.1 names where).         which prints them as not verified
-     other's.
+N10  The plan does not list the paths        minor     Each ECO configuration lists them with a   The bench's core_reset and ring_reset
+     from one reset's registers to the                 reason beside its crossing table; the      runs; a ``[[crossing]]`` entry for a path
+     other's.                                          command judges no reset-domain path.       on one clock failed ``crossings`` as
+                                                                                                  matching no crossing (run 066)
 N11  The register table says that each       minor     The table gives reset values: the core     Review of the text
      register is cleared, but the core                 reset sets ``reset_seen``.
      reset sets ``reset_seen``.

@@ -1208,8 +1208,8 @@ may leave ``holding_load`` or the holding copy unresolved, so no part of the
 commit is ever applied. A core reset clears the request, the holding
 copies and the committed registers in any case. The paths that remain from
 a register of one reset to one of the other are listed in each ECO level's
-sign-off configuration (signoff/hist_top_*_eco4.toml, the crossing table
-of the commit logic), each with its reason.
+sign-off configuration beside its crossing table, each with its reason,
+since the sign-off command judges no reset-domain path.
 
 The copy now takes a top write whose byte 3 is sampled up to ``M - 2``,
 one edge earlier than before. The request's edge, ``PENDING``, the flags,

@@ -193,45 +193,39 @@ reason = "the holding copy stays stable while a commit is pending, and is loaded
 # Reset-domain paths of the commit logic
 # ----------------------------------------------------------------------------
 
-# Each path below runs from a register that one reset clears to one that
-# only the other reset clears, on ring_clk, so a reset asserted within the
+# Each path below runs on ring_clk from a register that one reset clears to
+# one that only the other reset clears, so a reset asserted within the
 # capturing flop's setup and hold window can leave it unresolved for a
-# cycle. The command does not judge such paths; the bench's core_reset and
-# ring_reset runs sweep both resets across the commit's return.
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["u_return.out_start"]
-to     = ["u_return.commit_request"]
-reason = "a ring reset at edge M + 1 leaves the request toggled or not, and the top's holding copy loaded at edge M either way, so the commit applies whole or is dropped whole"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["u_return.in_flight", "u_node.staged*", "u_part3.*"]
-to     = ["u_return.holding_load", "u_node.g_config_bit[*].g_stored.holding"]
-reason = "a ring reset at edge M can leave holding_load or the top's holding copy unresolved, but it holds out_start clear, so the request does not toggle and the copy is never applied"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["u_return.reset_seen"]
-to     = ["u_return.in_flight", "u_return.cancelled"]
-reason = "reset_seen decides the flight's end only for a commit that returns with done clear, which needs the core reset at a partition a ring cycle before the return, when reset_seen is already set; CANCELLED is a flag"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["u_return.commit_request", "u_return.u_acknowledge_sync.stage2", "u_return.ready_count*", "u_return.holding_load"]
-to     = ["u_node.commit_accepted", "u_node.out_data*"]
-reason = "a core reset at the accepting edge C + 1 leaves the acceptance or the done bit either way, and reset_seen, held set, cancels or refuses the commit in every case"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["u_node.commit_accepted"]
-to     = ["u_return.reset_seen"]
-reason = "a ring reset at edge C + 2 drops the commit on the ring, and the next accepted commit clears reset_seen whatever it resolved to"
+# cycle. The command takes a [[crossing]] only where the clock changes and
+# judges no reset-domain path (an entry for one fails as matching no
+# crossing), so the paths stand here with their reasons, and the bench's
+# core_reset and ring_reset runs sweep both resets across the commit's
+# return on the RTL and on the netlists.
+#
+# - u_return.out_start (ring) to u_return.commit_request (core): a ring
+#   reset at edge M + 1 leaves the request toggled or not, and the top's
+#   holding copy loaded at edge M either way, so the commit applies whole or
+#   is dropped whole.
+# - u_return.in_flight, u_node.staged and u_part3's ring outputs (ring) to
+#   u_return.holding_load and the top's holding copy (core): a ring reset at
+#   edge M can leave them unresolved, but it holds out_start clear, so the
+#   request does not toggle and the copy is never applied.
+# - u_return.reset_seen (core) to u_return.in_flight and u_return.cancelled
+#   (ring): reset_seen decides the flight's end only for a commit that
+#   returns with done clear, which needs the core reset at a partition a ring
+#   cycle before the return, when reset_seen is already set; CANCELLED is a
+#   flag. Where the commit returns with done set, the clear takes reset_seen
+#   through two paths of opposite sense, and a core reset within in_flight's
+#   window at M can leave in_flight set through that hazard (Design Review,
+#   finding N9).
+# - u_return.commit_request, the acknowledge's synchronizer, ready_count and
+#   u_return.holding_load (core) to u_node.commit_accepted and u_node.out_data
+#   (ring): a core reset at the accepting edge C + 1 leaves the acceptance
+#   or the done bit either way, and reset_seen, held set, cancels or refuses
+#   the commit in every case.
+# - u_node.commit_accepted (ring) to u_return.reset_seen (core): a ring
+#   reset at edge C + 2 drops the commit on the ring, and the next accepted
+#   commit clears reset_seen whatever it resolved to.
 
 # ----------------------------------------------------------------------------
 # Decks
