@@ -21,10 +21,10 @@ define eco4_reset_runs
 mkdir -p $1
 printf '%s\n' $3 $2 $4 > $1/files.f
 status=0; for run in core_reset ring_reset; do \
-	extra=$$( [ $$run = ring_reset ] && echo +cut ); \
+	extra=""; [ $$run != ring_reset ] || extra=+cut; \
 	$(SIM_GATES) -f $1/files.f --top hist_tb +test=$$run $$extra $5 > $1/$$run.log 2>&1; \
 	verdict=$$(grep -m1 -E '^BENCH (PASS|FAIL)' $1/$$run.log) || { echo "$$run: no verdict"; status=1; continue; }; \
-	echo "$$run: $$verdict"; grep -m3 -E '^ERROR' $1/$$run.log; \
+	echo "$$run: $$verdict"; grep -m3 -E '^ERROR' $1/$$run.log || true; \
 	case "$$verdict" in "BENCH $6"*) ;; *) echo "$$run: FAIL, expected BENCH $6"; status=1;; esac; \
 done; exit $$status
 endef
