@@ -256,3 +256,6 @@ $(eval $(call eco2_gds,hist_top_lr_eco4,$(E4R_DIR),$(E3P_DIR),$(E3_GDS_LEFS)))
 .PHONY: final-top-lr-eco4
 final-top-lr-eco4: $(E4R_DIR)/6_final.odb $(E4R_DIR)/6_final_def.v $(E4R_DIR)/6_final.gds $(E4R_SPEF3) \
 	$(E4R_DIR)/reports/6_final_timing.rpt $(E4R_SYNTH)/hist_top.v
+
+.PHONY: image-eco4
+image-eco4: doc/img/hist_top_lr_eco4_change.png
