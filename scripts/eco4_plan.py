@@ -21,8 +21,9 @@
 # Every other load must reach neither. commit_request's D must come from
 # an xor2 of its own output and holding_load.
 #
-# Without spare cells the two pins move to commit_load and one new mux2
-# takes the request's D. With spare cells (--spares) one spare group
+# Without spare cells the two pins move to commit_load, or the input of a
+# buffer of holding_load that serves a pin alone, and one new mux2 takes
+# the request's D. With spare cells (--spares) one spare group
 # rebuilds each of the two gates with commit_load in place of holding_load
 # and takes over their loads, so that holding_load's nets keep their
 # wiring: a nor2, nand2 or inv as itself, a nand2b whose inverted input
@@ -182,6 +183,11 @@ def plan(args):
 
     if not args.spares:
         for name, pin, net, role in moves:
+            # A buffer of holding_load that serves this pin alone moves with
+            # it, so that the load term does not drive the buffer's wire
+            while net != q_net and len(loads.get(net, [])) == 1 and buffer(drivers[net][0]):
+                name, pin = drivers[net][0], "A"
+                net = instances[name][1]["A"]
             lines.append(f"move {name} {pin} {net} {load_net}")
             new_loads[load_net] += 1
         gates = [("mux2", {"S": start_q, "A0": request_q, "A1": toggle})]
