@@ -223,10 +223,14 @@ signoff-release-1.5:
 	$(MAKE) ir-eco4 || status=1; \
 	$(MAKE) signoff-eco4 || status=1; \
 	$(MAKE) checks-eco4 || status=1; \
+	$(MAKE) handoff-eco4 || status=1; \
+	$(MAKE) handoff-check-eco4 || status=1; \
 	$(MAKE) final-lp-eco4 || status=1; \
 	$(MAKE) ir-lp-eco4 || status=1; \
 	$(MAKE) signoff-lp-eco4 || status=1; \
 	$(MAKE) checks-lp-eco4 || status=1; \
+	$(MAKE) handoff-lp-eco4 || status=1; \
+	$(MAKE) handoff-check-lp-eco4 || status=1; \
 	exit $$status
 
 signoff-release-2.2:
@@ -282,6 +286,7 @@ include flow/handoff_125.mk
 include flow/handoff_lp.mk
 include flow/handoff_eco2.mk
 include flow/handoff_lr.mk
+include flow/handoff_eco4.mk
 
 # ----------------------------------------------------------------------------
 # Generated records

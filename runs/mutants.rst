@@ -428,3 +428,28 @@ workload run. The two faults that put a round's
 cut pin back on its old net stand for it: each fails the node_id run of
 the ECO netlists, at node 0 and at nodes 1 to 4 (runs/release21.rst,
 section 5).
+
+Release 2.2 Survivors
+=====================
+
+The sign-off's mutant check ran on ``hist_top_lr_eco4`` in run 068, with
+the ECO 4 bench on the patched copy. The draws were release 2.1's: the top
+caught 29 of 30 drawn and 19 of 20 control mutants, and the survivors are
+release 2.1's at the same numbers, with the same outcomes:
+
+==================== ================================================ ======================================
+Level, number        Mutant                                           Outcome
+==================== ================================================ ======================================
+hist_top_lr_eco4 21  bit 3 of the top node's ``FLAG_CLEAR`` address   No effect at the ports, as
+                     compare stuck at 0                               ``hist_top_lr`` 21.
+hist_top_lr_eco4 103 the readout end qualified by the READOUT phase   No effect, as ``hist_top_lr`` 103.
+(control)            stuck at 1
+==================== ================================================ ======================================
+
+Four draws fell in the return stage and were caught: 7 (done inverted in
+the load term), 96 (the address byte's enable inverted), 101 (the cancel
+term's header and commit stuck at 1) and 109 (``holding_load`` stuck at
+1). No draw picked ``out_start`` in the request's toggle; the fault
+``toggle_ungated``, the round's mux2 held on the old toggle, stands for
+it and fails the gate-level ring_reset run (Runs 064 to 070: Releases 1.5
+and 2.2, ECO 4, section 4).
