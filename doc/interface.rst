@@ -585,6 +585,11 @@ the ring (section 8.4)                   after byte 0: done clear in its returni
                                          commit cut after byte 0, and neither commit then
                                          applies.
 Ring reset during a pending commit       The commit still applies.
+Top write at a commit's return           Taken by the copy if its byte 3 is sampled up to
+                                         edge ``M - 2``, not at ``M - 1`` or later (releases
+                                         1.5 and 2.2; section 8.4).
+Either reset before the request at       The commit is dropped whole (releases 1.5 and 2.2;
+``M + 1``                                section 8.4).
 Core reset during a commit's passage     Cancelled at every node, ``CANCELLED`` set.
 Strobes outside ACCUM                    Ignored and counted, except a frame strobe in SYNC.
 Shot and frame strobe in one cycle       Shot counted in the closing frame (ACCUM), or

@@ -453,3 +453,14 @@ term's header and commit stuck at 1) and 109 (``holding_load`` stuck at
 ``toggle_ungated``, the round's mux2 held on the old toggle, stands for
 it and fails the gate-level ring_reset run (Runs 064 to 070: Releases 1.5
 and 2.2, ECO 4, section 4).
+
+Release 1.5 Survivors
+=====================
+
+The sign-off's mutant check ran on ``hist_top_eco4`` and
+``hist_top_lp_eco4`` in run 068, with the ECO 4 bench on the patched
+copies. The draws were release 1.4's: ``hist_top_eco4`` caught 27 of 30
+drawn and 18 of 20 control mutants, ``hist_top_lp_eco4`` 28 of 30 and 19 of
+20, and the survivors are release 1.4's at the same numbers (2, 19, 30, 95
+and 103; 20, 32 and 103), with the same outcomes as listed for
+``hist_top_eco2`` and ``hist_top_lp_eco2`` above.
