@@ -456,7 +456,7 @@ N5   Clearing ``holding_load`` with the      serious   The toggle is gated by ``
 N6   The request's output, a tapped net,     serious   Every net of release 2.2's change is       The round's report (every net routed
      reaches Metal5, and a router limited              routed again on Metal1 to Metal5, with     clean, layers listed), ``frozen`` with
      to Metal4 took 30 to 37 of its 56                 TopMetal1 and TopMetal2 held; gates whose  TopMetal1, TopMetal2 and their vias
-     shapes off in each of four groups.                inputs must change are rebuilt from        held, ``nets_rerouted`` of 14
+     shapes off in each of four groups.                inputs must change are rebuilt from        held, ``nets_rerouted`` of 18
                                                        spares.
 N7   A commit at distance 10 behind a        none      ``commit_allow`` holds ``holding_load``    The commit run's second commit at
      loaded commit finds neither                       low since ECO 2 (Specification, section    distance 10 on all three ECO levels
@@ -464,12 +464,12 @@ N7   A commit at distance 10 behind a        none      ``commit_allow`` holds ``
 N8   A refused commit that returns while     none      A done-clear return cancels the flight     As N4
      another is in flight would end it as              only with ``reset_seen`` set, which the
      cancelled.                                        acceptance clears; section 8.4 says so.
-N9   A core reset asserted within            minor     Not fixed. The clear's two paths from      None: no two-state run shows a logic
-     ``in_flight``'s window at M: the clear            ``reset_seen`` need a consensus term       hazard. Listed in the Release Notes'
-     takes ``reset_seen`` through two                  (the returning commit with done set)       weaknesses
-     paths of opposite sense, so a hazard              built as one gate, from a second spare
-     can keep ``in_flight`` set and refuse             group at release 2.2 and new cells at
-     the first commit after the reset once.            release 1.5.
+N9   A core reset asserted within            serious   The ECO netlists' clear takes the load     Equivalence of the three ECO netlists
+     ``in_flight``'s window at M: the clear            term without ``reset_seen`` (the returning (``equiv``, ``rtl``); the round's report;
+     takes ``reset_seen`` through two                  commit with done set) and the cancel term, no two-state run shows a hazard
+     paths of opposite sense, so a hazard              so ``reset_seen`` reaches it by one path:
+     can keep ``in_flight`` set and refuse             a new inverter or nor2 at release 1.5, a
+     the first commit after the reset once.            second group's nor2 at release 2.2.
 N10  The plan does not list the paths        minor     Each ECO configuration lists them with a   The bench's core_reset and ring_reset
      from one reset's registers to the                 reason beside its crossing table; the      runs; a ``[[crossing]]`` entry for a path
      other's.                                          command judges no reset-domain path.       on one clock failed ``crossings`` as

@@ -1199,7 +1199,12 @@ Three terms change. The top's holding copy loads at the return edge ``M``
 from the return stage's load term, instead of one edge later from
 ``holding_load``, so the copy is taken before a reset can reach the
 staged registers. The flight ends at ``M`` on the same term, loaded or
-cancelled, so a core reset after ``M`` can no longer leave it set. The
+cancelled, so a core reset after ``M`` can no longer leave it set. In the
+ECO netlists the clear of ``in_flight`` takes the load term without
+``reset_seen`` (the returning commit with done set) and the cancel term,
+so that ``reset_seen`` reaches the clear by one path only and a core reset
+at ``M`` cannot hold ``in_flight`` set through a logic hazard; the
+function is the same. The
 request toggles at ``M + 1`` only while ``out_start`` still holds the
 commit's start byte, and ``out_start`` is a ring-domain register that the
 ring reset clears. A ring reset asserted before ``M + 1`` therefore drops
@@ -1227,16 +1232,19 @@ clock gates that it reaches, takes the one that reaches only the clear of
 ``in_flight`` and the one that reaches only the holding clock gate's
 enable, and finds the xor2 that toggles the request.
 
-- Release 1.5, both tops: the two loads move to the load term, and one new
-  mux2 beside the request register passes the old toggle while
-  ``out_start`` is set and the request's own output while it is clear. The
-  steps are those of ECO 2: the gate is placed and legalized with every
-  other cell locked, and the nets whose pins change are routed again.
+- Release 1.5, both tops: the clock gate's buffer moves to the load term,
+  the clear's gate to a new inverter or nor2 of the load term's inputs
+  other than ``reset_seen``, and one new mux2 beside the request register
+  passes the old toggle while ``out_start`` is set and the request's own
+  output while it is clear. The steps are those of ECO 2: the gates are
+  placed and legalized with every other cell locked, and the nets whose
+  pins change are routed again.
 - Release 2.2: ``holding_load``'s nets and the request's output reach
   Metal5, so they keep their wiring and no pin moves off them. One spare
-  group rebuilds the two gates with the load term in place of
-  ``holding_load`` (a nor2, and an inv and a nand2 for the clock gate's
-  nand2b) and takes over their loads, and its mux2 gates the toggle. The
+  group rebuilds the two gates (a nor2, and an inv and a nand2 for the
+  clock gate's nand2b) and takes over their loads, its mux2 gates the
+  toggle, and a second group's nor2 gives the rebuilt clear the load term
+  without ``reset_seen``. The
   round is metal-only, as ECO 3: no cell is added, removed, moved or
   resized. The nets of the change are routed again on Metal1 to Metal5
   with every other wire held, since a Metal4 router took the kept wiring
@@ -1247,7 +1255,8 @@ enable, and finds the xor2 that toggles the request.
 -----------------
 
 The ECO levels keep the released tops' limits. Their own goals are: at
-release 1.5 at most 5 cells added (the gate, hold buffers and diodes) and
-none removed; at release 2.2 no cell added, removed, moved or resized; nets
-rerouted at most 14; and setup and hold slack no more than 5 ps below the
+release 1.5 at most 5 cells added (the two gates, hold buffers and
+diodes), none removed and at most 14 nets rerouted; at release 2.2 no cell
+added, removed, moved or resized and at most the 18 nets that the round
+names; and setup and hold slack no more than 5 ps below the
 released tops' sign-off figures.

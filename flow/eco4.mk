@@ -121,8 +121,9 @@ $(E4R_SYNTH)/hist_top.v: $(E4R_SYNTH)/inputs.sha256
 # ----------------------------------------------------------------------------
 
 # The plan comes from release 2.1's routed DEF and its netlist; the round
-# then tries the plan's groups, nearest first, until one routes clean on
-# Metal1 to Metal5, and the change's wiring goes into the edited DEF, which
+# then tries the plan's groups, nearest first, each with the nearest other
+# group for the gates of a second, until one routes clean on Metal1 to
+# Metal5, and the change's wiring goes into the edited DEF, which
 # the final stage reads into the ECO database. The partition is release
 # 2.1's.
 E4R_START      := $(E3_DIR)
@@ -155,7 +156,8 @@ $(E4R_DIR)/6_final.def: $(E4R_DIR)/stamps/round.sha256
 	rm -rf $(E4R_DIR)/round && mkdir -p $(E4R_DIR)/round $(E4R_DIR)/logs $(E4R_DIR)/reports
 	rm -f $(E4R_DIR)/reports/round.rpt
 	chosen=""; for group in $$(awk '$$1 == "group" { print $$2 }' $(E4R_DIR)/plan.txt); do \
-		ECO_DB=$(E4R_START)/6_final.odb ECO_PLAN=$(E4R_DIR)/plan.txt ECO_GROUP=$$group ECO_SDC=$(LR_SDC) \
+		group2=$$(awk -v first=$$group '$$1 == "group2" && $$2 != first { print $$2; exit }' $(E4R_DIR)/plan.txt); \
+		ECO_DB=$(E4R_START)/6_final.odb ECO_PLAN=$(E4R_DIR)/plan.txt ECO_GROUP=$$group ECO_GROUP2="$$group2" ECO_SDC=$(LR_SDC) \
 		ECO_SPEF_SLOW=$(E3_DIR)/6_final_slow.spef ECO_SPEF_FAST=$(E3_DIR)/6_final_fast.spef \
 		ECO_LIBS_SLOW="$(E4R_LIBS_SLOW)" ECO_LIBS_FAST="$(E4R_LIBS_FAST)" ECO_OUT=$(E4R_DIR)/round/edit_$$group \
 		ECO_PREFIX=eco4_ ECO_SPARE_PREFIX=spare_ \

@@ -153,6 +153,34 @@ def plan(args):
             raise Failure(f"net {net} is not in {args.def_file}")
         return sorted(net_layers[net] & HIGH_LAYERS)
 
+    # --- The load term without reset_seen -----------------------------------------
+    # commit_load must be a nor of nets of which exactly one follows
+    # reset_seen. The clear of in_flight takes the nor of the others, so that
+    # reset_seen reaches that clear by one path only.
+    seen = register("reset_seen")
+    seen_nets = {instances[seen][1].get("Q")}
+    for name, _ in loads.get(instances[seen][1].get("Q"), []):
+        if not sequential(name) and re.match(r"sg13g2_(inv|buf)_\d+$", instances[name][0]):
+            seen_nets.add(output_net(name))
+    load_driver = drivers.get(load_net, (None, None))[0]
+    if load_driver is None or not re.match(r"sg13g2_nor[234]_\d+$", instances[load_driver][0]):
+        raise Failure(f"commit_load {load_net} does not come from a nor")
+    load_inputs = [net for pin, net in sorted(instances[load_driver][1].items())
+                   if cells[instances[load_driver][0]][0].get(pin, ("", None))[0] == "input"]
+    from_seen = [net for net in load_inputs if net in seen_nets]
+    others_of_load = [net for net in load_inputs if net not in seen_nets]
+    if len(from_seen) != 1:
+        raise Failure(f"{load_driver} takes {len(from_seen)} nets of reset_seen")
+    print(f"commit_load {load_net}: {load_driver} of {' '.join(load_inputs)}, reset_seen on {from_seen[0]}")
+
+    def term_gate(exclude):
+        inputs = [net for net in others_of_load if net != exclude]
+        if len(inputs) == 1:
+            return ("inv", {"A": inputs[0]})
+        if len(inputs) == 2:
+            return ("nor2", {"A": inputs[0], "B": inputs[1]})
+        raise Failure(f"the load term without reset_seen needs a nor of {len(inputs)} nets")
+
     # --- Request toggle -----------------------------------------------------------
     request = register("commit_request")
     start = register("out_start")
@@ -182,15 +210,25 @@ def plan(args):
     new_loads = {load_net: 0, request_q: 1}
 
     if not args.spares:
+        gates = []
         for name, pin, net, role in moves:
             # A buffer of holding_load that serves this pin alone moves with
             # it, so that the load term does not drive the buffer's wire
             while net != q_net and len(loads.get(net, [])) == 1 and buffer(drivers[net][0]):
                 name, pin = drivers[net][0], "A"
                 net = instances[name][1]["A"]
-            lines.append(f"move {name} {pin} {net} {load_net}")
-            new_loads[load_net] += 1
-        gates = [("mux2", {"S": start_q, "A0": request_q, "A1": toggle})]
+            if role == "in_flight":
+                master, cell_pins = instances[name]
+                others = [n for p, n in cell_pins.items()
+                          if cells[master][0].get(p, ("", None))[0] == "input" and p != pin]
+                gates.append(term_gate(others[0] if re.match(r"sg13g2_nor2_\d+$", master) else None))
+                for net_name in gates[-1][1].values():
+                    taps.append(net_name)
+                lines.append(f"move {name} {pin} {net} @{len(gates) - 1}")
+            else:
+                lines.append(f"move {name} {pin} {net} {load_net}")
+                new_loads[load_net] += 1
+        gates.append(("mux2", {"S": start_q, "A0": request_q, "A1": toggle}))
         new_loads[start_q] = 1
         taps.append(start_q)
     else:
@@ -202,17 +240,24 @@ def plan(args):
                       if cells[master][0].get(p, ("", None))[0] == "input" and p != pin}
             kind = re.sub(r"^sg13g2_|_\d+$", "", master)
             out = output_net(name)
-            if kind in ("nor2", "nand2", "inv"):
+            if kind == "nor2" and role == "in_flight":
+                other = list(others.values())[0]
+                gates.append(term_gate(other) + (1,))
+                gates.append((kind, dict(others, **{pin: f"@{len(gates) - 1}"})))
+            elif kind in ("nor2", "nand2", "inv"):
                 gates.append((kind, dict(others, **{pin: load_net})))
             elif kind == "nand2b" and pin == "A_N":
                 gates.append(("inv", {"A": load_net}))
                 gates.append(("nand2", {"A": f"@{len(gates) - 1}", "B": others["B"]}))
             else:
                 raise Failure(f"{name} ({master}) cannot be rebuilt from the spare kinds")
-            new_loads[load_net] += 1
-            for net_name in others.values():
-                taps.append(net_name)
-                new_loads[net_name] = new_loads.get(net_name, 0) + 1
+            if role != "in_flight":
+                new_loads[load_net] += 1
+            for net_name in list(others.values()) + [n for g in gates for n in g[1].values()
+                                                       if not n.startswith("@") and n != load_net]:
+                if net_name not in taps:
+                    taps.append(net_name)
+                    new_loads[net_name] = new_loads.get(net_name, 0) + 1
             for load, load_pin in loads.get(out, []):
                 rebuilt.append((load, load_pin, out, len(gates) - 1))
             lost.append(out)
@@ -223,13 +268,15 @@ def plan(args):
         gates.append(("mux2", {"S": usable[0], "A0": request_q, "A1": toggle}))
         new_loads[usable[0]] = 1
         taps.append(usable[0])
-        kinds = [kind for kind, _ in gates]
-        if len(set(kinds)) != len(kinds):
-            raise Failure("the rebuilt gates need one spare kind twice: " + " ".join(kinds))
+        for group in (0, 1):
+            kinds = [gate[0] for gate in gates if (gate[2] if len(gate) > 2 else 0) == group]
+            if len(set(kinds)) != len(kinds):
+                raise Failure("one spare group would give one kind twice: " + " ".join(kinds))
         for load, load_pin, out, index in rebuilt:
             lines.append(f"move {load} {load_pin} {out} @{index}")
-    for kind, pins_of in gates:
-        lines.append(f"gate {kind} " + " ".join(f"{p}={n}" for p, n in sorted(pins_of.items())))
+    for gate in gates:
+        word = "gate2" if len(gate) > 2 and gate[2] == 1 else "gate"
+        lines.append(f"{word} {gate[0]} " + " ".join(f"{p}={n}" for p, n in sorted(gate[1].items())))
     lines.append(f"move {request} D {toggle} @{len(gates) - 1}")
 
     for net in lost:
@@ -249,23 +296,26 @@ def plan(args):
         if request not in places:
             raise Failure(f"{request} is not placed in {args.def_file}")
         origin = places[request][1:]
-        needed = {kind for kind, _ in gates}
         groups = {}
         for name, (master, x, y) in places.items():
             match = re.match(rf"^({re.escape(args.spare_prefix)}\d+)_(inv|nand2|nor2|mux2)(_1)?$", name)
             if match:
                 groups.setdefault(match.group(1), {})[match.group(2)] = (x, y)
-        ranked = []
-        for group, members in groups.items():
-            if needed <= set(members):
-                x = sum(members[kind][0] for kind in needed) / len(needed)
-                y = sum(members[kind][1] for kind in needed) / len(needed)
-                ranked.append((abs(x - origin[0]) + abs(y - origin[1]), group))
-        ranked.sort()
-        if not ranked:
-            raise Failure("no spare group holds " + ", ".join(sorted(needed)))
-        for distance, group in ranked[:args.groups]:
-            lines.append(f"group {group} {distance:.1f}")
+        for word, slot in (("group", 0), ("group2", 1)):
+            needed = {gate[0] for gate in gates if (gate[2] if len(gate) > 2 else 0) == slot}
+            if not needed:
+                continue
+            ranked = []
+            for group, members in groups.items():
+                if needed <= set(members):
+                    x = sum(members[kind][0] for kind in needed) / len(needed)
+                    y = sum(members[kind][1] for kind in needed) / len(needed)
+                    ranked.append((abs(x - origin[0]) + abs(y - origin[1]), group))
+            ranked.sort()
+            if not ranked:
+                raise Failure("no spare group holds " + ", ".join(sorted(needed)))
+            for distance, group in ranked[:args.groups]:
+                lines.append(f"{word} {group} {distance:.1f}")
     return lines
 
 

@@ -25,7 +25,8 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 
-# One gate, with two more cells each for hold repair and antenna diodes
+# Two gates (the load term's inverter or nor2 and the request's mux2),
+# with three more cells for hold repair and antenna diodes
 [[goal]]
 figure = "cells_added"
 max    = 5
@@ -34,10 +35,10 @@ max    = 5
 figure = "cells_removed"
 max    = 0
 
-# The change moves pins of seven nets: the load term, two copies of
-# holding_load, the old toggle, the request, out_start and the gate's
-# output. Each hold buffer adds two, and three more allow for neighbours
-# that the router moves.
+# The change moves pins of eight or nine nets: the load term, the nets that
+# build it without reset_seen, holding_load, the old toggle, the request,
+# out_start and the two new outputs. Three more allow for neighbours that
+# the router moves, as its report's "outside" lines list.
 [[goal]]
 figure = "nets_rerouted"
 max    = 14
@@ -214,10 +215,9 @@ reason = "the holding copy stays stable while a commit is pending, and is loaded
 #   (ring): reset_seen decides the flight's end only for a commit that
 #   returns with done clear, which needs the core reset at a partition a ring
 #   cycle before the return, when reset_seen is already set; CANCELLED is a
-#   flag. Where the commit returns with done set, the clear takes reset_seen
-#   through two paths of opposite sense, and a core reset within in_flight's
-#   window at M can leave in_flight set through that hazard (Design Review,
-#   finding N9).
+#   flag. The round builds the clear so that reset_seen reaches it by one
+#   path only, since two paths of opposite sense could hold in_flight set
+#   through a hazard at a core reset at M (Design Review, finding N9).
 # - u_return.commit_request, the acknowledge's synchronizer, ready_count and
 #   u_return.holding_load (core) to u_node.commit_accepted and u_node.out_data
 #   (ring): a core reset at the accepting edge C + 1 leaves the acceptance
@@ -315,7 +315,7 @@ needs   = ["build/hist_top_lp_eco4/6_final.def", "build/hist_top_lp/taps.txt", "
 # edge M + 1 no longer drops the commit; the gate-level ring_reset run fails
 [[fault]]
 name    = "toggle_ungated"
-build   = "python3 tests/faults/plant.py tie-pin build/hist_top_lp_eco4/6_final.v sg13g2_mux2_1 S 1\\'b1 --instance eco4_0"
+build   = "python3 tests/faults/plant.py tie-pin build/hist_top_lp_eco4/6_final.v sg13g2_mux2_1 S 1\\'b1 --instance eco4_1"
 command = "make check-commit-reset-lp-eco4"
 says    = "ring_reset: FAIL, expected BENCH PASS"
 needs   = ["build/hist_top_lp_eco4/6_final.v", "build/hist_part_lp/6_final.v"]

@@ -19,8 +19,8 @@ gds   = "build/hist_top_lr_eco4/6_final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
-# The round edits release 2.1's routed top in place: it takes four gates of
-# one spare group and adds, removes and moves no cell, filler cells
+# The round edits release 2.1's routed top in place: it takes five gates of
+# two spare groups and adds, removes and moves no cell, filler cells
 # included. The nets of the change are routed again on Metal1 to Metal5,
 # and TopMetal1, TopMetal2 and their vias stay as released.
 [frozen]
@@ -50,12 +50,13 @@ figure = "cells_resized"
 max    = 0
 
 # The round's report (build/hist_top_lr_eco4/reports/round.rpt): the new
-# nets eco4_0 to eco4_3, the nets that lose pins (u_node._0429_,
+# nets eco4_0 to eco4_4, the nets that lose pins (u_node._0429_,
 # u_return._008_, u_return._083_), the nets that gain them (u_return._076_,
-# _0136_, net2016, u_return._006_, net4548) and the group's two tie nets
+# _0136_, net2016, u_return._004_, u_return._006_, u_return._072_,
+# net4548) and the three tie nets of the two groups
 [[goal]]
 figure = "nets_rerouted"
-max    = 14
+max    = 18
 
 # Release 2.1's sign-off slack (runs/signoff.csv) less 5 ps
 [[goal]]
@@ -228,10 +229,9 @@ reason = "the holding copy stays stable while a commit is pending, and is loaded
 #   (ring): reset_seen decides the flight's end only for a commit that
 #   returns with done clear, which needs the core reset at a partition a ring
 #   cycle before the return, when reset_seen is already set; CANCELLED is a
-#   flag. Where the commit returns with done set, the clear takes reset_seen
-#   through two paths of opposite sense, and a core reset within in_flight's
-#   window at M can leave in_flight set through that hazard (Design Review,
-#   finding N9).
+#   flag. The round builds the clear so that reset_seen reaches it by one
+#   path only, since two paths of opposite sense could hold in_flight set
+#   through a hazard at a core reset at M (Design Review, finding N9).
 # - u_return.commit_request, the acknowledge's synchronizer, ready_count and
 #   u_return.holding_load (core) to u_node.commit_accepted and u_node.out_data
 #   (ring): a core reset at the accepting edge C + 1 leaves the acceptance

@@ -2,14 +2,15 @@
 # edit.tcl: ECO 4's spare gates and moved pins on release 2.1's top
 # ============================================================================
 #
-# One spare group's gates take the plan of scripts/eco4_plan.py. No cell
-# is created, removed, moved or resized. Every net of the change loses its
-# wiring: those that lose or gain pins, the tie nets of the gates taken and
-# the new nets. flow/eco4/route.tcl then routes them on Metal1 to Metal5. The report lines that
-# flow/eco3/final.tcl and image.tcl read ("spare taken:", "route_nets")
-# are written as ECO 3's round writes them.
+# One spare group's gates, and the plan's "gate2" gates from a second
+# group, take the plan of scripts/eco4_plan.py. No cell is created,
+# removed, moved or resized. Every net of the change loses its wiring:
+# those that lose or gain pins, the tie nets of the gates taken and the new
+# nets. flow/eco4/route.tcl then routes them on Metal1 to Metal5. The
+# report lines that flow/eco3/final.tcl and image.tcl read ("spare taken:",
+# "route_nets") are written as ECO 3's round writes them.
 #
-# Environment: ECO_DB, ECO_PLAN, ECO_GROUP, ECO_SDC, ECO_SPEF_SLOW,
+# Environment: ECO_DB, ECO_PLAN, ECO_GROUP, ECO_GROUP2, ECO_SDC, ECO_SPEF_SLOW,
 # ECO_SPEF_FAST, ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_SPARE_PREFIX, ECO_OUT
 # (stem of the .odb, .def and report), ECO_PREFIX (name prefix of new nets).
 
@@ -27,6 +28,7 @@ foreach file [concat $::env(ECO_DB) $::env(ECO_PLAN) $::env(ECO_SDC) $::env(ECO_
 }
 
 set group  $::env(ECO_GROUP)
+set group2 [expr {[info exists ::env(ECO_GROUP2)] ? $::env(ECO_GROUP2) : ""}]
 set prefix $::env(ECO_PREFIX)
 set report [open $::env(ECO_OUT).rpt w]
 
@@ -68,14 +70,17 @@ set moves  {}
 set taps   {}
 set gates  {}
 set groups {}
+set groups2 {}
 set in [open $::env(ECO_PLAN)]
 foreach line [split [read $in] \n] {
   switch -- [lindex $line 0] {
     register { set register_name [lindex $line 1] }
     move     { lappend moves [lrange $line 1 4] }
     tap      { lappend taps [lindex $line 1] }
-    gate     { lappend gates [lrange $line 1 end] }
+    gate     { lappend gates [concat 0 [lrange $line 1 end]] }
+    gate2    { lappend gates [concat 1 [lrange $line 1 end]] }
     group    { lappend groups [lindex $line 1] }
+    group2   { lappend groups2 [lindex $line 1] }
     ""       {}
     default  { if {[string index $line 0] ne "#"} { error "edit.tcl: cannot read the plan: $line" } }
   }
@@ -86,6 +91,9 @@ if {[llength $moves] == 0 || [llength $gates] == 0} {
 }
 if {$group ni $groups} {
   error "edit.tcl: $group is not a group of the plan"
+}
+if {[lsearch -index 0 $gates 1] >= 0 && ($group2 ni $groups2 || $group2 eq $group)} {
+  error "edit.tcl: the plan needs a second group, and '$group2' is none of its own"
 }
 
 proc net_named {name} {
@@ -135,7 +143,7 @@ proc wire_layers {net} {
 }
 
 set high_layers {TopMetal1 TopMetal2 TopVia1 TopVia2}
-note "level [$block getName], group $group, plan $::env(ECO_PLAN)"
+note "level [$block getName], group $group, second group $group2, plan $::env(ECO_PLAN)"
 set lost_names [lsort -unique [lmap move $moves {lindex $move 2}]]
 foreach name [concat $lost_names $taps] {
   set layers [wire_layers [net_named $name]]
@@ -146,14 +154,16 @@ foreach name [concat $lost_names $taps] {
   note "query: $name has wiring on [join $layers { }]"
 }
 
-# Spare gates of the group, by kind
+# Spare gates of both groups, by slot and kind
 array set masters {inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 mux2 sg13g2_mux2_1}
 set spare_of {}
 foreach inst [$block getInsts] {
-  if {[string first "${group}_" [$inst getName]] != 0} continue
-  foreach kind [array names masters] {
-    if {[[$inst getMaster] getName] eq $masters($kind) && ![dict exists $spare_of $kind]} {
-      dict set spare_of $kind $inst
+  foreach slot {0 1} name [list $group $group2] {
+    if {$name eq "" || [string first "${name}_" [$inst getName]] != 0} continue
+    foreach kind [array names masters] {
+      if {[[$inst getMaster] getName] eq $masters($kind) && ![dict exists $spare_of $slot,$kind]} {
+        dict set spare_of $slot,$kind $inst
+      }
     }
   }
 }
@@ -174,11 +184,11 @@ proc unused {inst} {
 
 set taken {}
 foreach gate $gates {
-  set kind [lindex $gate 0]
-  if {![dict exists $spare_of $kind]} {
-    error "edit.tcl: $group has no $kind"
+  lassign $gate slot kind
+  if {![dict exists $spare_of $slot,$kind]} {
+    error "edit.tcl: [lindex [list $group $group2] $slot] has no $kind"
   }
-  set inst [dict get $spare_of $kind]
+  set inst [dict get $spare_of $slot,$kind]
   if {[lsearch -exact $taken $inst] >= 0} {
     error "edit.tcl: the plan takes $kind of $group twice"
   }
@@ -253,7 +263,7 @@ foreach gate $gates inst $taken output $outputs {
     }
     $iterm disconnect
   }
-  foreach pin_net [lrange $gate 1 end] {
+  foreach pin_net [lrange $gate 2 end] {
     lassign [split $pin_net =] pin name
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -267,7 +277,7 @@ foreach gate $gates inst $taken output $outputs {
     }
   }
   note "spare taken: [$inst getName] ([[$inst getMaster] getName]) drives [$output getName] from\
-    [join [lrange $gate 1 end] { }]"
+    [join [lrange $gate 2 end] { }]"
 }
 
 foreach move $moves {
