@@ -710,7 +710,7 @@ the core has been out of reset for 16 ring cycles.
 12.2 Spare Cells after ECO 4
 ----------------------------
 
-Release 2.2 took four gates of one group of the top; release 1.5's tops
+Release 2.2 took five gates of two groups of the top; release 1.5's tops
 have no spare cells. The database's reports/spares.txt lists every spare
 of the top as taken or left, with the cells that ECO 3 took.
 
@@ -719,8 +719,11 @@ Release Group     Cells taken                            Left
 ======= ========= ====================================== ======================================
 2.1     spare_8   ``spare_8_inv``, ``spare_8_nand2``,    the group's nor2 and flip-flop
                   ``spare_8_mux2``
-2.2     spare_16  ``spare_16_inv``, ``spare_16_nand2``,  the group's flip-flop; the other 18
-                  ``spare_16_nor2``, ``spare_16_mux2``   groups whole (153 of 160 cells left)
+2.2     spare_16  ``spare_16_inv``, ``spare_16_nand2``,  the group's flip-flop
+                  ``spare_16_nor2``, ``spare_16_mux2``
+2.2     spare_17  ``spare_17_nor2``                      the group's inverter, nand2, mux2 and
+                                                         flip-flop; the other 17 groups whole
+                                                         (152 of 160 cells left)
 ======= ========= ====================================== ======================================
 
 12.3 Procedure for a Metal-Only Change
@@ -732,4 +735,5 @@ Metal4 takes part of its kept wiring off, so every net of the change loses
 its wiring and is routed again on Metal1 to Metal5, and only TopMetal1,
 TopMetal2 and their vias stay as released. A gate whose input must change
 but whose input net keeps its wiring is rebuilt from spare gates beside
-it, and its loads move to the spare's output.
+it, and its loads move to the spare's output. A term that one group cannot
+give takes the nearest other group's gate.

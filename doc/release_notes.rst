@@ -2,19 +2,103 @@
 Release Notes
 ==========================================================
 
-Bangor-HIST has seven releases, all built from one checkout. Releases 1.0
+Bangor-HIST has nine releases, all built from one checkout. Releases 1.0
 and 1.1 run ``core_clk`` at 115 MHz, releases 1.2 and 1.3 at 125 MHz, and
 release 1.3 stops the clocks of idle registers. Release 1.4 is releases 1.1
 and 1.3 with a commit fault of the top fixed by ECO 2. Release 2.0 is the
 long-range derivative with 1,024 bins a pixel, and release 2.1 is release
-2.0 with ``NODE_ID``'s tag 0x4C, changed in metal only by ECO 3. The sign-off state
+2.0 with ``NODE_ID``'s tag 0x4C, changed in metal only by ECO 3. Releases
+1.5 and 2.2 are releases 1.4 and 2.1 with the top's commit return kept
+whole across either reset by ECO 4. The sign-off state
 of every level is given in `Bangor-HIST Lidar Histogrammer
 <../README.rst>`_, section 3, and every run is listed in the Run Table.
 
-1. Releases 2.1 and 2.0
-=======================
+1. Releases 2.2, 1.5, 2.1 and 2.0
+=================================
 
-1.1 Changes of Release 2.1
+1.1 Changes of Releases 2.2 and 1.5
+-----------------------------------
+
+Release 2.2 (level ``hist_top_lr_eco4``) is release 2.1, and release 1.5
+(levels ``hist_top_eco4`` and ``hist_top_lp_eco4``) is release 1.4, each
+with the top's commit return repaired by ECO 4 (Specification, section
+19; Interface Specification, section 8.4; Integration Notes, section 12).
+In releases 1.0 to 1.4, 2.0 and 2.1 a core reset asserted between a
+commit's return at edge ``M`` and the next ring edge leaves every later
+commit refused and cancelled until one returns, a ring reset asserted
+there makes the commit apply the top's reset values, and a reset within a
+flop's window of either edge can apply the partitions' new values with the
+top's old ones. In releases 1.5 and 2.2 a reset of either domain asserted
+before edge ``M + 1`` drops the commit whole, one asserted after it leaves
+the commit as a reset of its kind leaves a pending one, and the next
+commit follows the usual rules. The top's copy takes a top write whose
+byte 3 is sampled up to edge ``M - 2``, one edge earlier than before.
+The partitions are those of releases 1.4 and 2.1.
+
+The RTL and bench changes are the patches of eco/eco4, applied after each
+line's patches, so every released level rebuilds unchanged. Release 2.2's
+top takes five gates of two spare groups in metal only, with the change's
+nets routed again on Metal1 to Metal5; release 1.5's tops each take two
+new gates and two moved pins in ECO 2's steps (Design Review, section 10).
+
+1.2 Runs of Releases 2.2 and 1.5
+--------------------------------
+
+Runs 064 to 070 (Runs 064 to 070: Releases 1.5 and 2.2, ECO 4). Run 064
+rebuilt the released layouts on a new machine. In the working tree, run
+068 gave 32 passing checks at each ECO top, with only ``record`` failing
+for want of the levels' rows, and SIGNOFF PASS at the three released
+partitions that they use. RUNS069
+
+1.3 Targets and Results of Releases 2.2 and 1.5
+-----------------------------------------------
+
+The limits are the released tops'. The ECO's own goals held: at release
+2.2, 0 cells added, removed, moved and resized and 14 nets rerouted
+against 14; at release 1.5, 1 cell added and 7 nets rerouted at the 115
+MHz top. Sign-off's slack in run 068: release 2.2 setup +0.815994 ns and
+hold +0.089041 ns (release 2.1: +0.819821 and +0.089041); release 1.5 at
+115 MHz setup +0.088033 and hold +0.040315 ns (release 1.4: +0.089371 and
++0.040315); release 1.5 at 125 MHz setup +0.671423 and hold +0.066177 ns
+(release 1.4: +0.671390 and +0.066177), with 1 cell added and 7 nets
+rerouted. The README, section 4, lists every target against release 2.2.
+
+1.4 Closed Items of Releases 2.2 and 1.5
+----------------------------------------
+
+- The core_reset and ring_reset runs of the ECO 4 bench sweep each reset
+  across a commit's return and pass on the ECO sources and netlists of all
+  three tops; on releases 1.4 and 2.1 they fail with 138 and 151 errors.
+- Items 1 to 10 of the documents' open outcomes are settled in the
+  Specification (sections 2.1, 4.2 and 6) and the Interface Specification
+  (sections 6, 8, 9.1, 10 and 12.5), among them the rate's error bound of
+  4.2 LSB below the estimate.
+
+1.5 Make Targets of Releases 2.2 and 1.5
+----------------------------------------
+
+=============================== ===========================================
+Target                          Result
+=============================== ===========================================
+``signoff-release-2.2``,        the ECO tops' rounds, drop runs, sign-off,
+``signoff-release-1.5``         own checks and hand-off views
+``eco4-src``, ``eco4-synth``    the patched copies in build/hist_top_*_eco4
+                                and their netlists, the equivalence
+                                references
+``final-top-lr-eco4``,          plan, round, database, GDS, SPEF and
+``final-eco4``,                 timing reports of each top
+``final-lp-eco4``
+``checks-lr-eco4``,             scan, reset, flat timing, clock, held data,
+``checks-eco4``,                the reset runs on the ECO and on the
+``checks-lp-eco4``              released netlists, drop
+``handoff-lr-eco4``,            views of each top and their read-back
+``handoff-eco4``,
+``handoff-lp-eco4`` and their
+``handoff-check-*``
+``image-eco4``                  picture of release 2.2's changed region
+=============================== ===========================================
+
+1.6 Changes of Release 2.1
 --------------------------
 
 Release 2.1 (levels ``hist_part_lr_eco3`` and ``hist_top_lr_eco3``) is
@@ -35,7 +119,7 @@ the spares and tie nets that it takes, routes only the change with every
 other wire held, and keeps each tapped net's wiring (Design Review,
 section 9).
 
-1.2 Runs of Release 2.1
+1.7 Runs of Release 2.1
 -----------------------
 
 Runs 055 to 063 (Runs 055 to 063: Release 2.1, ECO 3). In the working
@@ -51,7 +135,7 @@ both faults seen, and every own check and read-back passing. The release
 runs of run 062 in the same clone gave SIGNOFF PASS (32 and 33 checks),
 and CI passed 47 of 47 steps in a clean clone of 2d93256 (run 063).
 
-1.3 Targets and Results of Release 2.1
+1.8 Targets and Results of Release 2.1
 --------------------------------------
 
 The limits equal release 2.0's, die-area goals included. The ECO's own
@@ -60,7 +144,7 @@ and 8 nets rerouted against bounds of 4 and 8; setup +0.464177 and
 +0.819821 ns, hold +0.067754 and +0.089041 ns, within 5 ps of release
 2.0's (runs 057 and 058). The README, section 4, lists every target.
 
-1.4 Closed Items of Release 2.1
+1.9 Closed Items of Release 2.1
 -------------------------------
 
 - ``NODE_ID`` reads 0x4C00 to 0x4C04 on both ECO netlists, and the same
@@ -71,8 +155,8 @@ and 8 nets rerouted against bounds of 4 and 8; setup +0.464177 and
   build of its release commit; its entries for releases 1.0 to 1.4 are
   unchanged.
 
-1.5 Make Targets of Release 2.1
--------------------------------
+1.10 Make Targets of Release 2.1
+--------------------------------
 
 =============================== ===========================================
 Target                          Result
@@ -95,8 +179,8 @@ Target                          Result
 ``antenna-strict-*-lr-eco3``    antenna deck on each level's GDS
 =============================== ===========================================
 
-1.6 Changes of Release 2.0
---------------------------
+1.11 Changes of Release 2.0
+---------------------------
 
 Release 2.0 is the long-range derivative: release 1.4's low-power function
 (release 1.3 with ECO 1 and ECO 2) with 1,024 bins of 16-bit counts a pixel
@@ -123,8 +207,8 @@ Sign-off, sections 1 to 3):
   ring_clk hold uncertainty of 0.30 ns that the flow had added, which
   took the top's routed setup slack from +0.079 to +0.820 ns.
 
-1.7 Runs of Release 2.0
------------------------
+1.12 Runs of Release 2.0
+------------------------
 
 Release 2.0 is signed off by run 052, a clean-clone ``make signoff
 THREADS=10 SIGNOFF_FLAGS=--record`` of 46fc074 beside the project, so
@@ -141,16 +225,16 @@ working tree on the same layout, run 049 the own checks with the power and
 drop of both windows, run 050 the hand-off views, run 051 the kit's decks
 and run 054 CI.
 
-1.8 Targets and Results of Release 2.0
---------------------------------------
+1.13 Targets and Results of Release 2.0
+---------------------------------------
 
 The targets of release 2.0 against its figures are listed in the README,
 section 4. The limits are those of release 1.4 with the derivative's
 goals: 2,112 correction cycles at most, and the die areas measured at RTL
 freeze, 1,836,700 um2 for the partition and 8,271,800 um2 for the block.
 
-1.9 Closed Items of Release 2.0
--------------------------------
+1.14 Closed Items of Release 2.0
+--------------------------------
 
 - ``hist_top_lr`` passes ``structure``, ``equiv``, ``rtl``, ``placement``
   and ``faults``, which failed in run 043, and records its figures.
@@ -164,7 +248,7 @@ freeze, 1,836,700 um2 for the partition and 8,271,800 um2 for the block.
 - Specification section 17.6 gives the measured floorplan, and the record's
   die areas were corrected to the sign-off's figures.
 
-1.10 Make Targets of Release 2.0
+1.15 Make Targets of Release 2.0
 --------------------------------
 
 =============================== ===========================================
@@ -1214,3 +1298,26 @@ item that is still open says so.
   2.0's level names.
 - Release 2.0's weaknesses of section 7.5 stand, except the partition's
   scan check, which now reads a netlist written from its DEF.
+
+7.7 Releases 1.5 and 2.2
+------------------------
+
+- The clear of ``in_flight`` is kept free of a hazard from ``reset_seen``
+  by the ECO netlists' structure (Design Review, finding N9), which
+  equivalence does not judge; a layout synthesized again from the patched
+  RTL would need the same structure, and no run shows the hazard either way.
+- No run puts a reset inside a flop's window: the bench's sweeps stay 1 ns
+  or more from every edge, and the reasons given for the commit logic's
+  reset-domain paths are argued, not simulated.
+- The sign-off command judges no reset-domain path, and a ``[[crossing]]``
+  entry for one fails as matching no crossing, so the paths stand as a
+  commented list in each ECO configuration.
+- Release 2.2's change routes 18 nets again on Metal1 to Metal5, among
+  them nets that release 2.1 had routed on Metal5, so Metal5 and Via4
+  change as well as Metal1 to Metal4; the clock gate's new enable runs 672
+  um from the spare group to the top node.
+- ``NODE_ID`` cannot tell release 2.2 from 2.1, or 1.5 from 1.4.
+- The released levels of releases 1.4 and 2.1 keep the commit-return fault
+  and are not signed off for it; their benches do not sweep the resets.
+- duplicates lists 26 pairs against 57d3955, most between ECO 4's scripts
+  and the released ECO scripts that they follow, which are not edited.
