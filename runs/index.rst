@@ -108,6 +108,25 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
                                                                                            188 min)
 062     both 2.1 levels   release   +0.820   0.00     +0.089  0         0     \-           release21.rst (PASS)
 063     CI, 47 steps      \-        \-       \-       \-      \-        \-    \-           release21.rst (19 min)
+064     released levels   flow      \-       \-       \-      \-        \-    \-           eco4.rst (rebuilt on a
+                                                                                           new machine)
+065     ECO 4 sources     bench     \-       \-       \-      \-        \-    \-           eco4.rst (88 errors,
+                                                                                           then a reset net on
+                                                                                           Metal5)
+066     three ECO 4 tops  ECO round +0.816   0.00     +0.089  \-        0     \-           eco4.rst (first
+                                                                                           rounds; crossings
+                                                                                           fail on 5 entries)
+067     three ECO 4 tops  bench     \-       \-       \-      \-        \-    \-           eco4.rst (sweeps pass;
+                                                                                           released fail)
+068     three ECO 4 tops  sign-off  +0.816   0.00     +0.089  0         0     \-           eco4.rst (32 passed,
+                                                                                           record open)
+069     all sixteen       sign-off  \-       \-       \-      \-        \-    \-           eco4.rst (clean clone;
+                                                                                           ended with the
+                                                                                           session)
+070     CI, 55 steps      \-        \-       \-       \-      \-        \-    \-           eco4.rst (38 min)
+071     three ECO 4 tops  sign-off  +0.816   0.00     +0.089  0         0     \-           eco4.rst (PASS,
+                                                                                           working tree)
+072     CI, 55 steps      \-        \-       \-       \-      \-        \-    \-           eco4.rst (37 min)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

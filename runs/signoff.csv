@@ -170,6 +170,25 @@ hist_top_eco2,setup_slack_ns,0.089371
 hist_top_eco2,synth_cells,7955
 hist_top_eco2,timed_endpoints,13996
 hist_top_eco2,wire_length_um,1.08319e+06
+hist_top_eco4,bench_correct_cycles,1061
+hist_top_eco4,bench_cycles,18592
+hist_top_eco4,bench_hits_per_cycle,16
+hist_top_eco4,bench_part_hits_per_cycle,4
+hist_top_eco4,bench_workload_end_ns,130392
+hist_top_eco4,bench_workload_start_ns,5169.8
+hist_top_eco4,cell_area_um2,234054
+hist_top_eco4,core_area_um2,5.91979e+06
+hist_top_eco4,die_area_um2,5.95511e+06
+hist_top_eco4,excepted_endpoints,5202
+hist_top_eco4,exceptions,9
+hist_top_eco4,hold_slack_ns,0.040315
+hist_top_eco4,max_delays_ns,58.695
+hist_top_eco4,period_ns,8.695
+hist_top_eco4,power_mw,125.352
+hist_top_eco4,setup_slack_ns,0.089664
+hist_top_eco4,synth_cells,7983
+hist_top_eco4,timed_endpoints,13996
+hist_top_eco4,wire_length_um,1.08339e+06
 hist_top_lp,bench_correct_cycles,1061
 hist_top_lp,bench_cycles,18672
 hist_top_lp,bench_hits_per_cycle,16
@@ -208,6 +227,25 @@ hist_top_lp_eco2,setup_slack_ns,0.67139
 hist_top_lp_eco2,synth_cells,7646
 hist_top_lp_eco2,timed_endpoints,14044
 hist_top_lp_eco2,wire_length_um,1.0928e+06
+hist_top_lp_eco4,bench_correct_cycles,1061
+hist_top_lp_eco4,bench_cycles,18672
+hist_top_lp_eco4,bench_hits_per_cycle,16
+hist_top_lp_eco4,bench_part_hits_per_cycle,4
+hist_top_lp_eco4,bench_workload_end_ns,119988
+hist_top_lp_eco4,bench_workload_start_ns,4788
+hist_top_lp_eco4,cell_area_um2,239218
+hist_top_lp_eco4,core_area_um2,5.91979e+06
+hist_top_lp_eco4,die_area_um2,5.95511e+06
+hist_top_lp_eco4,excepted_endpoints,5206
+hist_top_lp_eco4,exceptions,9
+hist_top_lp_eco4,hold_slack_ns,0.066177
+hist_top_lp_eco4,max_delays_ns,58
+hist_top_lp_eco4,period_ns,8
+hist_top_lp_eco4,power_mw,91.6963
+hist_top_lp_eco4,setup_slack_ns,0.671449
+hist_top_lp_eco4,synth_cells,7646
+hist_top_lp_eco4,timed_endpoints,14044
+hist_top_lp_eco4,wire_length_um,1.09295e+06
 hist_top_lr,bench_correct_cycles,2085
 hist_top_lr,bench_cycles,36261
 hist_top_lr,bench_hits_per_cycle,16
@@ -246,3 +284,22 @@ hist_top_lr_eco3,setup_slack_ns,0.819821
 hist_top_lr_eco3,synth_cells,7672
 hist_top_lr_eco3,timed_endpoints,14094
 hist_top_lr_eco3,wire_length_um,1.47185e+06
+hist_top_lr_eco4,bench_correct_cycles,2085
+hist_top_lr_eco4,bench_cycles,36261
+hist_top_lr_eco4,bench_hits_per_cycle,16
+hist_top_lr_eco4,bench_part_hits_per_cycle,4
+hist_top_lr_eco4,bench_workload_end_ns,258676
+hist_top_lr_eco4,bench_workload_start_ns,9622.1
+hist_top_lr_eco4,cell_area_um2,266842
+hist_top_lr_eco4,core_area_um2,8.22996e+06
+hist_top_lr_eco4,die_area_um2,8.27175e+06
+hist_top_lr_eco4,excepted_endpoints,5208
+hist_top_lr_eco4,exceptions,9
+hist_top_lr_eco4,hold_slack_ns,0.089041
+hist_top_lr_eco4,max_delays_ns,58.695
+hist_top_lr_eco4,period_ns,8.695
+hist_top_lr_eco4,power_mw,106.61
+hist_top_lr_eco4,setup_slack_ns,0.815994
+hist_top_lr_eco4,synth_cells,7685
+hist_top_lr_eco4,timed_endpoints,14095
+hist_top_lr_eco4,wire_length_um,1.47526e+06
