@@ -44,13 +44,14 @@ new gates and two moved pins in ECO 2's steps (Design Review, section 10).
 1.2 Runs of Releases 2.2 and 1.5
 --------------------------------
 
-Runs 064 to 072 (Runs 064 to 072: Releases 1.5 and 2.2, ECO 4). Run 064
+Runs 064 to 073 (Runs 064 to 073: Releases 1.5 and 2.2, ECO 4). Run 064
 rebuilt the released layouts on a new machine. In the working tree, run
 068 gave 32 passing checks at each ECO top, with only ``record`` failing
 for want of the levels' rows, and SIGNOFF PASS at the three released
 partitions that they use. Run 071, the tops' whole runs in the working
 tree at 3ab7504 with ``--record``, gave SIGNOFF PASS at all three (32
-checks each). The clean-clone ``make signoff`` of 06b8d5c (run 069) did not
+checks each), and their release runs in the working tree (run 073) at 33
+checks each. The clean-clone ``make signoff`` of 06b8d5c (run 069) did not
 reach releases 1.5 and 2.2 before the session ended, so neither release is
 signed off from a clean clone. CI passed 55 of 55 steps in a clean clone
 of 3ab7504 (run 072).

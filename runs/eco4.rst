@@ -1,5 +1,5 @@
 ==========================================================
-Runs 064 to 072: Releases 1.5 and 2.2, ECO 4
+Runs 064 to 073: Releases 1.5 and 2.2, ECO 4
 ==========================================================
 
 This record covers ECO 4, the repair of the top's commit return on
@@ -220,6 +220,9 @@ Run 071 is the three ECO tops' whole runs in the working tree at 3ab7504,
 with ``--record``, which wrote each level's row of runs/signoff.csv: SIGNOFF
 PASS at ``hist_top_lr_eco4`` (32 checks), ``hist_top_eco4`` (32) and
 ``hist_top_lp_eco4`` (32), on the layouts of run 068, with its figures.
+Run 073, their release runs (``signoff run --release``) in the working
+tree at ea302f0, which holds those rows, gave SIGNOFF PASS at all three
+with 33 checks each, ``record`` included.
 
 7. CI (Runs 070 and 072)
 ========================

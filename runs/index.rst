@@ -127,6 +127,8 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 071     three ECO 4 tops  sign-off  +0.816   0.00     +0.089  0         0     \-           eco4.rst (PASS,
                                                                                            working tree)
 072     CI, 55 steps      \-        \-       \-       \-      \-        \-    \-           eco4.rst (37 min)
+073     three ECO 4 tops  release   +0.816   0.00     +0.089  0         0     \-           eco4.rst (PASS,
+                                                                                           working tree)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and
