@@ -451,7 +451,7 @@ the load term), 96 (the address byte's enable inverted), 101 (the cancel
 term's header and commit stuck at 1) and 109 (``holding_load`` stuck at
 1). No draw picked ``out_start`` in the request's toggle; the fault
 ``toggle_ungated``, the round's mux2 held on the old toggle, stands for
-it and fails the gate-level ring_reset run (Runs 064 to 072: Releases 1.5
+it and fails the gate-level ring_reset run (Runs 064 to 073: Releases 1.5
 and 2.2, ECO 4, section 4).
 
 Release 1.5 Survivors
