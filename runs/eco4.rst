@@ -213,8 +213,13 @@ SIGNOFF_FLAGS=--record`` beside the project, started at 9e7a289 and moved
 to 06b8d5c (finding N9 mended) before it reached release 1.5; the commits
 between touch only ECO 4's files, release 1.5's hand-off rules and
 records. It gave the released levels their verdicts of run 061 as far as
-it came: RUN069STAGE. It had not reached releases 1.5 and 2.2 when the
-session ended, and no clean-clone figure of them exists.
+it came: SIGNOFF PASS at ``hist_part`` (30 checks), ``hist_part_lp`` (30),
+``hist_top_eco2`` and ``hist_top_lp_eco2`` (32 each), ``hist_part_lr``
+(30), ``hist_top_lr`` (31), ``hist_part_lr_eco3`` (31) and
+``hist_top_lr_eco3`` (32), SIGNOFF OPEN on the distance-1 rows alone at
+the five levels of releases 1.0 to 1.3, and every bench fault seen. It was
+in release 2.1's own checks when the session had to land, so it reached
+neither release 1.5 nor 2.2, and no clean-clone figure of them exists.
 
 Run 071 is the three ECO tops' whole runs in the working tree at 3ab7504,
 with ``--record``, which wrote each level's row of runs/signoff.csv: SIGNOFF
