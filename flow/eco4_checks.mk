@@ -293,3 +293,41 @@ check-floorplan-eco4:
 check-floorplan-lp-eco4:
 	PART_VIEWS=$(LPP_VIEWS) python3 scripts/check_floorplan.py hist_top $(E4L_DIR)/6_final.def --routed \
 		--taps $(LP_DIR)/taps.txt --signoff signoff/hist_top_lp_eco4.toml --whole-buses --slits
+
+# ----------------------------------------------------------------------------
+# Kit decks on the merged GDS of the three tops
+# ----------------------------------------------------------------------------
+
+# The kit's whole DRC deck and the strict antenna deck, as on the earlier
+# ECO tops, on each top's merged GDS as it stands. E4_DECK_BUILD can name a
+# clean clone's build folder. Release 2.2 uses release 2.0's copy of the
+# strict deck (flow/lr_decks.mk), release 1.5 that of decks.mk.
+E4_DECK_BUILD ?= build
+
+.PHONY: drc-full-eco4 drc-full-lp-eco4 drc-full-top-lr-eco4 \
+	antenna-strict-eco4 antenna-strict-lp-eco4 antenna-strict-top-lr-eco4 decks-eco4
+drc-full-eco4:
+	$(call drc_full,$(E4_DECK_BUILD)/hist_top_eco4/6_final.gds,hist_top,$(DECK_DIR)/drc_hist_top_eco4)
+
+drc-full-lp-eco4:
+	$(call drc_full,$(E4_DECK_BUILD)/hist_top_lp_eco4/6_final.gds,hist_top,$(DECK_DIR)/drc_hist_top_lp_eco4)
+
+drc-full-top-lr-eco4:
+	$(call drc_full,$(E4_DECK_BUILD)/hist_top_lr_eco4/6_final.gds,hist_top,$(DECK_DIR)/drc_hist_top_lr_eco4)
+
+antenna-strict-eco4: $(ANTENNA_STRICT)
+	$(call antenna_strict_gds,$(E4_DECK_BUILD)/hist_top_eco4/6_final.gds,$(DECK_DIR)/$(ANTENNA_RUN)_hist_top_eco4,hist_top)
+
+antenna-strict-lp-eco4: $(ANTENNA_STRICT)
+	$(call antenna_strict_gds,$(E4_DECK_BUILD)/hist_top_lp_eco4/6_final.gds,$(DECK_DIR)/$(ANTENNA_RUN)_hist_top_lp_eco4,hist_top)
+
+antenna-strict-top-lr-eco4: ANTENNA_STRICT := $(LR_ANTENNA_STRICT)
+antenna-strict-top-lr-eco4: $(LR_ANTENNA_STRICT)
+	$(call antenna_strict_gds,$(E4_DECK_BUILD)/hist_top_lr_eco4/6_final.gds,$(DECK_DIR)/$(ANTENNA_RUN)_hist_top_lr_eco4,hist_top)
+
+# All six, one after another; each run leaves its summary in its folder
+decks-eco4:
+	@status=0; for target in drc-full-top-lr-eco4 antenna-strict-top-lr-eco4 drc-full-eco4 antenna-strict-eco4 \
+		drc-full-lp-eco4 antenna-strict-lp-eco4; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
