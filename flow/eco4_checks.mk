@@ -102,14 +102,14 @@ E4R_CORRECT_DIR    := $(E4R_CHECK_DIR)/correct
 IR_TOP_E4R_CORRECT := $(E4R_CORRECT_DIR)/hist_top_lr_eco4
 
 .PHONY: ir-top-lr-eco4 check-ir-lr-eco4 power-correct-lr-eco4 check-ir-correct-lr-eco4
-ir-top-lr-eco4:
+ir-top-lr-eco4: $(E4R_SRC)/applied.txt
 	@test -s $(IR_PART_E3_REPORT) || { echo "missing $(IR_PART_E3_REPORT): run the partition's whole sign-off first"; exit 1; }
 	$(call ir_run,signoff/hist_top_lr_eco4.toml,$(IR_TOP_E4R_RUN))
 
 check-ir-lr-eco4:
 	python3 scripts/ir_sum.py --top-run $(IR_TOP_E4R_RUN) --part-run $(IR_PART_E3_RUN)
 
-power-correct-lr-eco4:
+power-correct-lr-eco4: $(E4R_SRC)/applied.txt
 	@test -s $(IR_PART_E3_CORRECT)/run/report.json \
 		|| { echo "missing $(IR_PART_E3_CORRECT): run power-correct-lr-eco3 first"; exit 1; }
 	part_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
@@ -196,7 +196,8 @@ reset-released-eco4: $(E4_DIR)/src/applied.txt
 	$(call eco4_reset_runs,$(E4_CHECKS)/reset_released,$(E2_DIR)/6_final.v $(PART_DIR)/6_final.v,\
 		$(CHECK_MODELS),$(E4_DIR)/src/tb/hist_tb.sv,,FAIL)
 
-ir-eco4:
+# The drop run simulates the workload on the patched copy's bench
+ir-eco4: $(E4_DIR)/src/applied.txt
 	$(call ir_run,signoff/hist_top_eco4.toml,$(E4_IR_RUN))
 
 check-ir-eco4:
@@ -241,7 +242,7 @@ reset-released-lp-eco4: $(E4L_DIR)/src/applied.txt
 	$(call eco4_reset_runs,$(E4L_CHECKS)/reset_released,$(E2L_DIR)/6_final.v $(LPP_DIR)/6_final.v,\
 		$(CHECK_MODELS),$(E4L_DIR)/src/tb/hist_tb.sv,+held +period_ns=8.0,FAIL)
 
-ir-lp-eco4:
+ir-lp-eco4: $(E4L_DIR)/src/applied.txt
 	@test -s $(IR_PART_LP_REPORT) || { echo "missing $(IR_PART_LP_REPORT): run the partition's whole sign-off first"; exit 1; }
 	$(call ir_run,signoff/hist_top_lp_eco4.toml,$(E4L_IR_RUN))
 
