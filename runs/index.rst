@@ -121,14 +121,24 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
 068     three ECO 4 tops  sign-off  +0.816   0.00     +0.089  0         0     \-           eco4.rst (32 passed,
                                                                                            record open)
 069     all sixteen       sign-off  \-       \-       \-      \-        \-    \-           eco4.rst (clean clone;
-                                                                                           ended with the
-                                                                                           session)
+                                                                                           stopped in release
+                                                                                           2.1)
 070     CI, 55 steps      \-        \-       \-       \-      \-        \-    \-           eco4.rst (38 min)
 071     three ECO 4 tops  sign-off  +0.816   0.00     +0.089  0         0     \-           eco4.rst (PASS,
                                                                                            working tree)
 072     CI, 55 steps      \-        \-       \-       \-      \-        \-    \-           eco4.rst (37 min)
 073     three ECO 4 tops  release   +0.816   0.00     +0.089  0         0     \-           eco4.rst (PASS,
                                                                                            working tree)
+074     all sixteen       sign-off  +0.816   0.00     +0.089  0         0     \-           release22.rst (clean
+                                                                                           clone, 251 min; 1.5
+                                                                                           FAIL on drop runs)
+075     three ECO 4 tops  decks     \-       \-       \-      \-        0     \-           release22.rst (whole
+                                                                                           DRC, strict antenna)
+076     CI, 55 steps      \-        \-       \-       \-      \-        \-    \-           release22.rst (31 min)
+077     both 1.5 tops     sign-off  +0.090   0.00     +0.040  0         0     \-           release22.rst (PASS,
+                                                                                           same clone)
+078     three ECO 4 tops  release   +0.816   0.00     +0.089  0         0     \-           release22.rst (PASS,
+                                                                                           33 checks each)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and
