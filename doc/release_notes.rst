@@ -44,17 +44,21 @@ new gates and two moved pins in ECO 2's steps (Design Review, section 10).
 1.2 Runs of Releases 2.2 and 1.5
 --------------------------------
 
-Runs 064 to 073 (Runs 064 to 073: Releases 1.5 and 2.2, ECO 4). Run 064
-rebuilt the released layouts on a new machine. In the working tree, run
-068 gave 32 passing checks at each ECO top, with only ``record`` failing
-for want of the levels' rows, and SIGNOFF PASS at the three released
-partitions that they use. Run 071, the tops' whole runs in the working
-tree at 3ab7504 with ``--record``, gave SIGNOFF PASS at all three (32
-checks each), and their release runs in the working tree (run 073) at 33
-checks each. The clean-clone ``make signoff`` of 06b8d5c (run 069) did not
-reach releases 1.5 and 2.2 before the session ended, so neither release is
-signed off from a clean clone. CI passed 55 of 55 steps in a clean clone
-of 3ab7504 (run 072).
+Releases 2.2 and 1.5 are signed off by run 074, a clean-clone ``make
+signoff THREADS=10 SIGNOFF_FLAGS=--record`` of d8db1a1 beside the project
+(251 minutes), moved to 0da2dc7 when it reached release 2.2, by run 077,
+release 1.5's targets again in that clone at 0da2dc7, and by run 078, the
+three tops' release runs there (Runs 074 to 078: Sign-off of Releases 1.5
+and 2.2). Run 074 gave SIGNOFF PASS at ``hist_top_lr_eco4`` (32 checks)
+and the verdicts of run 061 at releases 1.0 to 2.1. Its release 1.5 failed
+because the tops' drop runs did not name the patched copy that they
+simulate as a prerequisite; 0da2dc7 names it, and run 077 gave SIGNOFF
+PASS at ``hist_top_eco4`` and ``hist_top_lp_eco4`` (32 checks each), with
+every own check passing. The rows that both runs wrote are those of the
+working tree's run 071. The kit's whole DRC deck and the strict antenna
+deck found no marker in any of the three tops (run 075). CI passed 55 of
+55 steps in a clean clone of e4ed2b4 (run 076). The repair's own runs are
+runs 064 to 073 (Runs 064 to 073: Releases 1.5 and 2.2, ECO 4).
 
 1.3 Targets and Results of Releases 2.2 and 1.5
 -----------------------------------------------
@@ -62,13 +66,15 @@ of 3ab7504 (run 072).
 The limits are the released tops'. The ECO's own goals held: at release
 2.2, 0 cells added, removed, moved and resized and 18 nets rerouted
 against the 18 that the round names; at release 1.5, 2 cells added and 9
-and 10 nets rerouted against at most 5 and 14. Sign-off's slack in run
-068: release 2.2 setup +0.815994 ns and hold +0.089041 ns (release 2.1:
+and 10 nets rerouted against at most 5 and 14. Sign-off's slack in runs
+074 and 077: release 2.2 setup +0.815994 ns and hold +0.089041 ns (release 2.1:
 +0.819821 and +0.089041); release 1.5 at 115 MHz setup +0.089664 and hold
 +0.040315 ns (release 1.4: +0.089371 and +0.040315); release 1.5 at 125
 MHz setup +0.671449 and hold +0.066177 ns (release 1.4: +0.671390 and
-+0.066177). The README, section 4, lists every target against release
-2.2.
++0.066177). Release 2.2's correction window drew 118.38 mW, and its
+summed drop at 1.25 times that power was 0.325% on VDD and 0.254% on VSS
+(run 074), against 2% and 1.5%. The README, section 4, lists every target
+against release 2.2.
 
 1.4 Closed Items of Releases 2.2 and 1.5
 ----------------------------------------
@@ -80,6 +86,11 @@ MHz setup +0.671449 and hold +0.066177 ns (release 1.4: +0.671390 and
   Specification (sections 2.1, 4.2 and 6) and the Interface Specification
   (sections 6, 8, 9.1, 10 and 12.5), among them the rate's error bound of
   4.2 LSB below the estimate.
+- Releases 1.5 and 2.2 are signed off from a clean clone (runs 074, 077
+  and 078), and the kit's whole DRC deck and the strict antenna deck ran
+  on the three tops' merged GDS with no marker (run 075).
+- The ECO 4 tops' drop runs now make the patched copy whose bench they
+  simulate before they run, which a clean clone's build needs.
 
 1.5 Make Targets of Releases 2.2 and 1.5
 ----------------------------------------
@@ -102,6 +113,9 @@ Target                          Result
 ``handoff-eco4``,
 ``handoff-lp-eco4`` and their
 ``handoff-check-*``
+``drc-full-*-eco4``,            the kit's whole DRC deck and the strict
+``antenna-strict-*-eco4``,      antenna deck on each top's merged GDS,
+``decks-eco4``                  read from ``E4_DECK_BUILD``
 ``image-eco4``                  picture of release 2.2's changed region
 =============================== ===========================================
 
@@ -1328,3 +1342,10 @@ item that is still open says so.
   and are not signed off for it; their benches do not sweep the resets.
 - duplicates lists 26 pairs against 57d3955, most between ECO 4's scripts
   and the released ECO scripts that they follow, which are not edited.
+- Releases 1.5 and 2.2 are signed off by the clean clone's whole run 074,
+  moved to 0da2dc7 partway, and by run 077, a second make of release 1.5
+  in the same clone, not by one unbroken ``make signoff`` of one commit;
+  the change between the commits names prerequisites only.
+- The GDS layer comparison was not run at release 2.2: its released script
+  allows changes on Metal1 to Metal4 only, and release 2.2 also changes
+  Metal5 and Via4; ``frozen`` holds the base layers and TopMetal1 and 2.
