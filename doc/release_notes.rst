@@ -48,7 +48,7 @@ Releases 2.2 and 1.5 are signed off by run 074, a clean-clone ``make
 signoff THREADS=10 SIGNOFF_FLAGS=--record`` of d8db1a1 beside the project
 (251 minutes), moved to 0da2dc7 when it reached release 2.2, by run 077,
 release 1.5's targets again in that clone at 0da2dc7, and by run 078, the
-three tops' release runs there (Runs 074 to 078: Sign-off of Releases 1.5
+three tops' release runs there (Runs 074 to 079: Sign-off of Releases 1.5
 and 2.2). Run 074 gave SIGNOFF PASS at ``hist_top_lr_eco4`` (32 checks)
 and the verdicts of run 061 at releases 1.0 to 2.1. Its release 1.5 failed
 because the tops' drop runs did not name the patched copy that they
@@ -57,7 +57,7 @@ PASS at ``hist_top_eco4`` and ``hist_top_lp_eco4`` (32 checks each), with
 every own check passing. The rows that both runs wrote are those of the
 working tree's run 071. The kit's whole DRC deck and the strict antenna
 deck found no marker in any of the three tops (run 075). CI passed 55 of
-55 steps in a clean clone of e4ed2b4 (run 076). The repair's own runs are
+55 steps in clean clones of e4ed2b4 and 6df69d5 (runs 076 and 079). The repair's own runs are
 runs 064 to 073 (Runs 064 to 073: Releases 1.5 and 2.2, ECO 4).
 
 1.3 Targets and Results of Releases 2.2 and 1.5

@@ -220,7 +220,7 @@ it came: SIGNOFF PASS at ``hist_part`` (30 checks), ``hist_part_lp`` (30),
 the five levels of releases 1.0 to 1.3, and every bench fault seen. It was
 in release 2.1's own checks when it was stopped, so it reached
 neither release 1.5 nor 2.2. Runs 074 and 077 signed them off from a clean clone
-(Runs 074 to 078: Sign-off of Releases 1.5 and 2.2).
+(Runs 074 to 079: Sign-off of Releases 1.5 and 2.2).
 
 Run 071 is the three ECO tops' whole runs in the working tree at 3ab7504,
 with ``--record``, which wrote each level's row of runs/signoff.csv: SIGNOFF

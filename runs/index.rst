@@ -139,6 +139,7 @@ Run     Level             Stage     WNS      TNS      Hold    Overflow  DRC   Ar
                                                                                            same clone)
 078     three ECO 4 tops  release   +0.816   0.00     +0.089  0         0     \-           release22.rst (PASS,
                                                                                            33 checks each)
+079     CI, 55 steps      \-        \-       \-       \-      \-        \-    \-           release22.rst (25 min)
 ======= ================= ========= ======== ======== ======= ========= ===== ============ ========================
 
 The hold column at placement is measured before the clock tree exists and

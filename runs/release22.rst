@@ -1,5 +1,5 @@
 ==========================================================
-Runs 074 to 078: Sign-off of Releases 1.5 and 2.2
+Runs 074 to 079: Sign-off of Releases 1.5 and 2.2
 ==========================================================
 
 This record covers the sign-off of releases 1.5 and 2.2 (ECO 4) from a
@@ -104,11 +104,13 @@ strict deck is release 2.0's copy at release 2.2 and decks.mk's at
 release 1.5. Each whole deck took 50 to 71 minutes at 4 processes, and
 each strict deck about 10 minutes.
 
-4. CI (Run 076)
-===============
+4. CI (Runs 076 and 079)
+========================
 
-``bash .ci/run`` in a clean clone of e4ed2b4 with an empty HOME at 4
-threads, beside runs 074 and 075: 55 of 55 steps in 31 minutes.
+``bash .ci/run`` in a clean clone with an empty HOME at 4 threads: run
+076 at e4ed2b4, beside runs 074 and 075, passed 55 of 55 steps in 31
+minutes, and run 079 at 6df69d5, which holds 0da2dc7's prerequisites and
+these records, passed 55 of 55 in 25 minutes.
 
 5. Release Runs (Run 078)
 =========================
